@@ -74,6 +74,21 @@ module kme_reg_bridge (
     end
   end
 
+  // The port samples this word some clk_reg cycles after the acknowledge
+  // rises, so it must not move, even across a core reset, until the
+  // request has fallen and the acknowledge with it. The copy below serves
+  // only the assertion and has no load in synthesis.
+  logic        ack_before;
+  logic [31:0] read_data_before;
+
+  always_ff @(posedge clk) begin
+    ack_before       <= ack_core;
+    read_data_before <= read_data_core;
+    if (rst_bridge_n && ack_core && ack_before) begin
+      a_read_data_held: assert (read_data_core == read_data_before);
+    end
+  end
+
   // ==========================================================================
   // Port half
   // ==========================================================================
