@@ -139,3 +139,49 @@ SAD bound (65,280), the overlap rule, the tie-break as a total order,
 collision results that do not depend on record order, the AXI load (about
 29%), the tracks of the reference-bank channel, and 1.95 million blocks a
 second against the 1.94 million needed.
+
+3 Second review
+===============
+
+A second review of the plan, made once the RTL was written, worked four more
+cases through it. Each case was then run as a test on the design, with its
+cycle counts reworked for LANES 9. The cases that held for the plan are listed
+in Table 2, in the form of Table 1.
+
+Table 2. Findings of the second review
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 28 27
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The plan holds read data only in a ``clk_reg`` register, loaded from
+       the live read multiplexer one or two port cycles after the core
+       raises the acknowledge. A counter stepping from 0x00FF to 0x0100 can
+       be read as 0x01FF or 0x0000, and a core reset in that time can replace
+       the data of an acknowledged read.
+     - Serious
+     - None needed. The design captures read data in a ``clk`` register when
+       the access is performed and holds it until the request falls. Its
+       reset is the handshake's, not ``rst_n``. An assertion now checks that
+       it holds while acknowledged.
+     - Assertion ``a_read_data_held`` of ``kme_reg_bridge`` in every run,
+       ``test=reset_reg`` (core reset in each phase of a read)
+   * - 17
+     - At W = 20 the last block of a frame adds its left window, 46 requests
+       that the interconnect takes one in two cycles. The next frame's first
+       band has no top vectors to wait for, and its block 0 copies the new
+       REF_BASE into the search set while about 20 of those requests remain.
+       A fetcher that read the search set would send them to the wrong frame.
+     - Serious
+     - None needed. Selection passes each window's address to the fetcher
+       with the window, and block 0 is selected only after the previous
+       block's windows are passed on. The interface specification now says
+       so.
+     - ``test=regs_next_frame`` (W = 20, half the requests refused, 19
+       requests of the last block left when the search set is copied)

@@ -133,13 +133,20 @@ through two shadow sets, so a write never changes a band that has started.
 * The seed set is copied from the registers when the first seed record of a
   band is accepted. It holds the seven registers and the band row.
 * The search set is copied from the seed set when block 0 of the band gets its
-  final candidate set. Selection, fetch and result read only the search set,
-  and projection reads only the seed set.
+  final candidate set. Selection reads only the search set, and projection
+  reads only the seed set.
 
 A write therefore belongs to the first band whose first seed record is accepted
 after the write is performed. Because the next band's seeds are accepted only
 after the last block of the current band has its final set (section 4.3), the
 search set of a band always equals its seed set.
+
+Selection computes the address of each window from the search set and passes
+it to the fetcher with the window, and fetch issues the window's requests from
+that copy. Block 0 of a band is selected only after every window of the
+previous band's last block has been passed on. A block whose requests are
+still being issued when the next band starts therefore keeps the REF_BASE and
+REF_STRIDE of its own band.
 
 The band row is 0 for the first band after a core reset. Every later band takes
 the previous band row plus 1, or 0 when the previous row was HEIGHT - 1 of the
@@ -363,8 +370,9 @@ Table 7. Requests that meet
    * - Register written while a band is in flight
      - The write joins the next band to start (section 2.2).
    * - Next frame's registers written during a band's last block
-     - Same rule. The last block keeps its search set, and the next band
-       takes the new values at its first seed record.
+     - Same rule. The last block keeps its search set and the addresses of
+       its windows, and the next band takes the new values at its first seed
+       record.
    * - Two temporal records land on one column
      - The lower stored cost wins, then the lower source index (row in bits
        [15:8], column in [7:0]). The field does not depend on record order.

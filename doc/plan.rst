@@ -560,9 +560,11 @@ Table 11. Testbench runs
        block reported
    * - ``test=regs_next_frame``
      - regs_next_frame
-     - 24
+     - 80
      - Register reset values and masks, and the next frame's REF_BASE, GMV0
-       and GMV1 written during the last block of a frame
+       and GMV1 written during the last blocks of a frame at W = 20. The AXI
+       model takes about one request in two cycles, so the next band starts
+       while the last block still requests its left window
    * - ``test=projection``
      - projection
      - 36

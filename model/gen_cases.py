@@ -347,10 +347,12 @@ def workload(name, seed, width, height, bands, lanes, note="", flat_column=None,
 
 def regs_next_frame(lanes):
     rng = random.Random(21)
-    width, height = 6, 2
+    width, height = 20, 2
     texture_a = Texture(211, 16 * width, 16 * height)
     texture_b = Texture(212, 16 * width, 16 * height)
-    note = "Two frames, the second frame's REF_BASE, GMV0 and GMV1 written during the first frame's last block."
+    note = ("Two frames of 20 x 2 blocks. The second frame's REF_BASE, GMV0 and GMV1 are written while the "
+            "first frame's last two blocks are searched, and its first band's seeds wait for the last block's "
+            "final set, which adds the left window.")
     case = Case("regs_next_frame", note, lanes)
     base_a, stride = case.layout.add_picture(texture_a, 16 * width, 16 * height)
     base_b, _ = case.layout.add_picture(texture_b, 16 * width, 16 * height)
@@ -403,24 +405,30 @@ def regs_next_frame(lanes):
         results = case.flush()
         above = [result_vector(word) for word in results[-width:]]
 
-    # Frame 2 registers while frame 1's last block is searched
-    case.add(("wait", width * height - 1),
+    # Frame 2 registers before frame 1's last block has its final set. The
+    # first band of frame 2 has no top vectors to wait for, so its block 0
+    # can be selected while the last block's left window is still requested.
+    case.add(("wait", width * height - 2),
              ("write", km.REF_BASE, base_b),
              ("write", km.GMV0, pack_vector(quarter(global_b))),
-             ("write", km.GMV1, pack_vector(quarter(other_b))),
-             ("read", km.REF_BASE, None),
-             ("read", km.GMV0, None),
-             ("read", km.GMV1, None))
+             ("write", km.GMV1, pack_vector(quarter(other_b))))
 
     # Frame 2
     above = []
     for row in range(height):
         neighbours = []
+        temporals = []
         for column in range(width):
             colocated = jitter(rng, quarter(global_b), 5)
             top = above[column] if above else None
             neighbours.append(neighbour(colocated, top))
-        case.band(neighbours, [], rng)
+            if row == 0:
+                temporals.append(temporal(jitter(rng, quarter(global_b), 3), rng.randint(100, 900), column, 0))
+        case.band(neighbours, temporals, rng)
+        if row == 0:
+            case.add(("read", km.REF_BASE, None),
+                     ("read", km.GMV0, None),
+                     ("read", km.GMV1, None))
         results = case.flush()
         above = [result_vector(word) for word in results[-width:]]
 
