@@ -172,6 +172,22 @@ Table 2. Findings of the second review
        it holds while acknowledged.
      - Assertion ``a_read_data_held`` of ``kme_reg_bridge`` in every run,
        ``test=reset_reg`` (core reset in each phase of a read)
+   * - 16
+     - Block x has co-located (40,0), no projected, left (12,12), top and
+       top-right (6,6), zero, GMV0 (12,0) and GMV1 (0,12). Top drops
+       top-right, zero and both GMVs, so the early set is {co-located, top}.
+       Left drops top, and the final set {co-located, left, zero, GMV0}
+       requests three windows after x-1's result. At LANES 9 with 200 cycles
+       of read latency such a block takes 711 cycles, and a band of them
+       650 a block.
+     - Serious
+     - The reserve, every other candidate clear of a kept co-located or
+       projected one, is requested and held with the early set, and held
+       windows get their slots at the final set. Only left is requested
+       late. The band takes 612 cycles a block.
+     - ``test=left_displace`` (fails over 640 cycles a block in any band),
+       ``SelectionTest.test_reserve_when_left_drops_early_windows``,
+       ``test_final_set_within_early_set_and_reserve``
    * - 17
      - At W = 20 the last block of a frame adds its left window, 46 requests
        that the interconnect takes one in two cycles. The next frame's first

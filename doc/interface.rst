@@ -305,7 +305,9 @@ The requests of a block are issued in this order:
 
 1. the co-located and projected windows, which are always kept,
 2. the other windows of the early set (the selection made with left absent),
-3. after the final set is known, the windows that the final set adds.
+3. the reserve, the other candidates that the final set can bring back
+   (Kyanite-ME specification, section 2.3),
+4. after the final set is known, the window of left if the final set keeps it.
 
 Every request of a block is issued after every request of the previous block.
 The early-set reads of block x are therefore issued during block x-1, behind
@@ -316,18 +318,20 @@ that an earlier block needs.
 ---------
 
 The beats of co-located and projected windows are accepted as they arrive.
-The beats of the other early-set windows are held with ``axi_rready`` low until
-the final set of their block is known. They are then written into the banks
-if the final set keeps the window, or accepted and discarded if it drops it.
-``axi_rready`` can therefore stay low for a whole block, and the interconnect
-must hold the beat as AXI4 requires.
+The beats of the other early-set windows and of the reserve are held with
+``axi_rready`` low until the final set of their block is known. They are then
+written into the banks if the final set keeps the window, or accepted and
+discarded if it drops it. ``axi_rready`` can therefore stay low for a whole
+block, and the interconnect must hold the beat as AXI4 requires. Up to 230
+beats of one block (five windows of 46 beats) can wait held, and at most 255
+reads are outstanding.
 
 5.3 Read errors
 ---------------
 
 A beat with ``axi_rresp[1]`` set is written as 32 zero pixels. The window that
 receives it is flagged, STATUS.READ_ERROR is set, and the result of its block
-has bit 62 set. A discarded early-set beat sets no flag. Pixels outside the
+has bit 62 set. A discarded held beat sets no flag. Pixels outside the
 window that share an error word are not used.
 
 5.4 HALT and IDLE

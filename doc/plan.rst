@@ -105,6 +105,12 @@ A candidate is dropped when ``|cx - cx'| < L`` and ``|cy - cy'| < 8`` for a cand
 four kept form the final set. The early set is the same selection made with
 left absent.
 
+Left can drop windows of the early set and so bring back candidates that they
+had dropped, or that the limit of four had cut. The reserve of block x > 0 is
+every present candidate other than left that is not in the early set and does
+not overlap a kept co-located or projected candidate. Every window of the final
+set except left is in the early set or the reserve. Block 0 has no reserve.
+
 2.4 Search
 ----------
 
@@ -225,13 +231,22 @@ due.
 Selection of block x needs the result of block x-1. The co-located and
 projected candidates come before left, so they are in both the early and the
 final set. Their windows are fetched and written during block x-1, and the
-first passes of block x search them. The other early-set windows are
-requested during block x-1 too, but their beats are held until the final set
-is known and are then written or dropped. Windows that the final set adds are
-requested then and searched last, behind at least one pass of 128 cycles when
-a co-located or projected candidate exists. The request order and the
-handling of held beats are specified in the interface specification,
-section 5.
+first passes of block x search them. The other early-set windows and the
+reserve are requested during block x-1 too, but their beats are held until the
+final set is known. Each is then written into a slot of the block if the final
+set keeps it, or dropped. Only the window of left is requested after the final
+set, and it is searched last, behind at least one pass of 128 cycles when a
+co-located or projected candidate exists. The request order and the handling
+of held beats are specified in the interface specification, section 5.
+
+Block x can hold up to five windows (top, top-right, zero, GMV0 and GMV1), but
+keeps at most four windows in all, so a held window gets its slot only when
+the final set is made. The held beats stand at the port when the final set is
+made and drain at one a cycle, so a kept window is written within 46 cycles
+per held window in front of it. With a co-located or projected window to
+search first, the array does not wait for data. A block with neither has no
+window of its own at the final set and waits for the first held window that
+it keeps, at least one window of 46 cycles.
 
 Projection takes two cycles a temporal record and overlaps the last block of
 the previous band.
@@ -259,6 +274,14 @@ Total                                      620 (636)
 The budget leaves 20 cycles of the 640, or 4 when the current rows cannot be
 hidden. The read count does not depend on LANES, so the budget holds at every
 accepted LANES.
+
+The budget counts no wait for window data. At LANES 9 a block of four
+candidates takes 627 cycles in the testbench, with reads of 200 cycles of
+latency. In the slowest band of ``test=left_displace`` every other block has
+left drop top and top-right and bring zero and GMV0 back from the reserve,
+and the band takes 612 cycles a block. Without the reserve those three windows
+were requested after the final set, and the band took 650 cycles a block,
+with 711 cycles for each such block.
 
 5 Clocks, resets and test
 =========================
@@ -474,7 +497,10 @@ about 2,500 um2, and the macros 4,936 um2.
 
 A final set reads at most 4 windows of 23 rows of two words, or 184 beats a
 block. At 640 cycles a block this is 29% of the read data channel. Discarded
-early-set beats add to it.
+held beats add to it. A block requests at most eight windows, co-located,
+projected, the five held and left, or 368 beats, which is 58% of the channel.
+The workload requests 7,015 words for 36 blocks, 195 a block, or 30% at 640
+cycles a block.
 
 8 Verification
 ==============
@@ -504,9 +530,10 @@ File            Width   Content
 ``reads.hex``   50      AXI words of each block: [49:48] group, [47:32] block, [31:0] address
 ==============  ======  ============================================================
 
-The words of a block in ``reads.hex`` fall into three groups, issued in this
-order: co-located and projected windows, the other early-set windows, and the
-windows that the final set adds. The order inside a group is free.
+The words of a block in ``reads.hex`` fall into four groups, issued in this
+order: co-located and projected windows, the other early-set windows, the
+reserve, and the windows that the final set adds. The order inside a group is
+free.
 
 An address outside the memory image is a testbench error, because the design
 must never request it. The ops are run in order on one thread, and the
@@ -555,9 +582,11 @@ Table 11. Testbench runs
        both stall sources fire
    * - ``test=left_displace``
      - left_displace
-     - 36
-     - Left displacing one and two prefetched windows, with the cycles a
-       block reported
+     - 48
+     - Left displacing one and two prefetched windows, and a band in which
+       left brings two windows back from the reserve in every other block.
+       Fails when a band takes more than 640 cycles a block after its
+       column 0
    * - ``test=regs_next_frame``
      - regs_next_frame
      - 80

@@ -213,7 +213,7 @@ class Case:
         if 16 * len(engine.results) != len(self.beats):
             raise km.ModelError("%s: %d beats for %d results" % (self.name, len(self.beats), len(engine.results)))
         for block in engine.blocks:
-            for address in km.requested_words(block, self.lanes, ("early", "final")):
+            for address in km.requested_words(block, self.lanes, ("early", "reserve", "final")):
                 index = (address - BASE) // km.WORD_BYTES
                 if self.layout.errors[index] and not self.error_requests:
                     raise km.ModelError("%s: request at 0x%08x answers SLVERR" % (self.name, address))
@@ -251,11 +251,13 @@ class Case:
 
 def block_reads(block, lanes):
     """AXI words of one block by request group: co-located and projected
-    windows, the other early-set windows, then the windows the final set adds."""
-    early_kinds = {kind for kind, _, _ in block["early"]}
+    windows, the other early-set windows, the reserve, then the windows
+    that the final set adds."""
+    requested = {kind for kind, _, _ in block["early"] + block["reserve"]}
     groups = ([entry for entry in block["early"] if entry[0] in (km.COLOCATED, km.PROJECTED)],
               [entry for entry in block["early"] if entry[0] not in (km.COLOCATED, km.PROJECTED)],
-              [entry for entry in block["final"] if entry[0] not in early_kinds])
+              block["reserve"],
+              [entry for entry in block["final"] if entry[0] not in requested])
     for group, windows in enumerate(groups):
         for _, cx, cy in windows:
             for address in km.window_words(block["column"], block["settings"], cx, cy, lanes):
@@ -474,6 +476,18 @@ def left_displace(lanes):
             plan.append(neutral())
         bands.append(plan)
 
+    # In every even column, left (12, 12) drops top and top-right (6, 6),
+    # which had dropped zero, GMV0 (12, 0) and GMV1 (0, 12), so three
+    # windows join the final set. Odd columns give that left.
+    plan = [neutral()]
+    for column in range(1, width):
+        if column % 2:
+            plan.append(((12, 12), (6, 6), (12, 12)))
+        else:
+            far = (40, 0) if column < 7 else (-40, 0)
+            plan.append((far, (6, 6), far))
+    bands.append(plan)
+
     for row, plan in enumerate(bands):
         for column, (_, _, motion) in enumerate(plan):
             case.beats += block_beats(texture, column, row, motion, 0, rng)
@@ -483,6 +497,9 @@ def left_displace(lanes):
 
     # Band 2 gets a projected vector at column 8, landing from one row above
     for row, plan in enumerate(bands):
+        if row == 3:
+            case.add(("write", km.GMV0, pack_vector(quarter((12, 0)))),
+                     ("write", km.GMV1, pack_vector(quarter((0, 12)))))
         neighbours = [neighbour(quarter(colocated), quarter(top)) for colocated, top, _ in plan]
         temporals = []
         if row == 2:
@@ -748,7 +765,7 @@ def read_error(lanes):
     def dropped_words(engine):
         words = set()
         for block in engine.blocks:
-            for _, cx, cy in set(block["early"]) - set(block["final"]):
+            for _, cx, cy in set(block["early"] + block["reserve"]) - set(block["final"]):
                 words.update(km.window_words(block["column"], block["settings"], cx, cy, lanes))
         return words
 

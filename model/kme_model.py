@@ -194,16 +194,42 @@ def clamp_candidate(vector, column, settings, lanes):
     return cx, cy
 
 
+def overlaps(a, b, lanes):
+    return abs(a[0] - b[0]) < lanes and abs(a[1] - b[1]) < 8
+
+
 def select(listed, column, settings, lanes):
     kept = []
     for kind, vector in listed:
         cx, cy = clamp_candidate(vector, column, settings, lanes)
-        if any(abs(cx - kx) < lanes and abs(cy - ky) < 8 for _, kx, ky in kept):
+        if any(overlaps((cx, cy), (kx, ky), lanes) for _, kx, ky in kept):
             continue
         kept.append((kind, cx, cy))
         if len(kept) == 4:
             break
     return kept
+
+
+def reserve(listed, early, column, settings, lanes):
+    """Candidates besides left that the final set can add to the early set.
+
+    Left can drop early windows and so bring back what they had dropped, so
+    the reserve is every candidate other than left, outside the early set,
+    whose range is clear of a kept co-located or projected candidate.
+    Column 0 has no left and no reserve."""
+    if column == 0:
+        return []
+    anchors = [(cx, cy) for kind, cx, cy in early if kind in (COLOCATED, PROJECTED)]
+    early_kinds = {kind for kind, _, _ in early}
+    windows = []
+    for kind, vector in listed:
+        if kind in (COLOCATED, PROJECTED, LEFT) or kind in early_kinds:
+            continue
+        position = clamp_candidate(vector, column, settings, lanes)
+        if any(overlaps(position, anchor, lanes) for anchor in anchors):
+            continue
+        windows.append((kind,) + position)
+    return windows
 
 
 # ============================================================================
@@ -453,6 +479,7 @@ class Engine:
 
             listed = candidate_list(column, settings, neighbours, field, left)
             early = select([item for item in listed if item[0] != LEFT], column, settings, lanes)
+            spare = reserve(listed, early, column, settings, lanes)
             final = select(listed, column, settings, lanes)
 
             windows = []
@@ -461,8 +488,9 @@ class Engine:
                 rows, window_error = fetch_window(self.memory, column, settings, cx, cy, lanes)
                 windows.append(rows)
                 error = error or window_error
-            # Early-set reads are issued too, so they must stay in memory
-            for _, cx, cy in early:
+            # Early-set and reserve reads are issued too, so they must stay
+            # in memory
+            for _, cx, cy in early + spare:
                 for address in window_words(column, settings, cx, cy, lanes):
                     self.memory.word_index(address)
 
@@ -475,7 +503,7 @@ class Engine:
 
             self.blocks.append({
                 "row": settings["row"], "column": column, "settings": settings,
-                "early": early, "final": final, "error": error,
+                "early": early, "reserve": spare, "final": final, "error": error,
             })
 
     # Ops

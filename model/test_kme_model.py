@@ -247,6 +247,49 @@ class SelectionTest(unittest.TestCase):
         listed = km.candidate_list(5, settings(width=8), neighbours, {}, None)
         self.assertEqual(kinds(listed), [km.ZERO])
 
+    def test_reserve_when_left_drops_early_windows(self):
+        # Left (12, 12) drops top and top-right (6, 6), which had dropped
+        # zero, GMV0 (12, 0) and GMV1 (0, 12), at LANES 9
+        setting = settings(gmv0=vector_word(48, 0), gmv1=vector_word(0, 48))
+        neighbours = [neighbour((160, 0), (24, 24)) for _ in range(12)]
+        listed = km.candidate_list(4, setting, neighbours, {}, (48, 48))
+        unleft = [item for item in listed if item[0] != km.LEFT]
+        early = km.select(unleft, 4, setting, 9)
+        final = km.select(listed, 4, setting, 9)
+        self.assertEqual(kinds_of(early), [km.COLOCATED, km.TOP])
+        self.assertEqual(kinds_of(km.reserve(listed, early, 4, setting, 9)),
+                         [km.TOP_RIGHT, km.ZERO, km.GMV0_KIND, km.GMV1_KIND])
+        self.assertEqual(kinds_of(final), [km.COLOCATED, km.LEFT, km.ZERO, km.GMV0_KIND])
+
+    def test_reserve_clear_of_colocated_and_projected(self):
+        setting = settings(gmv0=vector_word(8, 0), gmv1=vector_word(160, 0))
+        neighbours = [neighbour((0, 0), (-160, 0)) for _ in range(12)]
+        field = {4: (80, 0, 0, 0)}
+        listed = km.candidate_list(4, setting, neighbours, field, (-80, 0))
+        early = km.select([item for item in listed if item[0] != km.LEFT], 4, setting, LANES)
+        # Zero and GMV0 overlap co-located, and top-right only top
+        self.assertEqual(kinds_of(early), [km.COLOCATED, km.PROJECTED, km.TOP, km.GMV1_KIND])
+        self.assertEqual(kinds_of(km.reserve(listed, early, 4, setting, LANES)), [km.TOP_RIGHT])
+        self.assertEqual(km.reserve(listed, early, 0, setting, LANES), [])
+
+    def test_final_set_within_early_set_and_reserve(self):
+        rng = random.Random(5)
+        for lanes in (6, 9, 10):
+            for _ in range(3000):
+                column = rng.randrange(1, 11)
+                setting = settings(gmv0=vector_word(rng.randint(-60, 60), rng.randint(-60, 60)),
+                                   gmv1=vector_word(rng.randint(-60, 60), rng.randint(-60, 60)))
+                neighbours = [neighbour((rng.randint(-60, 60), rng.randint(-40, 40)),
+                                        (rng.randint(-60, 60), rng.randint(-40, 40))) for _ in range(12)]
+                field = {column: (rng.randint(-60, 60), rng.randint(-40, 40), 0, 0)} if rng.randrange(2) else {}
+                left = (rng.randint(-60, 60), rng.randint(-40, 40))
+                listed = km.candidate_list(column, setting, neighbours, field, left)
+                early = km.select([item for item in listed if item[0] != km.LEFT], column, setting, lanes)
+                spare = km.reserve(listed, early, column, setting, lanes)
+                final = km.select(listed, column, setting, lanes)
+                requested = set(early) | set(spare)
+                self.assertTrue({entry for entry in final if entry[0] != km.LEFT} <= requested)
+
 
 def kinds_of(kept):
     return [kind for kind, _, _ in kept]

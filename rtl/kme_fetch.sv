@@ -4,48 +4,50 @@
 // ============================================================================
 
 module kme_fetch (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
   // control and status
-  input  logic         halt,
-  output logic         idle,
-  output logic         read_error_set,
+  input  logic             halt,
+  output logic             idle,
+  output logic             read_error_set,
 
   // windows from selection
-  input  logic         window_valid,
-  output logic         window_ready,
-  input  logic [2:0]   window_slot,
-  input  logic [26:0]  window_addr,
-  input  logic [10:0]  window_stride,
-  input  logic         window_two_words,
-  input  logic [1:0]   window_shift,
-  input  logic         window_hold,
-  input  logic         decide_valid,
-  input  logic [7:0]   decide_keep,
+  input  logic             window_valid,
+  output logic             window_ready,
+  input  logic [2:0]       window_slot,
+  input  logic [2:0]       window_kind,
+  input  logic [26:0]      window_addr,
+  input  logic [10:0]      window_stride,
+  input  logic             window_two_words,
+  input  logic [1:0]       window_shift,
+  input  logic             window_hold,
+  input  logic             decide_valid,
+  input  logic [7:0]       decide_keep,
+  input  logic [7:0][2:0]  decide_slot,
 
   // AXI4 read manager
-  output logic         axi_arvalid,
-  input  logic         axi_arready,
-  output logic [31:0]  axi_araddr,
-  output logic [7:0]   axi_arlen,
-  output logic [2:0]   axi_arsize,
-  output logic [1:0]   axi_arburst,
-  input  logic         axi_rvalid,
-  output logic         axi_rready,
-  input  logic [255:0] axi_rdata,
-  input  logic [1:0]   axi_rresp,
-  input  logic         axi_rlast,
+  output logic             axi_arvalid,
+  input  logic             axi_arready,
+  output logic [31:0]      axi_araddr,
+  output logic [7:0]       axi_arlen,
+  output logic [2:0]       axi_arsize,
+  output logic [1:0]       axi_arburst,
+  input  logic             axi_rvalid,
+  output logic             axi_rready,
+  input  logic [255:0]     axi_rdata,
+  input  logic [1:0]       axi_rresp,
+  input  logic             axi_rlast,
 
   // slots and bank fill
-  output logic [7:0]   slot_filled,
-  output logic [7:0]   slot_error,
-  input  logic [7:0]   slot_release,
-  output logic         fill_next,
-  output logic         fill_en,
-  output logic [7:0]   fill_addr,
-  output logic [255:0] fill_data
+  output logic [7:0]       slot_filled,
+  output logic [7:0]       slot_error,
+  input  logic [7:0]       slot_release,
+  output logic             fill_next,
+  output logic             fill_en,
+  output logic [7:0]       fill_addr,
+  output logic [255:0]     fill_data
 );
 
   localparam int          DEPTH     = 16;
@@ -57,9 +59,12 @@ module kme_fetch (
   // ==========================================================================
 
   // An entry is a window in order of request. A held entry waits for the
-  // final set of its block, which either keeps it (written) or drops it
-  // (beats accepted and discarded).
+  // final set of its block, which either keeps it (written into the slot
+  // that comes with the decision) or drops it (beats accepted and
+  // discarded). Held entries carry their candidate kind, because a block
+  // can hold more windows than it has slots.
   logic [DEPTH-1:0][2:0]  job_slot;
+  logic [DEPTH-1:0][2:0]  job_kind;
   logic [DEPTH-1:0][26:0] job_addr;
   logic [DEPTH-1:0][10:0] job_stride;
   logic [DEPTH-1:0]       job_two_words;
@@ -77,7 +82,7 @@ module kme_fetch (
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_job
     logic        job_clk;
-    logic [2:0]  slot;
+    logic [2:0]  kind;
     logic [26:0] addr;
     logic [10:0] stride;
     logic        two_words;
@@ -91,14 +96,14 @@ module kme_fetch (
     );
 
     always_ff @(posedge job_clk) begin
-      slot      <= window_slot;
+      kind      <= window_kind;
       addr      <= window_addr;
       stride    <= window_stride;
       two_words <= window_two_words;
       shift     <= window_shift;
     end
 
-    assign job_slot[entry]      = slot;
+    assign job_kind[entry]      = kind;
     assign job_addr[entry]      = addr;
     assign job_stride[entry]    = stride;
     assign job_two_words[entry] = two_words;
@@ -116,8 +121,18 @@ module kme_fetch (
           job_keep[entry] <= !window_hold;
         end else if (decide_valid && job_hold[entry]) begin
           job_hold[entry] <= 1'b0;
-          job_keep[entry] <= decide_keep[job_slot[entry]];
+          job_keep[entry] <= decide_keep[job_kind[entry]];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (enqueue && tail[3:0] == 4'(entry)) begin
+        job_slot[entry] <= window_slot;
+      end else if (decide_valid && job_hold[entry]) begin
+        job_slot[entry] <= decide_slot[job_kind[entry]];
       end
     end
   end

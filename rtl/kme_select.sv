@@ -56,13 +56,15 @@ module kme_select #(
   output logic             window_valid,
   input  logic             window_ready,
   output logic [2:0]       window_slot,
+  output logic [2:0]       window_kind,
   output logic [26:0]      window_addr,
   output logic [10:0]      window_stride,
   output logic             window_two_words,
   output logic [1:0]       window_shift,
   output logic             window_hold,
   output logic             decide_valid,
-  output logic [7:0]       decide_keep
+  output logic [7:0]       decide_keep,
+  output logic [7:0][2:0]  decide_slot
 );
 
   localparam int          HALF   = LANES / 2;
@@ -407,7 +409,9 @@ module kme_select #(
   logic [7:0] keep_low;
   logic [7:0] keep_low_next;
   logic [7:0] keep_next;
-  logic [7:0] early_keep;
+  logic [7:0] reserve_next;
+  logic [7:0] written_keep;
+  logic [7:0] held_keep;
   logic [7:0] final_keep;
 
   function automatic logic pair(input logic [2:0] later, input logic [2:0] earlier);
@@ -445,12 +449,37 @@ module kme_select #(
     end
   end
 
+  // Left can drop early windows and so bring back any candidate that they
+  // had dropped. The reserve is every other candidate whose range is clear
+  // of a kept co-located or projected one, which is all that the final set
+  // can add besides left.
+  always_comb begin
+    reserve_next = 8'd0;
+    for (int kind = KIND_TOP; kind < 8; kind++) begin
+      reserve_next[kind] = present[kind] & !keep_next[kind] &
+                           !(keep_low[KIND_COLOCATED] & pair(3'(kind), KIND_COLOCATED)) &
+                           !(keep_low[KIND_PROJECTED] & pair(3'(kind), KIND_PROJECTED));
+    end
+    if (column == 8'd0) begin
+      reserve_next = 8'd0;
+    end
+  end
+
+  // Co-located and projected windows are written as they arrive, and so is
+  // every early window of column 0, which has no left. The other early
+  // windows and the reserve are held until the final set.
   always_ff @(posedge clk) begin
     if (state == S_GREEDY_LOW) begin
       keep_low <= keep_low_next;
     end
     if (state == S_GREEDY_HIGH && !final_phase) begin
-      early_keep <= keep_next;
+      if (column == 8'd0) begin
+        written_keep <= keep_next;
+        held_keep    <= 8'd0;
+      end else begin
+        written_keep <= keep_next & 8'b0000_0011;
+        held_keep    <= (keep_next | reserve_next) & 8'b1111_1100;
+      end
     end
     if (state == S_GREEDY_HIGH && final_phase) begin
       final_keep <= keep_next;
@@ -462,21 +491,23 @@ module kme_select #(
   // ==========================================================================
 
   // Block parity picks the four slots of a block, so the next block can be
-  // fetched while this one is searched. Early windows take the group's
-  // slots in kind order. Windows that the final set adds take the slots
-  // left free by kept early windows, in kind order.
+  // fetched while this one is searched. Written early windows take the
+  // group's slots in kind order. The other windows of the final set, held
+  // or requested late, take the slots left free, in kind order.
   logic [1:0] slot_of [8];
   logic [7:0] added;
+  logic [7:0] late;
   logic [3:0] kept_used;
   logic [1:0] free_slot [4];
 
-  assign added = final_keep & ~early_keep;
+  assign added = final_keep & ~written_keep;
+  assign late  = added & ~held_keep;
 
   always_comb begin
     logic [2:0] free_count;
     kept_used = 4'd0;
     for (int kind = 0; kind < 8; kind++) begin
-      if (final_keep[kind] && early_keep[kind]) begin
+      if (final_keep[kind] && written_keep[kind]) begin
         kept_used[slot_of[kind]] = 1'b1;
       end
     end
@@ -533,7 +564,7 @@ module kme_select #(
 
   window_state_t      window_state;
   logic [7:0]         window_pending;
-  logic [2:0]         window_kind;
+  logic [7:0]         window_reserve;
   logic               windows_active;
   logic [15:0]        first_column;
   logic [15:0]        first_row;
@@ -545,7 +576,8 @@ module kme_select #(
   logic [5:0]         last_in_word;
 
   assign windows_active = (state == S_EARLY_WINDOWS) | (state == S_ADDED_WINDOWS);
-  assign windows_done   = windows_active & (window_state == W_SCAN) & (window_pending == 8'd0);
+  assign windows_done   = windows_active & (window_state == W_SCAN) & (window_pending == 8'd0) &
+                          (window_reserve == 8'd0);
 
   always_comb begin
     lowest_pending = 3'd0;
@@ -569,18 +601,23 @@ module kme_select #(
     if (!rst_n) begin
       window_state   <= W_SCAN;
       window_pending <= 8'd0;
+      window_reserve <= 8'd0;
       window_valid   <= 1'b0;
     end else begin
       case (window_state)
         W_SCAN: begin
           if (state == S_GREEDY_HIGH && !final_phase) begin
             window_pending <= keep_next;
+            window_reserve <= reserve_next;
           end else if (state == S_ASSIGN) begin
-            window_pending <= added;
+            window_pending <= late;
           end else if (windows_active && window_pending != 8'd0) begin
             window_kind    <= lowest_pending;
             window_pending <= window_pending & ~(8'd1 << lowest_pending);
             window_state   <= W_SETUP;
+          end else if (windows_active && window_reserve != 8'd0) begin
+            window_pending <= window_reserve;
+            window_reserve <= 8'd0;
           end
         end
         W_SETUP: begin
@@ -706,8 +743,8 @@ module kme_select #(
     end
   end
 
-  // Held windows that the final set keeps are written. The other held
-  // windows of the block are dropped by the fetcher.
+  // Held windows that the final set keeps are written into the slots just
+  // assigned, and the fetcher drops the other held windows of the block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decide_valid <= 1'b0;
@@ -718,11 +755,9 @@ module kme_select #(
 
   always_ff @(posedge clk) begin
     if (finalize) begin
-      decide_keep <= 8'd0;
+      decide_keep <= final_keep & held_keep;
       for (int kind = 0; kind < 8; kind++) begin
-        if (final_keep[kind] && early_keep[kind]) begin
-          decide_keep[{group, slot_of[kind]}] <= 1'b1;
-        end
+        decide_slot[kind] <= {group, slot_of[kind]};
       end
     end
   end
@@ -746,7 +781,7 @@ module kme_select #(
     early_slots = 4'd0;
     final_slots = 4'd0;
     for (int kind = 0; kind < 8; kind++) begin
-      if (early_keep[kind]) begin
+      if (written_keep[kind]) begin
         early_slots[slot_of[kind]] = 1'b1;
       end
       if (final_keep[kind]) begin

@@ -261,6 +261,7 @@ module kyanite_me #(
   logic             window_valid;
   logic             window_ready;
   logic [2:0]       window_slot;
+  logic [2:0]       window_kind;
   logic [26:0]      window_addr;
   logic [10:0]      window_stride;
   logic             window_two_words;
@@ -268,6 +269,7 @@ module kyanite_me #(
   logic             window_hold;
   logic             decide_valid;
   logic [7:0]       decide_keep;
+  logic [7:0][2:0]  decide_slot;
   logic             fetch_arvalid;
   logic             fetch_rready;
   logic             fill_next;
@@ -316,13 +318,15 @@ module kyanite_me #(
     .window_valid      (window_valid),
     .window_ready      (window_ready),
     .window_slot       (window_slot),
+    .window_kind       (window_kind),
     .window_addr       (window_addr),
     .window_stride     (window_stride),
     .window_two_words  (window_two_words),
     .window_shift      (window_shift),
     .window_hold       (window_hold),
     .decide_valid      (decide_valid),
-    .decide_keep       (decide_keep)
+    .decide_keep       (decide_keep),
+    .decide_slot       (decide_slot)
   );
 
   kme_fetch u_fetch (
@@ -335,6 +339,7 @@ module kyanite_me #(
     .window_valid     (window_valid),
     .window_ready     (window_ready),
     .window_slot      (window_slot),
+    .window_kind      (window_kind),
     .window_addr      (window_addr),
     .window_stride    (window_stride),
     .window_two_words (window_two_words),
@@ -342,6 +347,7 @@ module kyanite_me #(
     .window_hold      (window_hold),
     .decide_valid     (decide_valid),
     .decide_keep      (decide_keep),
+    .decide_slot      (decide_slot),
     .axi_arvalid      (fetch_arvalid),
     .axi_arready      (axi_arready),
     .axi_araddr       (axi_araddr),
