@@ -159,6 +159,18 @@ Table 2. Findings of the second review
      - Severity
      - Fix
      - Covered by
+   * - 14
+     - Block x-1 waits for current rows, or the output queue is full and the
+       pipeline frozen, while block x's early-set beats are held for x-1's
+       result. The host has stopped the streams and sets CTRL.HALT, which
+       only stops new requests. The held beats are never accepted, so
+       STATUS.IDLE never rises and the core cannot be reset safely.
+     - Serious
+     - While HALT is set the fetcher accepts and discards every held beat.
+       The final set of a block whose beats were dropped requests its kept
+       windows again with left, so clearing HALT loses nothing.
+     - ``test=reset_core`` (streams stopped with a beat held, HALT, IDLE,
+       resume, then HALT, IDLE and core reset)
    * - 15
      - The plan holds read data only in a ``clk_reg`` register, loaded from
        the live read multiplexer one or two port cycles after the core

@@ -103,7 +103,7 @@ Table 3. Registers
 ====  ===========  =======  ========  ===========  =============================================
 Addr  Name         Bits     Access    Reset        Description
 ====  ===========  =======  ========  ===========  =============================================
-0x00  CTRL         [0]      rw        0            HALT: start no new AXI read
+0x00  CTRL         [0]      rw        0            HALT: start no new AXI read, drop held beats
 0x04  STATUS       [0]      ro        1            IDLE: no AXI read outstanding
 0x04  STATUS       [1]      rw1c      0            READ_ERROR: an error beat was written
 0x08  GEOMETRY     [8:0]    rw        240          WIDTH, blocks a band (2 to 256)
@@ -307,7 +307,8 @@ The requests of a block are issued in this order:
 2. the other windows of the early set (the selection made with left absent),
 3. the reserve, the other candidates that the final set can bring back
    (Kyanite-ME specification, section 2.3),
-4. after the final set is known, the window of left if the final set keeps it.
+4. after the final set is known, the window of left if the final set keeps it,
+   and the kept windows whose held beats HALT dropped (section 5.4).
 
 Every request of a block is issued after every request of the previous block.
 The early-set reads of block x are therefore issued during block x-1, behind
@@ -350,9 +351,13 @@ as issued, so IDLE can rise with it. It is presented on the port once HALT
 is cleared, and IDLE is 0 from the cycle after HALT clears until that
 request's beat is accepted. A core reset discards the held request.
 
-Held early-set beats are accepted once the previous block's result is final.
-Software that waits for IDLE must therefore keep ``res_ready`` high and keep
-sending the current blocks of the blocks already seeded.
+While HALT is 1, the held beats of every block (section 5.2) are accepted and
+discarded without waiting for its final set, so IDLE rises whatever the
+streams do, even when no result is taken and no current block arrives. The
+final set of a block whose held beats were dropped requests the windows that
+it keeps again, after the window of left, and its result is unchanged. The
+drop waits at most the three cycles in which a final set passes its decision
+to the fetcher.
 
 6 Shared resources and ordering
 ===============================
@@ -401,8 +406,13 @@ Table 7. Requests that meet
      - The value at the cycle the access is performed. The order against
        stream transfers is free.
    * - HALT set with reads outstanding
-     - Outstanding reads complete and no new request starts. IDLE rises when
-       the last beat is accepted (section 5.4).
+     - Outstanding reads complete, held beats are discarded and no new
+       request starts. IDLE rises when the last beat is accepted, whether or
+       not the streams move (section 5.4).
+   * - HALT set while a block's final set is made
+     - The final set's decision on its held windows takes effect first, and
+       the drop follows within three cycles. The block's result is
+       unchanged.
    * - Register access across a core reset
      - Section 7.2.
    * - Register access across a register port reset

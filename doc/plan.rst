@@ -236,8 +236,10 @@ reserve are requested during block x-1 too, but their beats are held until the
 final set is known. Each is then written into a slot of the block if the final
 set keeps it, or dropped. Only the window of left is requested after the final
 set, and it is searched last, behind at least one pass of 128 cycles when a
-co-located or projected candidate exists. The request order and the handling
-of held beats are specified in the interface specification, section 5.
+co-located or projected candidate exists. CTRL.HALT drops held beats, and a
+block whose held beats were dropped requests its kept windows again with
+left. The request order and the handling of held beats are specified in the
+interface specification, section 5.
 
 Block x can hold up to five windows (top, top-right, zero, GMV0 and GMV1), but
 keeps at most four windows in all, so a held window gets its slot only when
@@ -622,8 +624,10 @@ Table 11. Testbench runs
    * - ``test=reset_core``
      - reset_core
      - 16
-     - Core reset alone in mid-traffic after HALT and IDLE, an access in the
-       first cycle after it, the frame sent again
+     - HALT with results and current blocks stopped and a beat held, IDLE,
+       then HALT cleared and the streams resumed with every result
+       unchanged. Then the same ended by a core reset alone, an access in
+       the first cycle after it, and the frame sent again
    * - ``test=reset_reg``
      - reset_reg
      - 16

@@ -854,9 +854,10 @@ def short_band(lanes):
 
 
 def build_all(lanes):
-    reset_core_note = ("The testbench resets the core alone in mid-traffic (CTRL.HALT, wait for STATUS.IDLE, "
-                       "rst_n with its AXI model), reads a register in the first cycle after, then sends "
-                       "every op and beat again from the start and expects all of these results.")
+    reset_core_note = ("The testbench stops the result and current block streams with a beat held, sets "
+                       "CTRL.HALT, waits for STATUS.IDLE and resumes. It does the same again, then resets the "
+                       "core alone (rst_n with its AXI model), reads a register in the first cycle after, "
+                       "then sends every op and beat again from the start and expects all of these results.")
     reset_reg_note = ("The testbench resets the register port alone in mid-traffic during a register write, "
                       "repeats the write if it was not acknowledged, reads a register in the first cycle "
                       "after, and expects these results unchanged.")

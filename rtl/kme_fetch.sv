@@ -26,6 +26,8 @@ module kme_fetch (
   input  logic             decide_valid,
   input  logic [7:0]       decide_keep,
   input  logic [7:0][2:0]  decide_slot,
+  input  logic             decide_lock,
+  output logic             held_dropped,
 
   // AXI4 read manager
   output logic             axi_arvalid,
@@ -110,6 +112,13 @@ module kme_fetch (
     assign job_shift[entry]     = shift;
   end
 
+  // HALT drops every held entry, so that no beat waits for a result that
+  // stopped streams may never give. The decision is not raced, because the
+  // drop waits while selection has read held_dropped and not yet decided.
+  logic drop_held;
+
+  assign drop_held = halt & !decide_lock;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_hold <= '0;
@@ -122,6 +131,9 @@ module kme_fetch (
         end else if (decide_valid && job_hold[entry]) begin
           job_hold[entry] <= 1'b0;
           job_keep[entry] <= decide_keep[job_kind[entry]];
+        end else if (drop_held && job_hold[entry]) begin
+          job_hold[entry] <= 1'b0;
+          job_keep[entry] <= 1'b0;
         end
       end
     end
@@ -134,6 +146,16 @@ module kme_fetch (
       end else if (decide_valid && job_hold[entry]) begin
         job_slot[entry] <= decide_slot[job_kind[entry]];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_dropped <= 1'b0;
+    end else if (decide_valid) begin
+      held_dropped <= 1'b0;
+    end else if (drop_held && job_hold != '0) begin
+      held_dropped <= 1'b1;
     end
   end
 

@@ -64,7 +64,9 @@ module kme_select #(
   output logic             window_hold,
   output logic             decide_valid,
   output logic [7:0]       decide_keep,
-  output logic [7:0][2:0]  decide_slot
+  output logic [7:0][2:0]  decide_slot,
+  output logic             decide_lock,
+  input  logic             held_dropped
 );
 
   localparam int          HALF   = LANES / 2;
@@ -501,7 +503,7 @@ module kme_select #(
   logic [1:0] free_slot [4];
 
   assign added = final_keep & ~written_keep;
-  assign late  = added & ~held_keep;
+  assign late  = added & ~(held_keep & {8{!held_dropped}});
 
   always_comb begin
     logic [2:0] free_count;
@@ -745,6 +747,8 @@ module kme_select #(
 
   // Held windows that the final set keeps are written into the slots just
   // assigned, and the fetcher drops the other held windows of the block.
+  // When HALT has already dropped them, the kept ones are requested again
+  // with the late windows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decide_valid <= 1'b0;
@@ -755,12 +759,16 @@ module kme_select #(
 
   always_ff @(posedge clk) begin
     if (finalize) begin
-      decide_keep <= final_keep & held_keep;
+      decide_keep <= final_keep & held_keep & {8{!held_dropped}};
       for (int kind = 0; kind < 8; kind++) begin
         decide_slot[kind] <= {group, slot_of[kind]};
       end
     end
   end
+
+  // The fetcher drops no held window from the choice of the late windows
+  // until the decision has reached it.
+  assign decide_lock = (state == S_ASSIGN) | (state == S_OUTPUT) | decide_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

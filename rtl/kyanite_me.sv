@@ -270,6 +270,8 @@ module kyanite_me #(
   logic             decide_valid;
   logic [7:0]       decide_keep;
   logic [7:0][2:0]  decide_slot;
+  logic             decide_lock;
+  logic             held_dropped;
   logic             fetch_arvalid;
   logic             fetch_rready;
   logic             fill_next;
@@ -326,7 +328,9 @@ module kyanite_me #(
     .window_hold       (window_hold),
     .decide_valid      (decide_valid),
     .decide_keep       (decide_keep),
-    .decide_slot       (decide_slot)
+    .decide_slot       (decide_slot),
+    .decide_lock       (decide_lock),
+    .held_dropped      (held_dropped)
   );
 
   kme_fetch u_fetch (
@@ -348,6 +352,8 @@ module kyanite_me #(
     .decide_valid     (decide_valid),
     .decide_keep      (decide_keep),
     .decide_slot      (decide_slot),
+    .decide_lock      (decide_lock),
+    .held_dropped     (held_dropped),
     .axi_arvalid      (fetch_arvalid),
     .axi_arready      (axi_arready),
     .axi_araddr       (axi_araddr),
