@@ -493,40 +493,17 @@ module kme_select #(
   // ==========================================================================
 
   // Block parity picks the four slots of a block, so the next block can be
-  // fetched while this one is searched. Written early windows take the
-  // group's slots in kind order. The other windows of the final set, held
-  // or requested late, take the slots left free, in kind order.
+  // fetched while this one is searched. A window's slot is its place in the
+  // final set. Windows written before the final set is known are co-located
+  // and projected, or all of column 0, and have the same place in the early
+  // set.
   logic [1:0] slot_of [8];
-  logic [7:0] added;
   logic [7:0] late;
-  logic [3:0] kept_used;
-  logic [1:0] free_slot [4];
 
-  assign added = final_keep & ~written_keep;
-  assign late  = added & ~(held_keep & {8{!held_dropped}});
-
-  always_comb begin
-    logic [2:0] free_count;
-    kept_used = 4'd0;
-    for (int kind = 0; kind < 8; kind++) begin
-      if (final_keep[kind] && written_keep[kind]) begin
-        kept_used[slot_of[kind]] = 1'b1;
-      end
-    end
-    for (int rank = 0; rank < 4; rank++) begin
-      free_slot[rank] = 2'd0;
-    end
-    free_count = 3'd0;
-    for (int slot = 0; slot < 4; slot++) begin
-      if (!kept_used[slot]) begin
-        free_slot[free_count[1:0]] = 2'(slot);
-        free_count                 = free_count + 3'd1;
-      end
-    end
-  end
+  assign late = final_keep & ~written_keep & ~(held_keep & {8{!held_dropped}});
 
   always_ff @(posedge clk) begin
-    if (state == S_GREEDY_HIGH && !final_phase) begin
+    if (state == S_GREEDY_HIGH) begin
       for (int kind = 0; kind < 8; kind++) begin
         logic [2:0] rank;
         rank = 3'd0;
@@ -534,18 +511,6 @@ module kme_select #(
           rank = rank + 3'(keep_next[earlier]);
         end
         slot_of[kind] <= rank[1:0];
-      end
-    end
-    if (state == S_ASSIGN) begin
-      for (int kind = 0; kind < 8; kind++) begin
-        logic [2:0] rank;
-        rank = 3'd0;
-        for (int earlier = 0; earlier < kind; earlier++) begin
-          rank = rank + 3'(added[earlier]);
-        end
-        if (added[kind]) begin
-          slot_of[kind] <= free_slot[rank[1:0]];
-        end
       end
     end
   end
