@@ -67,6 +67,7 @@ module kme_fetch (
   // can hold more windows than it has slots.
   logic [DEPTH-1:0][2:0]  job_slot;
   logic [DEPTH-1:0][2:0]  job_kind;
+  logic [DEPTH-1:0]       job_held;
   logic [DEPTH-1:0][26:0] job_addr;
   logic [DEPTH-1:0][10:0] job_stride;
   logic [DEPTH-1:0]       job_two_words;
@@ -84,7 +85,9 @@ module kme_fetch (
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_job
     logic        job_clk;
+    logic [2:0]  slot;
     logic [2:0]  kind;
+    logic        held;
     logic [26:0] addr;
     logic [10:0] stride;
     logic        two_words;
@@ -98,14 +101,18 @@ module kme_fetch (
     );
 
     always_ff @(posedge job_clk) begin
+      slot      <= window_slot;
       kind      <= window_kind;
+      held      <= window_hold;
       addr      <= window_addr;
       stride    <= window_stride;
       two_words <= window_two_words;
       shift     <= window_shift;
     end
 
+    assign job_slot[entry]      = slot;
     assign job_kind[entry]      = kind;
+    assign job_held[entry]      = held;
     assign job_addr[entry]      = addr;
     assign job_stride[entry]    = stride;
     assign job_two_words[entry] = two_words;
@@ -135,16 +142,6 @@ module kme_fetch (
           job_hold[entry] <= 1'b0;
           job_keep[entry] <= 1'b0;
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (enqueue && tail[3:0] == 4'(entry)) begin
-        job_slot[entry] <= window_slot;
-      end else if (decide_valid && job_hold[entry]) begin
-        job_slot[entry] <= decide_slot[job_kind[entry]];
       end
     end
   end
@@ -366,11 +363,13 @@ module kme_fetch (
     end
   end
 
+  // The slots of a decision stay put until the next block's final set,
+  // which needs every kept window of this block written first.
   always_ff @(posedge clk) begin
     if (accept) begin
       beat_write    <= job_keep[response_entry];
       beat_error    <= axi_rresp[1];
-      beat_slot     <= job_slot[response_entry];
+      beat_slot     <= job_held[response_entry] ? decide_slot[job_kind[response_entry]] : job_slot[response_entry];
       beat_row      <= response_row;
       beat_word     <= response_word;
       beat_row_done <= response_row_done;

@@ -713,17 +713,23 @@ module kme_select #(
   // Held windows that the final set keeps are written into the slots just
   // assigned, and the fetcher drops the other held windows of the block.
   // When HALT has already dropped them, the kept ones are requested again
-  // with the late windows.
+  // with the late windows. The fetcher looks the slots up as the beats
+  // arrive, so they change only with the next decision. Column 0 makes
+  // none, because its final set does not wait for the previous block.
+  logic decide;
+
+  assign decide = finalize & (column != 8'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decide_valid <= 1'b0;
     end else begin
-      decide_valid <= finalize & (column != 8'd0);
+      decide_valid <= decide;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (finalize) begin
+    if (decide) begin
       decide_keep <= final_keep & held_keep & {8{!held_dropped}};
       for (int kind = 0; kind < 8; kind++) begin
         decide_slot[kind] <= {group, slot_of[kind]};
