@@ -196,7 +196,7 @@ Table 2. Findings of the second review
      - The reserve, every other candidate clear of a kept co-located or
        projected one, is requested and held with the early set, and held
        windows get their slots at the final set. Only left is requested
-       late. The band takes 612 cycles a block.
+       late. Such a block takes 628 cycles and the band 611 a block.
      - ``test=left_displace`` (fails over 640 cycles a block in any band),
        ``SelectionTest.test_reserve_when_left_drops_early_windows``,
        ``test_final_set_within_early_set_and_reserve``

@@ -246,9 +246,10 @@ keeps at most four windows in all, so a held window gets its slot only when
 the final set is made. The held beats stand at the port when the final set is
 made and drain at one a cycle, so a kept window is written within 46 cycles
 per held window in front of it. With a co-located or projected window to
-search first, the array does not wait for data. A block with neither has no
-window of its own at the final set and waits for the first held window that
-it keeps, at least one window of 46 cycles.
+search first, the array waits only when three dropped windows stand in front
+of the first kept one. A block with neither has no window of its own at the
+final set and waits for the first held window that it keeps, at least one
+window of 46 cycles.
 
 Projection takes two cycles a temporal record and overlaps the last block of
 the previous band.
@@ -279,11 +280,11 @@ accepted LANES.
 
 The budget counts no wait for window data. At LANES 9 a block of four
 candidates takes 627 cycles in the testbench, with reads of 200 cycles of
-latency. In the slowest band of ``test=left_displace`` every other block has
-left drop top and top-right and bring zero and GMV0 back from the reserve,
-and the band takes 612 cycles a block. Without the reserve those three windows
-were requested after the final set, and the band took 650 cycles a block,
-with 711 cycles for each such block.
+latency. In bands 3 and 4 of ``test=left_displace`` every other block has left
+bring two windows back from the reserve, behind one and three dropped held
+windows. Such blocks take 628 and 640 cycles, and the bands 611 and 617 a
+block. Before the reserve, the three windows that left brings into a block of
+band 3 were requested after the final set, and the block took 711 cycles.
 
 5 Clocks, resets and test
 =========================
@@ -584,10 +585,10 @@ Table 11. Testbench runs
        both stall sources fire
    * - ``test=left_displace``
      - left_displace
-     - 48
-     - Left displacing one and two prefetched windows, and a band in which
-       left brings two windows back from the reserve in every other block.
-       Fails when a band takes more than 640 cycles a block after its
+     - 60
+     - Left displacing one and two prefetched windows, and two bands in
+       which left brings two windows back from the reserve in every other
+       block. Fails when a band takes more than 640 cycles a block after its
        column 0
    * - ``test=regs_next_frame``
      - regs_next_frame

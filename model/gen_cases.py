@@ -445,9 +445,11 @@ def regs_next_frame(lanes):
 
 def left_displace(lanes):
     rng = random.Random(31)
-    width, height = 12, 5
+    width, height = 12, 6
     texture = Texture(311, 16 * width, 16 * height)
-    case = Case("left_displace", "Left displaces one or two prefetched windows in blocks 2, 5 and 8 of each band.", lanes)
+    note = ("Left displaces one or two prefetched windows in blocks 2, 5 and 8 of bands 0 to 2, and brings "
+            "two windows back from the reserve in every other block of bands 3 and 4.")
+    case = Case("left_displace", note, lanes)
     ref_base, stride = case.layout.add_picture(texture, 16 * width, 16 * height)
 
     # Per column: (co-located, top, motion), integer pel
@@ -488,6 +490,18 @@ def left_displace(lanes):
             plan.append((far, (6, 6), far))
     bands.append(plan)
 
+    # In every even column, left (0, 4) drops top (-8, 11), top-right
+    # (8, 11) and zero, three early windows held ahead of GMV0 (-30, 0) and
+    # GMV1 (0, -20), which come back from the reserve.
+    plan = [neutral()]
+    for column in range(1, width):
+        if column % 2:
+            plan.append(((0, 4), (8, 11), (0, 4)))
+        else:
+            far = (40, 0) if column < 7 else (-40, 0)
+            plan.append((far, (-8, 11), far))
+    bands.append(plan)
+
     for row, plan in enumerate(bands):
         for column, (_, _, motion) in enumerate(plan):
             case.beats += block_beats(texture, column, row, motion, 0, rng)
@@ -500,6 +514,9 @@ def left_displace(lanes):
         if row == 3:
             case.add(("write", km.GMV0, pack_vector(quarter((12, 0)))),
                      ("write", km.GMV1, pack_vector(quarter((0, 12)))))
+        if row == 4:
+            case.add(("write", km.GMV0, pack_vector(quarter((-30, 0)))),
+                     ("write", km.GMV1, pack_vector(quarter((0, -20)))))
         neighbours = [neighbour(quarter(colocated), quarter(top)) for colocated, top, _ in plan]
         temporals = []
         if row == 2:
