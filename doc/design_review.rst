@@ -181,7 +181,8 @@ Table 2. Findings of the second review
      - None needed. The design captures read data in a ``clk`` register when
        the access is performed and holds it until the request falls. Its
        reset is the handshake's, not ``rst_n``. An assertion now checks that
-       it holds while acknowledged.
+       it holds while acknowledged, and both specifications say where read
+       data is held.
      - Assertion ``a_read_data_held`` of ``kme_reg_bridge`` in every run,
        ``test=reset_reg`` (core reset in each phase of a read)
    * - 16

@@ -176,8 +176,11 @@ Address, direction and write data must stay stable from the rise of
 level through two flops, and the acknowledge returns the same way, so an
 access takes a few cycles of each clock and its latency is not fixed. The
 access is performed in ``clk`` at the edge where the synchronized request is
-first seen high. Read data is captured at that edge and held in a ``clk_reg``
-register.
+first seen high. Read data is captured at that edge in a ``clk`` register,
+which holds it until the request has fallen, across a core reset too. The
+port copies it into a ``clk_reg`` register when the synchronized acknowledge
+rises, so ``reg_rdata`` is one value that the register held when the access
+was performed.
 
 3.2 Reset of the handshake
 --------------------------

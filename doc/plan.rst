@@ -313,8 +313,10 @@ the register bridge.
 The register request crosses into ``clk`` as a level through a two-flop
 ``kme_sync``, and the acknowledge returns the same way. Address and write
 data are held by the protocol and sampled when the synchronized request is
-seen, and read data is held in a ``clk_reg`` register. No other signal
-crosses between the domains.
+seen. Read data is captured in a ``clk`` register when the access is
+performed and held there until the request falls, and the port copies it into
+a ``clk_reg`` register once the synchronized acknowledge arrives. No other
+signal crosses between the domains.
 
 5.2 Resets
 ----------
