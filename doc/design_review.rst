@@ -205,7 +205,7 @@ Table 2. Findings of the second review
      - At W = 20 the last block of a frame adds its left window, 46 requests
        that the interconnect takes one in two cycles. The next frame's first
        band has no top vectors to wait for, and its block 0 copies the new
-       REF_BASE into the search set while about 20 of those requests remain.
+       REF_BASE into the search set while 19 of those requests remain.
        A fetcher that read the search set would send them to the wrong frame.
      - Serious
      - None needed. Selection passes each window's address to the fetcher
