@@ -6,7 +6,10 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-THREADS     ?= 8
+# Placement and routing repeat exactly only at one thread count, so the
+# flow's is fixed. THREADS serves the checks.
+FLOW_THREADS := 8
+THREADS      ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
@@ -29,10 +32,10 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_S
 ORFS = env -u MAKEFLAGS -u MAKELEVEL TMPDIR=/tmp \
        $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-       NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+       NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
 OPENROAD = env PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
-           THREADS=$(THREADS) openroad -no_init -exit
+           THREADS=$(FLOW_THREADS) openroad -no_init -exit
 
 # ----------------------------------------------------------------------------
 # Stage reuse
@@ -164,4 +167,38 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-run
+
+# The sign-off command, then the project's own checks on the final
+# database. Each step runs even when an earlier one fails.
+FINAL_DB   = $(RESULTS)/6_final.odb
+FINAL_SPEF = $(RESULTS)/6_final.spef
+
+signoff-run:
+	signoff run signoff/kyanite_me.toml -j $(THREADS)
+
+SIGNOFF_STEPS = signoff-run check-floorplan xcheck \
+                scan-flush@$(FINAL_DB) slvt-share@$(FINAL_DB) stall-slack@$(FINAL_DB) clock-report@$(FINAL_DB)
+
+signoff: views
+	@passed=0; failed=0; \
+	for entry in $(SIGNOFF_STEPS); do \
+	  step=$${entry%@*}; db=$${entry#*@}; \
+	  echo "=== $$step"; \
+	  if [ "$$db" != "$$entry" ]; then \
+	    args="PLACED_DB=$$db CLOCK_DB=$$db CHECK_SPEF=$(FINAL_SPEF)"; \
+	  else \
+	    args=""; \
+	  fi; \
+	  if $(MAKE) --no-print-directory $$step $$args; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+include flow/backend.mk
 include scripts/checks.mk

@@ -234,74 +234,6 @@ if {[llength $delay_buffers]} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
-# ----------------------------------------------------------------------------
-
-# Leaf nets of the ungated tree: driven by a tree buffer and loaded by
-# register clock pins.
-set leaf_drivers {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  set loads_registers 0
-  foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set loads_registers 1
-      break
-    }
-  }
-  if {$loads_registers && [ungated_clock_net $net]} {
-    lappend leaf_drivers $inst
-  }
-}
-if {![llength $leaf_drivers]} {
-  error "no ungated leaf net found on the clk tree"
-}
-
-# Each bank gets a buffer of its own at its clock pin, driven from the
-# net two levels above the nearest leaf buffer. The bank is then clocked
-# no later than the flops around it, and the balancing below delays it to
-# match them.
-set dbu         [$block getDbUnitsPerMicron]
-set sram_groups {}
-foreach pin $sram_clock_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest   ""
-  set best_dist 0
-  foreach driver $leaf_drivers {
-    lassign [[$driver findITerm Y] getAvgXY] found x y
-    set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $dist < $best_dist} {
-      set nearest   $driver
-      set best_dist $dist
-    }
-  }
-  set source [[$nearest findITerm A] getNet]
-  set parent [net_driver $source]
-  if {$parent ne "NULL" && [string match clkbuf_* [$parent getName]]} {
-    set source [[$parent findITerm A] getNet]
-  }
-  $pin connect $source
-
-  set bank [[$pin getInst] getName]
-  set name [string map {/u_macro "" u_ ""} $bank]
-  insert_buffer \
-    -buffer_cell [[$nearest getMaster] getName] \
-    -load_pins   [get_pins $bank/clk] \
-    -location    [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-    -buffer_name clkbuf_sram_$name \
-    -net_name    clknet_sram_$name
-  set buffer [net_driver [$pin getNet]]
-  dict set sram_groups $bank [list [$buffer findITerm A] [list $pin]]
-  puts [format "%-28s from %s" $bank [$source getName]]
-}
-
-global_connect
-detailed_placement
-
-# ----------------------------------------------------------------------------
 # Balancing by group
 # ----------------------------------------------------------------------------
 
@@ -340,8 +272,11 @@ proc balance {groups target} {
     estimate_parasitics -placement
     set added 0
     dict for {name group} $groups {
-      lassign $group entry sinks
-      set count [expr {int(round(($target - [mean_arrival $sinks]) / $step))}]
+      lassign $group entry sinks offset
+      if {$offset eq ""} {
+        set offset 0.0
+      }
+      set count [expr {int(round(($target - $offset - [mean_arrival $sinks]) / $step))}]
       for {set i 0} {$i < $count} {incr i} {
         lassign [$entry getAvgXY] found x y
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta_pin $entry] \
@@ -358,16 +293,166 @@ proc balance {groups target} {
   }
 }
 
-# The latest register group sets the target. The banks hang below the
-# ungated group's entry, so they are balanced once the registers are.
+# The latest register group sets the target.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target 0.0
 dict for {name group} $groups {
   set target [expr {max($target, [mean_arrival [lindex $group 1]])}]
 }
-balance $groups      $target
+balance $groups $target
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+
+# Leaf nets of the ungated tree: driven by a tree buffer and loaded by
+# register clock pins.
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set loads_registers 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set loads_registers 1
+      break
+    }
+  }
+  if {$loads_registers && [ungated_clock_net $net]} {
+    lappend leaf_drivers $inst
+  }
+}
+if {![llength $leaf_drivers]} {
+  error "no ungated leaf net found on the clk tree"
+}
+
+# Write data into the banks needs about 50 ps of hold, and with the banks
+# clocked with their flops the tree's first build missed it by up to 48 ps
+# on 466 write data pins (ref banks 32 to 48 ps, current banks 29 to 42,
+# projected 14, co-located 32), while the same banks had 57 to 420 ps of
+# setup slack at their inputs and over 200 ps on their outputs. Each bank is
+# therefore clocked early by the offset below, which clears most of its hold
+# buffers and costs only setup slack that it has. The co-located bank's
+# address missed setup by 76 ps, so it keeps no offset.
+set sram_offsets {
+  u_ref_bank_*        50.0
+  u_cur_bank_*        40.0
+  u_projected_bank    30.0
+  u_colocated_bank    0.0
+}
+
+proc sram_offset {bank} {
+  global sram_offsets
+  foreach {pattern offset} $sram_offsets {
+    if {[string match $pattern/u_macro $bank]} {
+      return $offset
+    }
+  }
+  error "no clock offset given for $bank"
+}
+
+# Each bank gets a buffer of its own at its clock pin. Once the register
+# groups are balanced, it is driven from the lowest tree net above the
+# nearest leaf buffer that is early enough for the bank's offset, and a
+# chain of small buffers then delays it to its target.
+# The bank's own buffer drives 25 fF of clock pin and wire. It took 59 ps
+# at FF, and 90 ps is allowed for it at SS, with 35 ps for the shared
+# buffer ahead of it.
+set buffer_delay 125.0
+
+set dbu     [$block getDbUnitsPerMicron]
+set hookups {}
+foreach pin $sram_clock_pins {
+  set bank [[$pin getInst] getName]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest   ""
+  set best_dist 0
+  foreach driver $leaf_drivers {
+    lassign [[$driver findITerm Y] getAvgXY] found x y
+    set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $dist < $best_dist} {
+      set nearest   $driver
+      set best_dist $dist
+    }
+  }
+  set wanted [expr {$target - [sram_offset $bank] - $buffer_delay}]
+  set source [[$nearest findITerm A] getNet]
+  while 1 {
+    set parent [net_driver $source]
+    if {$parent eq "NULL" || ![regexp {^(clkbuf_|clkdly)} [$parent getName]]} {
+      break
+    }
+    if {[get_property [sta_pin [$parent findITerm Y]] arrival_max_rise] <= $wanted} {
+      break
+    }
+    set source [[$parent findITerm A] getNet]
+  }
+  lappend hookups [list $pin $source $nearest]
+}
+
+# The timer's parasitics go stale once the pins move, so they are
+# estimated again before the buffers go in.
+foreach hookup $hookups {
+  lassign $hookup pin source nearest
+  $pin connect $source
+}
+estimate_parasitics -placement
+
+set sram_groups {}
+foreach hookup $hookups {
+  lassign $hookup pin source nearest
+  set bank [[$pin getInst] getName]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set name [string map {/u_macro "" u_ ""} $bank]
+  insert_buffer \
+    -buffer_cell [[$nearest getMaster] getName] \
+    -load_pins   [get_pins $bank/clk] \
+    -location    [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clkbuf_sram_$name \
+    -net_name    clknet_sram_$name
+  set buffer [net_driver [$pin getNet]]
+  dict set sram_groups $bank [list [$buffer findITerm A] [list $pin] [sram_offset $bank]]
+  puts [format "%-28s from %-28s offset %4.1f ps" $bank [$source getName] [sram_offset $bank]]
+}
+
+# Hung straight on the tree, the long wires to the banks loaded its upper
+# nets, and the ungated flops came 15 ps later than balanced. The bank
+# buffers on one tree net therefore share a buffer beside its driver.
+set taps {}
+foreach hookup $hookups {
+  lassign $hookup pin source nearest
+  dict lappend taps [$source getName] [[$pin getInst] getName]
+}
+set index 0
+dict for {net_name banks} $taps {
+  set driver [net_driver [$block findNet $net_name]]
+  lassign [[$driver findITerm Y] getAvgXY] found x y
+  set loads {}
+  foreach bank $banks {
+    lappend loads {*}[sta_pin [lindex [dict get $sram_groups $bank] 0]]
+  }
+  insert_buffer \
+    -buffer_cell BUFx12_ASAP7_75t_SL \
+    -load_pins   $loads \
+    -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_sram_tap$index \
+    -net_name    clknet_sram_tap$index
+  puts [format "banks on %-28s share clkbuf_sram_tap%d: %s" $net_name $index $banks]
+  incr index
+}
+global_connect
+detailed_placement
+
 balance $sram_groups $target
+
+# ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+
+source flow/scan_order.tcl
 
 # ----------------------------------------------------------------------------
 # Legal placement of the tree

@@ -5,7 +5,8 @@ R07 Clock trees and repair at both corners, LANES 9
 Run
 ===
 
-``flow/cts.tcl`` on the placed database of commit cd42f32 (LANES 9, worst
+``make cts`` (``flow/cts.tcl``, included from ``flow/backend.mk``) on the
+placed database of commit cd42f32 (LANES 9, worst
 placed slack -1.5 ps), with the SS and FF Liberty of the LVT, SLVT and RVT
 cells and the typical view of both SRAM macros in one session. The SDC is
 read again once the trees are built, so port budgets count from the mean
@@ -14,7 +15,8 @@ wires on M5. Insertion and skew are the midpoint of early and late arrival
 at every register clock pin at SS (``scripts/clock_report.tcl``). Every
 figure on an SRAM path rests on a typical-only view and is an estimate.
 
-The stage took 8 min 19 s on 5 threads and 1.5 GB.
+The stage took 9 min 36 s on one thread, and a development run of the same
+script 8 min 19 s on five (1.5 GB).
 
 Clock tree
 ==========
@@ -84,13 +86,13 @@ Setup is repaired at SS with no margin, and hold at both corners with
 =====================  ===================  ===================
 Check                  Before repair        After repair
 =====================  ===================  ===================
-Setup, SS              -104.3 ps, -4.15 ns  -7.8 ps, -34.0 ps
+Setup, SS              -104.3 ps, -4.15 ns  -7.8 ps, -34.2 ps
 Hold, FF               -48.0 ps, -30.90 ns  -2.0 ps, -2.0 ps
 Hold, SS               -44.2 ps, -16.20 ns  +15.7 ps
-Setup, FF              +89.4 ps             +122.0 ps
+Setup, FF              +89.4 ps             +124.2 ps
 =====================  ===================  ===================
 
-Setup repair reached +0.2 ps before hold repair. Hold repair inserted 9,801
+Setup repair reached +0.2 ps before hold repair. Hold repair inserted 9,796
 buffers, mostly on scan paths between flops of different groups, and
 legalizing them cost the 7.8 ps of setup above.
 

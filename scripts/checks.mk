@@ -18,5 +18,5 @@ slvt-share:
 	env CHECK_DB=$(PLACED_DB) openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
 
 stall-slack:
-	env CHECK_DB=$(PLACED_DB) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) \
+	env CHECK_DB=$(PLACED_DB) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) \
 	  openroad -no_init -exit scripts/stall_slack.tcl

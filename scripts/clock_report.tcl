@@ -48,7 +48,7 @@ set targets {
 # so the 5% derates do not count as skew. Clock gates are not sinks.
 set report   [open $report_path w]
 set failures {}
-puts $report [format "%-8s %6s %10s %10s %10s %10s %10s" clock sinks "min ps" "mean ps" "max ps" "skew ps" "sram ps"]
+puts $report [format "%-8s %6s %10s %10s %10s %10s %14s" clock sinks "min ps" "mean ps" "max ps" "skew ps" "banks ps"]
 
 dict for {clock target} $targets {
   set arrivals {}
@@ -76,12 +76,20 @@ dict for {clock target} $targets {
     continue
   }
 
-  set low  [tcl::mathfunc::min {*}$arrivals]
+  # The banks are clocked early on purpose (flow/cts.tcl gives each its
+  # offset), so skew counts the flops alone and the banks are listed.
+  set flop_arrivals {}
+  foreach arrival $arrivals {
+    if {[lsearch -exact -real $sram_arrivals $arrival] < 0} {
+      lappend flop_arrivals $arrival
+    }
+  }
+  set low  [tcl::mathfunc::min {*}$flop_arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set skew [expr {$high - $low}]
-  set sram [expr {[llength $sram_arrivals] ? [format "%.1f" [tcl::mathfunc::max {*}$sram_arrivals]] : "-"}]
-  puts $report [format "%-8s %6d %10.1f %10.1f %10.1f %10.1f %10s" \
+  set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+  set skew [expr {[tcl::mathfunc::max {*}$flop_arrivals] - $low}]
+  set sram [expr {[llength $sram_arrivals] ? [format "%.1f-%.1f" [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]] : "-"}]
+  puts $report [format "%-8s %6d %10.1f %10.1f %10.1f %10.1f %14s" \
     $clock [llength $arrivals] $low $mean $high $skew $sram]
 
   if {$high > [dict get $target insertion]} {

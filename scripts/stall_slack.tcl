@@ -21,7 +21,6 @@ source flow/load.tcl
 
 read_db $::env(CHECK_DB)
 source $platform_dir/setRC.tcl
-read_sdc $sdc
 
 # ----------------------------------------------------------------------------
 # Clocks and parasitics
@@ -37,10 +36,23 @@ foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
   }
 }
 if {$clock_mode eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc
+if {$clock_mode eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-estimate_parasitics -placement
+# A routed database is timed on its extracted parasitics.
+if {[info exists ::env(CHECK_SPEF)]} {
+  if {![file exists $::env(CHECK_SPEF)]} {
+    puts "STALL SLACK FAIL: no file $::env(CHECK_SPEF)"
+    exit 1
+  }
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Stall flags

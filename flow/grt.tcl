@@ -1,0 +1,62 @@
+# ============================================================================
+# grt.tcl
+# Global route and repair on routed estimates
+# ============================================================================
+
+source flow/corners.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+read_db $results/4_cts.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set ::clock_tree_built 1
+read_sdc constraints/kyanite_me_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* SDF* ICG* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry the power grid, so signals stop at M7 and the clock
+# trees use M5 to M7.
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# R08 routed globally with 0.25 on M2 and 0.35 on M3, and left M2 and M3
+# 41% used against 1% to 27% above. Its detailed route wrote 12,110 of its
+# first 21,864 violations on M2 and needed over two hours. Both layers are
+# reduced further here, so more wiring climbs to M4 to M7.
+set_global_routing_layer_adjustment M2    0.40
+set_global_routing_layer_adjustment M3    0.50
+set_global_routing_layer_adjustment M4    0.30
+set_global_routing_layer_adjustment M5-M7 0.15
+
+pin_access
+global_route -verbose -congestion_report_file $reports/5_1_grt.congestion.rpt
+
+estimate_parasitics -global_routing
+report_corners $reports/5_1_grt.before_repair.txt
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold  -hold_margin  10 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt.repair_congestion.rpt
+
+repair_antennas -iterations 3
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corners $reports/5_1_grt.timing.txt
+write_db $results/5_1_grt.odb
