@@ -143,7 +143,7 @@ second against the 1.94 million needed.
 3 Second review
 ===============
 
-A second review of the plan, made once the RTL was written, worked four more
+A second review of the plan, made once the RTL was written, worked five more
 cases through it. Each case was then run as a test on the design, with its
 cycle counts reworked for LANES 9. The cases that held for the plan are listed
 in Table 2, in the form of Table 1.
@@ -214,3 +214,20 @@ Table 2. Findings of the second review
        so.
      - ``test=regs_next_frame`` (W = 20, half the requests refused, 19
        requests of the last block left when the search set is copied)
+   * - 18
+     - The plan gives port delays without a clock reference. Against the
+       edge at the ``clk`` pin, 300 ps of insertion, the 440 ps AXI output
+       delay and 27 ps of uncertainty leave 33 ps of the 800 ps for the
+       flop and its output buffer, and inputs with no minimum delay need
+       about 300 ps of hold delay. Against an equally late external clock
+       the block signs off, but the chip works only if it clocks its
+       neighbouring registers that late, which the plan never told
+       integration.
+     - Moderate
+     - The constraints already count every port delay from the mean clock
+       arrival at the block's registers at each corner. The interface
+       specification now states that reference, gives the routed block's
+       mean arrival at SS and FF, and makes matching it a condition of
+       integration.
+     - Sign-off ``clocks`` (registers at ports near their mean arrival) and
+       ``sdc`` (port budgets), run ARRIVAL_RUN

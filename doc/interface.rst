@@ -88,17 +88,35 @@ Interface         Edge   External delay
 clocks, resets    south  none
 ================  =====  ==================
 
+Each external delay counts from the clock edge as it arrives at the block's
+registers, not from the edge at the clock pin. The constraints take the mean
+arrival over the registers of each clock, at each corner, as the reference of
+every port of that clock. The chip must therefore clock the registers on the
+far side of each port with the same latency at each corner, within the skew
+that its own budget allows. Clocked from the pin instead, every port would
+lose the block's insertion delay from its budget. The arrivals of the routed
+block are given in Table 3.
+
+Table 3. Mean clock arrival at the registers (run ARRIVAL_RUN)
+
+=========  ===========  ===========
+Clock      SS           FF
+=========  ===========  ===========
+``clk``    CLK_SS       CLK_FF
+``clk_reg`` REG_SS      REG_FF
+=========  ===========  ===========
+
 2 Registers
 ===========
 
 2.1 Register map
 ----------------
 
-The registers are listed in Table 3. Addresses are byte addresses, and every
+The registers are listed in Table 4. Addresses are byte addresses, and every
 register is 32 bits wide. Unused bits and unmapped addresses read 0. Writes to
 them, and to read-only fields, are ignored.
 
-Table 3. Registers
+Table 4. Registers
 
 ====  ===========  =======  ========  ===========  =============================================
 Addr  Name         Bits     Access    Reset        Description
@@ -198,9 +216,9 @@ The core half of the handshake belongs to the register port. It is reset by
 A band is one row of WIDTH blocks (W below). Its seeds are neighbour records in
 column order and any number of temporal records, interleaved in any order,
 with ``seed_last`` set on the last record of the band. The record formats are
-given in Table 4. Vectors are 16-bit two's complement in quarter pel.
+given in Table 5. Vectors are 16-bit two's complement in quarter pel.
 
-Table 4. Seed records
+Table 5. Seed records
 
 ==============  ===========  ===================================
 Record          Bits         Field
@@ -246,9 +264,9 @@ never processed.
 -----------
 
 One result leaves for every block, in block order. The format is given in
-Table 5.
+Table 6.
 
-Table 5. Result record
+Table 6. Result record
 
 ========  =============================================================
 Bits      Field
@@ -257,16 +275,16 @@ Bits      Field
 [31:16]   y of the best vector
 [47:32]   SAD of the best vector, unsigned (at most 65,280)
 [55:48]   block column
-[58:56]   kind of the winning candidate (Table 6)
+[58:56]   kind of the winning candidate (Table 7)
 [61:59]   number of candidates searched, 1 to 4
 [62]      read error: a window of this block held an error beat
 [63]      0
 ========  =============================================================
 
-The candidate kinds are coded as in Table 6. The order of the table is the
+The candidate kinds are coded as in Table 7. The order of the table is the
 order of selection.
 
-Table 6. Candidate kinds
+Table 7. Candidate kinds
 
 ====  =============================================
 Code  Candidate
@@ -368,10 +386,10 @@ to the fetcher.
 6.1 Outcomes
 ------------
 
-Table 7 gives the outcome wherever two requests can meet on one address or
+Table 8 gives the outcome wherever two requests can meet on one address or
 resource, and states where the order is free.
 
-Table 7. Requests that meet
+Table 8. Requests that meet
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +448,9 @@ Table 7. Requests that meet
 ``rst_n`` is sampled by a two-flop synchronizer at every rising edge of
 ``clk``. Let edge A be the first edge that samples it low and edge B the first
 that samples it high again. The synchronized reset is asserted from edge A+1
-to edge B+1, and the exact cycles are given in Table 8.
+to edge B+1, and the exact cycles are given in Table 9.
 
-Table 8. Core reset timing
+Table 9. Core reset timing
 
 =========================================  ===================================
 Event                                      Edge
@@ -490,9 +508,9 @@ core half. A register port reset alone has these effects.
 7.4 Each reset alone
 --------------------
 
-The effect of each reset alone is summarized in Table 9.
+The effect of each reset alone is summarized in Table 10.
 
-Table 9. Resets
+Table 10. Resets
 
 .. list-table::
    :header-rows: 1

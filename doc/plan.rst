@@ -84,7 +84,7 @@ the right of its source.
 -------------
 
 The candidates of block x are taken in the order of the interface
-specification, Table 6, and absent ones are skipped.
+specification, Table 7, and absent ones are skipped.
 
 * Co-located and top come from neighbour record x. Either is absent when its
   x is 0x8000 or when column x is absent.
@@ -138,7 +138,7 @@ y signed. This is a total order, and search ranges do not overlap, so the
 result does not depend on the order in which candidates are searched. The
 result record carries the vector, its SAD, the block column, the kind of the
 winning candidate, the number of candidates searched and the read error flag
-(interface specification, Table 5).
+(interface specification, Table 6).
 
 3 Memories
 ==========
@@ -303,12 +303,31 @@ func     800 ps          5 ns            Functional operation
 shift    10 ns           10 ns           Scan shift
 =======  ==============  ==============  ============================
 
-``clk`` reaches about 7,000 flops (estimate), the eight macros and the clock
-gates. The tree is driven from the pin at the centre of the south edge and
+``clk`` reaches about 10,400 flops, the eight macros and 262 clock gates,
+the larger gates being split by region so that none drives more than 48
+flops. The tree is driven from the pin at the centre of the south edge and
 routed on M5 and above. The SRAM clock pins are taken off the macro tree and
 hung on the register tree. The targets are 300 ps of insertion delay and
-30 ps of skew at the slow corner. ``clk_reg`` reaches only the port side of
-the register bridge.
+30 ps of skew at the slow corner, with skew taken over the flops.
+``clk_reg`` reaches only the port side of the register bridge.
+
+The banks are clocked early on purpose, because their write data needs
+50 ps of hold and their inputs and outputs have setup slack to spare. The
+offsets from the flops' arrival are given in Table 6.
+
+Table 6. Bank clock offsets
+
+======================  ==========  ==========================================
+Bank                    Offset      Limit
+======================  ==========  ==========================================
+``u_ref_bank_*``        50 ps       write data hold, 250 ps of input setup
+``u_cur_bank_*``        40 ps       address setup, 57 ps before the offset
+``u_projected_bank``    30 ps       write data hold
+``u_colocated_bank``    0 ps        address setup, missed before repair
+======================  ==========  ==========================================
+
+Port delays count from the mean clock arrival at the registers, as the
+interface specification, section 1.2, states.
 
 The register request crosses into ``clk`` as a level through a two-flop
 ``kme_sync``, and the acknowledge returns the same way. Address and write
@@ -370,9 +389,9 @@ freeze.
 6.2 Pins
 --------
 
-The pins are placed by edge as given in Table 6.
+The pins are placed by edge as given in Table 7.
 
-Table 6. Pin edges
+Table 7. Pin edges
 
 =======  =====  ======  ======================================================
 Edge     Pins   Layer   Interfaces
@@ -437,9 +456,9 @@ eight. Cells are LVT, with SLVT used for repair on at most 32% of cells.
 
 The effective period at the slow corner is about 730 ps, from 800 ps less
 27 ps of uncertainty with 5% derating. The planned stage delays are given in
-Table 7, and each leaves margin.
+Table 8, and each leaves margin.
 
-Table 7. Stage budgets at SS
+Table 8. Stage budgets at SS
 
 =============================================================  =========
 Path                                                           Planned
@@ -464,10 +483,10 @@ The first cell estimates of the units totalled about 33,000 at LANES 8,
 below the 48,000 of the requirements, so the count of the trial synthesis
 decided LANES. The trial synthesis (ORFS Yosys, LVT, SS corner, before scan
 and buffering) gave 46,523 cells at LANES 8 and 49,109 at LANES 9. LANES 9 is
-nearer 48,000 and is the design's setting. Table 8 gives the plan's estimate
+nearer 48,000 and is the design's setting. Table 9 gives the plan's estimate
 and the trial count of each unit at LANES 9.
 
-Table 8. Cells of the units
+Table 9. Cells of the units
 
 ===================  ================================================  ========  =========
 Module               Function                                          Estimate  LANES 9
@@ -518,10 +537,10 @@ only. Its unit tests run with ``python3 -m unittest discover -s model``.
 ``model/gen_cases.py`` writes the test cases into ``tests/cases/<case>/`` from
 fixed seeds, and every generated file says so in its first line. LANES is
 read from ``rtl/kyanite_me.sv``, so the cases must be generated again when
-LANES changes. The case files are listed in Table 9. All are readable with
+LANES changes. The case files are listed in Table 10. All are readable with
 ``$readmemh``, one word a line, with a comment only on the first line.
 
-Table 9. Case files
+Table 10. Case files
 
 ==============  ======  ============================================================
 File            Width   Content
@@ -529,7 +548,7 @@ File            Width   Content
 ``meta.hex``    32      memory base, memory words, ops, current beats, results, LANES
 ``mem.hex``     256     word i at base + 32i, byte k in bits [8k+7:8k]
 ``err.hex``     1       1 where the AXI model answers the word with SLVERR
-``ops.hex``     96      ops, in order (Table 10)
+``ops.hex``     96      ops, in order (Table 11)
 ``cur.hex``     128     current beats in stream order
 ``expect.hex``  64      expected results in order
 ``reads.hex``   50      AXI words of each block: [49:48] group, [47:32] block, [31:0] address
@@ -542,10 +561,10 @@ free.
 
 An address outside the memory image is a testbench error, because the design
 must never request it. The ops are run in order on one thread, and the
-current beats are sent on their own thread. The ops are coded as in Table 10,
+current beats are sent on their own thread. The ops are coded as in Table 11,
 with the opcode in bits [95:88].
 
-Table 10. Ops
+Table 11. Ops
 
 ======  ======================  ==================================================
 Code    Op                      Fields
@@ -563,9 +582,9 @@ Code    Op                      Fields
 The testbench ``kyanite_me_tb`` is written from this specification and the
 interface specification, and checks every result bit for bit against
 ``expect.hex``. Its runs take under 40 seconds together. The runs and their
-cases are given in Table 11.
+cases are given in Table 12.
 
-Table 11. Testbench runs
+Table 12. Testbench runs
 
 .. list-table::
    :header-rows: 1

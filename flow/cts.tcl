@@ -234,6 +234,43 @@ if {[llength $delay_buffers]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates beside their subtrees
+# ----------------------------------------------------------------------------
+
+# The builder places each gated subtree's first buffer at the centre of its
+# flops, wherever the gate stands. One ICGx1 was left 12 fF of wire from
+# its buffer, and its 29 flops came 50 ps after every other group. Each
+# gate now moves to the centre of the pins that it drives.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  if {!$loads} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation \
+    [expr {int($sum_x / $loads - [$master getWidth] / 2)}] \
+    [expr {int($sum_y / $loads - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "clock gates moved to their subtrees: $moved"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Balancing by group
 # ----------------------------------------------------------------------------
 
@@ -301,6 +338,70 @@ dict for {name group} $groups {
   set target [expr {max($target, [mean_arrival [lindex $group 1]])}]
 }
 balance $groups $target
+
+# The ungated flops spread over the whole die, and their leaves still
+# arrived from 285 to 334 ps once their group's mean was balanced. Each
+# leaf of the ungated tree is then balanced on its own, together with the
+# gated groups, to the latest leaf.
+set leaf_groups {}
+set mixed       {}
+set pending     [list [[$split findITerm Y] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set flops {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend flops $iterm
+    } elseif {[string match BUF* $master]} {
+      lappend pending [[$inst findITerm Y] getNet]
+      incr buffers
+    }
+  }
+
+  # A delay ahead of a net that also drives buffers would delay the
+  # leaves below it twice, so the flops of such a net get a buffer of
+  # their own first.
+  set driver [net_driver $net]
+  if {[llength $flops] && $driver ne "NULL"} {
+    if {$buffers} {
+      lappend mixed $flops
+    } else {
+      dict set leaf_groups [$driver getName] [list [$driver findITerm A] $flops]
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach flops $mixed {
+  set pins {}
+  foreach iterm $flops {
+    lappend pins {*}[sta_pin $iterm]
+  }
+  lassign [[lindex $flops 0] getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_flops -net_name clknet_flops
+  set driver [net_driver [[lindex $flops 0] getNet]]
+  dict set leaf_groups [$driver getName] [list [$driver findITerm A] $flops]
+}
+puts "ungated nets with flops and buffers: [llength $mixed]"
+detailed_placement
+estimate_parasitics -placement
+set leaf_target $target
+dict for {name group} $leaf_groups {
+  set leaf_target [expr {max($leaf_target, [mean_arrival [lindex $group 1]])}]
+}
+puts [format "ungated leaves: %d, latest %.1f ps" [dict size $leaf_groups] $leaf_target]
+set target $leaf_target
+balance [dict merge [dict remove $groups registers] $leaf_groups] $target
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree

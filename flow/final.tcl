@@ -51,3 +51,17 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap f
   > $reports/6_final.setup_paths.txt
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $reports/6_final.hold_paths.txt
+
+# ----------------------------------------------------------------------------
+# Clock arrival at the registers
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, which
+# the chip must match at each corner on the far side of every port.
+set report [open $reports/6_final.clock_arrival.txt w]
+foreach clock {clk clk_reg} {
+  foreach corner {ss ff} {
+    puts $report [format "%-8s %-3s %8.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+close $report
