@@ -175,7 +175,7 @@ ci:
 
 # The sign-off command, then the project's own checks on the final
 # database. Each step runs even when an earlier one fails.
-FINAL_DB   = $(RESULTS)/6_final.odb
+FINAL_DB   = $(RESULTS)/6_2_eco.odb
 FINAL_SPEF = $(RESULTS)/6_final.spef
 
 signoff-run:

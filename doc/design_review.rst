@@ -230,4 +230,4 @@ Table 2. Findings of the second review
        mean arrival at SS and FF, and makes matching it a condition of
        integration.
      - Sign-off ``clocks`` (registers at ports near their mean arrival) and
-       ``sdc`` (port budgets), run ARRIVAL_RUN
+       ``sdc`` (port budgets), run R12

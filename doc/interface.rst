@@ -97,14 +97,14 @@ that its own budget allows. Clocked from the pin instead, every port would
 lose the block's insertion delay from its budget. The arrivals of the routed
 block are given in Table 3.
 
-Table 3. Mean clock arrival at the registers (run ARRIVAL_RUN)
+Table 3. Mean clock arrival at the registers (run R11)
 
-=========  ===========  ===========
-Clock      SS           FF
-=========  ===========  ===========
-``clk``    CLK_SS       CLK_FF
-``clk_reg`` REG_SS      REG_FF
-=========  ===========  ===========
+===========  ===========  ===========
+Clock        SS           FF
+===========  ===========  ===========
+``clk``      308.0 ps     187.2 ps
+``clk_reg``  51.8 ps      32.6 ps
+===========  ===========  ===========
 
 2 Registers
 ===========

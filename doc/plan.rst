@@ -483,35 +483,38 @@ The first cell estimates of the units totalled about 33,000 at LANES 8,
 below the 48,000 of the requirements, so the count of the trial synthesis
 decided LANES. The trial synthesis (ORFS Yosys, LVT, SS corner, before scan
 and buffering) gave 46,523 cells at LANES 8 and 49,109 at LANES 9. LANES 9 is
-nearer 48,000 and is the design's setting. Table 9 gives the plan's estimate
-and the trial count of each unit at LANES 9.
+nearer 48,000 and is the design's setting. Table 9 gives the plan's estimate,
+the trial count of each unit at LANES 9 (run R01) and the count of the frozen
+RTL (run R10, commit 4916742).
 
 Table 9. Cells of the units
 
-===================  ================================================  ========  =========
-Module               Function                                          Estimate  LANES 9
-===================  ================================================  ========  =========
-``kme_reg_bridge``   Register port side in clk_reg, level handshake    300       532
-``kme_regs``         Registers, two shadow sets, status, counters      1,800     2,051
-``kme_project``      Seed intake, two 13x16 multipliers, landing,      3,500     6,196
+===================  ================================================  ========  =========  =========
+Module               Function                                          Estimate  Trial      Frozen
+===================  ================================================  ========  =========  =========
+``kme_reg_bridge``   Register port side in clk_reg, level handshake    300       532        532
+``kme_regs``         Registers, two shadow sets, status, counters      1,800     2,051      2,051
+``kme_project``      Seed intake, two 13x16 multipliers, landing,      3,500     6,196      7,197
                      projected bank update with write bypass
-``kme_select``       Candidate list, rounding, clamping, overlap,      3,000     7,941
-                     early and final sets
-``kme_fetch``        Slots, AXI requests, held and dropped beats,      2,500     5,897
+``kme_select``       Candidate list, rounding, clamping, overlap,      3,000     7,941      7,851
+                     early and final sets, reserve
+``kme_fetch``        Slots, AXI requests, held and dropped beats,      2,500     5,897      6,260
                      row merge, bank writes, HALT and IDLE
-``kme_cur_intake``   Current block slots and row writes                700       397
-``kme_sad_array``    Skid, alignment, lanes, adder trees,              17,500    21,576
+``kme_cur_intake``   Current block slots and row writes                700       397        397
+``kme_sad_array``    Skid, alignment, lanes, adder trees,              17,500    21,576     21,610
                      accumulators
-``kme_result``       Minimum over lanes, tie-break, output queue       2,000     3,650
-``kme_seq``          Block and candidate sequencer, stall              1,500     699
-Top level            Synchronizers, bank port multiplexers, wrappers             170
-Total                                                                  32,800    49,109
-===================  ================================================  ========  =========
+``kme_result``       Minimum over lanes, tie-break, output queue       2,000     3,650      3,692
+``kme_seq``          Block and candidate sequencer, stall              1,500     699        700
+Top level            Synchronizers, bank port multiplexers, wrappers             170        172
+Total                                                                  32,800    49,109     50,462
+===================  ================================================  ========  =========  =========
 
 The projection, selection and fetch units came out two to three times their
 estimates, and the sequencer and current intake below theirs. The total at
 LANES 9 lies 2% above the 48,000 of the requirements, so the planned size of
-the block is taken as the trial count, about 49,000 cells.
+the block is taken as the trial count, about 49,000 cells. The frozen RTL,
+with the projection multipliers split over two stages and the selection
+reserve, synthesizes to 50,462 cells (run R10).
 
 Standard cells take about 5,800 um2 (estimate), of which scan flops are
 about 2,500 um2, and the macros 4,936 um2.

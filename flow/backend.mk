@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: cts grt droute route gds
+.PHONY: cts grt droute route eco gds
 
 cts: place
 	$(call stage,4_cts,$(RESULTS)/4_cts.odb,$(RESULTS)/3_3_place.odb flow/cts.tcl flow/scan_order.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
@@ -28,8 +28,8 @@ route: droute
 	$(call stage,6_final,$(RESULTS)/6_final.odb,$(RESULTS)/5_2_route.odb flow/final.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
 	  $(OPENROAD) flow/final.tcl)
 
-gds: route
-	$(call stage,6_final_gds,$(RESULTS)/6_final.gds,$(RESULTS)/6_final.odb flow/gds.tcl,\
+gds: eco
+	$(call stage,6_2_eco_gds,$(RESULTS)/6_2_eco.gds,$(RESULTS)/6_2_eco.odb flow/gds.tcl,\
 	  env OBJECTS_DIR=$(OBJECTS) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/gds.tcl)
 
 # ----------------------------------------------------------------------------
@@ -40,7 +40,7 @@ gds: route
 
 # Insertion and skew at SS, on the routed database unless CLOCK_DB names
 # another. Fails when a target is missed.
-CLOCK_DB ?= $(RESULTS)/6_final.odb
+CLOCK_DB ?= $(RESULTS)/6_2_eco.odb
 
 clock-report:
 	@mkdir -p $(REPORTS)
@@ -48,7 +48,7 @@ clock-report:
 	  $(OPENROAD) scripts/clock_report.tcl
 
 routed-image: gds
-	$(PYTHON_EXE) scripts/routed_image.py $(RESULTS)/6_final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp runs/routed.png
+	$(PYTHON_EXE) scripts/routed_image.py $(RESULTS)/6_2_eco.gds $(PLATFORM_DIR)/KLayout/asap7.lyp runs/r11_routed.png
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -61,7 +61,17 @@ VIEWS = build/views
 .PHONY: views
 
 views: gds
-	$(call stage,7_views_ss,$(VIEWS)/kyanite_me_ss.lib,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds flow/views.tcl constraints/kyanite_me_func.sdc,\
+	$(call stage,7_views_ss,$(VIEWS)/kyanite_me_ss.lib,$(RESULTS)/6_2_eco.odb $(RESULTS)/6_2_eco.gds flow/views.tcl constraints/kyanite_me_func.sdc,\
 	  env VIEWS_DIR=$(VIEWS) VIEW_CORNER=ss PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) THREADS=$(FLOW_THREADS) openroad -no_init -exit flow/views.tcl)
-	$(call stage,7_views_ff,$(VIEWS)/kyanite_me_ff.lib,$(RESULTS)/6_final.odb flow/views.tcl constraints/kyanite_me_func.sdc,\
+	$(call stage,7_views_ff,$(VIEWS)/kyanite_me_ff.lib,$(RESULTS)/6_2_eco.odb flow/views.tcl constraints/kyanite_me_func.sdc,\
 	  env VIEWS_DIR=$(VIEWS) VIEW_CORNER=ff PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) THREADS=$(FLOW_THREADS) openroad -no_init -exit flow/views.tcl)
+
+# ----------------------------------------------------------------------------
+# Threshold swaps on the routed database
+# ----------------------------------------------------------------------------
+
+.PHONY: eco
+
+eco: route
+	$(call stage,6_2_eco,$(RESULTS)/6_2_eco.odb,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
+	  $(OPENROAD) flow/eco.tcl)

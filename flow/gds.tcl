@@ -1,6 +1,6 @@
 # ============================================================================
 # gds.tcl
-# GDS stream of the final database with KLayout
+# GDS stream of the database after the ECO
 # ============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
@@ -10,7 +10,7 @@ set objects      $::env(OBJECTS_DIR)
 
 file mkdir $objects
 
-read_db $results/6_final.odb
+read_db $results/6_2_eco.odb
 
 # ----------------------------------------------------------------------------
 # DEF beside the layer file
@@ -19,7 +19,7 @@ read_db $results/6_final.odb
 # The layer file names its LEFs relative to the DEF's folder. A DEF read
 # from anywhere else loses its vias with only a warning, so both are
 # written to one run-time folder.
-set def $objects/6_final.def
+set def $objects/6_2_eco.def
 write_def $def
 
 set lefs [list \
@@ -57,7 +57,7 @@ exec klayout -zz \
   -rd in_def=$def \
   -rd in_files=[join $cell_gds " "] \
   -rd seal_file= \
-  -rd out_file=$results/6_final.gds \
+  -rd out_file=$results/6_2_eco.gds \
   -rd tech_file=$objects/klayout.lyt \
   -rd layer_map= \
   -r $objects/def2stream.py \

@@ -31,7 +31,7 @@ foreach vt {LVT SLVT RVT} {
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
 
-read_db $results/6_final.odb
+read_db $results/6_2_eco.odb
 read_spef $results/6_final.spef
 
 # ----------------------------------------------------------------------------
@@ -73,5 +73,5 @@ if {$corner eq "ss"} {
   write_verilog $views/kyanite_me.v
   write_sdc -no_timestamp $views/kyanite_me.sdc
   file copy -force $results/6_final.spef $views/kyanite_me.spef
-  file copy -force $results/6_final.gds  $views/kyanite_me.gds
+  file copy -force $results/6_2_eco.gds  $views/kyanite_me.gds
 }

@@ -74,6 +74,39 @@ groups take a clock gate and two tree levels beyond the ungated flops, so
 the ungated group carries six delay buffers, and the balance steps are one
 BUFx2 (about 20 ps at SS) wide.
 
+Routing
+=======
+
+The database went on to ``make grt`` and ``make droute``. Global route,
+with M2 reduced by 0.40, M3 by 0.50, M4 by 0.30 and M5 to M7 by 0.15, left
+no overflow. Use of each layer is given below, as a share of the reduced
+capacity.
+
+=====  ===========  ========  =========
+Layer  Direction    Usage     Overflow
+=====  ===========  ========  =========
+M2     horizontal   45.0%     0
+M3     vertical     45.1%     0
+M4     horizontal   33.1%     0
+M5     vertical     17.1%     0
+M6     horizontal   19.1%     0
+M7     vertical     1.0%      0
+=====  ===========  ========  =========
+
+Repair on the global routes added 177 buffers for slew and capacitance, 90
+for setup and 233 for hold, and left setup at -1.7 ps (TNS -5.1 ps) and
+hold at +10.0 ps. The detailed router's first pass took 25 min 41 s and
+left 19,801 violations (R08: 21,864), again most of them on M2 and M3::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4
+  Metal Spacing       36    416      0   1567      0    279
+  Recheck             21   4123      0   2674      0    782
+  Short                0   1410     36    306     23    234
+  eolKeepOut           0   4212      0    420      0    589
+
+Its second pass stood at 14,369 when the run was stopped, to give the
+machine to R10, which carries the RTL of the second design review.
+
 Not checked
 ===========
 

@@ -7,21 +7,32 @@ reached. Slack is setup at SS in functional mode (ideal clocks before the
 tree), and area is the standard-cell area after the stage. A dash marks a
 figure that the stage does not give.
 
-======  ==========  ===================  ==========  =========  ======  ========  =====  ===========
-Run     Commit      Stage reached        WNS (ps)    TNS (ps)   Hold    Overflow  DRC    Area (um2)
-======  ==========  ===================  ==========  =========  ======  ========  =====  ===========
-R01     9d0fc37     synthesis, LANES 8   --          --         --      --        --     11,374
-R01     2a8233a     synthesis, LANES 9   --          --         --      --        --     11,796
-R02     2a8233a     bench, mutants       --          --         --      --        --     --
-R04     9d0fc37     placement, LANES 8   -86.3       -24,506    --      --        --     --
-R04     d01b938     placement, LANES 9   -120.0      -8,810     --      0         --     8,016
-R03     5b57d33     placement            -36.1       -670       --      0         --     8,022
-R05     eb44a41     placement            -76.1       -893       --      0         --     8,047
-R06     cd42f32     placement            -1.5        -1.5       --      0         --     8,150
-R07     cd42f32     clock tree, repair   -7.8        -34.0      -2.0    --        --     --
-======  ==========  ===================  ==========  =========  ======  ========  =====  ===========
+======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
+Run     Commit      Stage reached        WNS (ps)    TNS (ps)   Hold    Overflow  DRC     Area (um2)
+======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
+R01     9d0fc37     synthesis, LANES 8   --          --         --      --        --      11,374
+R01     2a8233a     synthesis, LANES 9   --          --         --      --        --      11,796
+R02     2a8233a     bench, mutants       --          --         --      --        --      --
+R04     9d0fc37     placement, LANES 8   -86.3       -24,506    --      --        --      --
+R04     d01b938     placement, LANES 9   -120.0      -8,810     --      0         --      8,016
+R03     5b57d33     placement            -36.1       -670       --      0         --      8,022
+R05     eb44a41     placement            -76.1       -893       --      0         --      8,047
+R06     cd42f32     placement            -1.5        -1.5       --      0         --      8,150
+R07     cd42f32     clock tree, repair   -7.8        -34.0      -2.0    --        --      --
+R08     cd42f32     detailed route       --          --         +9.4    0         21,864  --
+R09     9efe19b     clock tree, repair   -1.1        -5.8       +8.8    --        --      --
+R09     9efe19b     global route         -1.7        -5.1       +10.0   0         --      --
+R10     4916742     clock tree, repair   -0.6        -1.8       +8.3    --        --      --
+R11     4916742     detailed route       -6.8        -21.1      +1.8    0         1       8,942
+R11     4916742     ECO, GDS, views      +3.8        0          +1.8    0         1       8,942
+R12     4916742     sign-off             +3.8        0          +1.8    0         1       8,942
+======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests.
-R07 ran the clock tree stage (``flow/cts.tcl``) on R06's database with
-estimated parasitics; its hold figure is the worst at FF. The stage is not
-yet part of ``make``, and routing has not been reached.
+Hold is the worst at FF. Up to R10 slack rests on estimated parasitics,
+after the tree with propagated clocks, and from R11 on extracted ones. The
+DRC column counts router markers, and R12's deck found 202 more (M6.W.2). R08's DRC figure is the detailed
+router's count after its first pass, where the run was stopped. R09's
+detailed route was stopped in its second pass to give the machine to R10,
+which carries the RTL of the second design review and was taken on to
+sign-off.

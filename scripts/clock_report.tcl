@@ -20,8 +20,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  # The timer sees extracted parasitics only once they are read back.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $report_path].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

@@ -18,11 +18,30 @@ view = lay.LayoutView()
 view.load_layout(gds_path)
 view.load_layer_props(layer_props)
 view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+
+# Solid colours by layer, upper layers drawn over lower ones, so that the
+# long east-west and north-south runs stand out over the dense M2 and M3.
+COLOURS = {
+    20: 0x9ecae1,
+    30: 0xfdae6b,
+    40: 0x74c476,
+    50: 0xe6550d,
+    60: 0x756bb1,
+    70: 0xd62728,
+    235: 0x000000,
+}
 
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
-    node.visible = node.source_layer in SHOWN and node.source_datatype == 0
+    number = node.source_layer
+    node.visible = number in SHOWN and node.source_datatype == 0
+    if node.visible:
+        node.fill_color = COLOURS[number]
+        node.frame_color = COLOURS[number]
+        node.dither_pattern = 1 if number == 235 else 0
+        node.transparent = False
     layer.next()
 
 view.max_hier()

@@ -8,8 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/kyanite_me/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/kyanite_me/base/6_final.odb"
-gds   = "build/flow/results/asap7/kyanite_me/base/6_final.gds"
+odb   = "build/flow/results/asap7/kyanite_me/base/6_2_eco.odb"
+gds   = "build/flow/results/asap7/kyanite_me/base/6_2_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -121,3 +121,19 @@ reason = "result vectors are whole pixels in quarter-pel units, and bit 63 is re
 what   = "unread_input"
 names  = ["axi_rlast", "axi_rresp[0]"]
 reason = "every burst is one beat, and only rresp bit 1 marks an error"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 1.6:1 at 56.02% starting utilization.
+
+[[goal]]
+figure = "die_width_um"
+min    = 194.50
+max    = 194.51
+
+[[goal]]
+figure = "die_height_um"
+min    = 121.49
+max    = 121.51

@@ -1,7 +1,7 @@
 # Kyanite-ME
 
 Kyanite-ME is the temporal-predictor motion search engine of a multi-stream
-video encoder: one flat ASAP7 block at 1.25 GHz with about 49,000 standard
+video encoder: one flat ASAP7 block at 1.25 GHz with about 50,000 standard
 cells (LANES 9) and eight SRAM macros. For each 16x16 luma block it projects
 previous-frame vectors, selects up to four search windows from eight seed
 candidates, fetches them over a 256-bit AXI4 read port, searches 72 integer
@@ -9,47 +9,63 @@ positions around each with a nine-lane SAD array, and sends the best vector
 and its cost. One engine keeps up with one 2160p60 stream at one block every
 640 cycles.
 
-![Placed layout](runs/r06_placement.png)
+![Routed layout](runs/r11_routed.png)
 
-The picture shows the placed design of run R06 (`runs/r06_placement.rst`),
-194.2 x 121.2 um. The four reference banks stand under the AXI strip at the
-north edge, the current banks on the west edge, and the co-located and
-projected field banks at the south edge. The SAD array (green) wraps the
-reference banks, fetch (red) takes the AXI strip, and result (blue),
-selection (purple), projection (teal) and the registers (brown) fill the
-south and east.
+The picture shows the routed design of run R11 (`runs/r11_routing.rst`),
+194.5 x 121.5 um, with the signal layers M2 to M7. The four reference banks
+stand under the AXI strip at the north edge, the current banks on the west
+edge, and the co-located and projected field banks at the south edge. The
+power straps on M8 and M9 are left out of the picture.
 
 ## Status
 
-The design is not signed off. It is placed at full size, and a first clock
-tree has been built on the placed database; routing, GDS and the full
-sign-off run are the next steps. The table gives the
-requirements' targets against the measured results and the run that measured
-each.
+The design is not signed off. It is routed at full size, and the full
+`signoff run` of run R12 ends in SIGNOFF @VERDICT@, with the open items listed in
+`signoff/pending`. The table gives the requirements' targets against the
+measured results, all from the routed database of commit 4916742 unless the
+run says otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the reference model | every bench run passes | 12 of 12 pass | `make bench` at cd42f32 |
-| Throughput, `bench_cycles_per_block` | at most 640 | 528 | bench `test=workload` |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95% | R02, again at cd42f32 |
-| Coverage, lines / branches | 90% / 90% | 99.66% / 98.84% | `make bench` at cd42f32 |
-| Cells | about 48,000, LANES 6 to 10 | 49,109 at LANES 9 (first synthesis) | R01 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps | -1.5 ps at placement, ideal clocks | R06 |
-| Hold at FF, 8 ps | met | -2.0 ps after the tree, estimated parasitics | R07 |
-| Outline | 1.6:1 at 56% starting utilization | 194.2 x 121.2 um, 56.06% | R06 |
-| Stall fanout (requirement 6) | positive slack | +100.1 ps (+342.9 ps to the clock gates) | R06 |
-| SLVT share | at most 32% of cells | 0.3% | R06 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | placed only, 0 global-route overflow | R06 |
-| Clock tree insertion / skew at SS | 300 ps / 30 ps | 348 ps latest, 49.6 ps skew; setup -7.8 ps after repair | R07 |
-| Static IR drop | 3% per rail | not run by sign-off; placement estimate VDD 2.10%, VSS 3.59% | R06 |
-| Full sign-off run | SIGNOFF PASS | not run | |
+| Function, bit-exact against the reference model | every bench run passes | 16 of 16 bench items pass on the RTL, and on the synthesized and final netlists (gatesim) | R12 |
+| Throughput, `bench_cycles_per_block` | at most 640 | 525 | R12, `test=workload` |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% | R12 |
+| Coverage, lines / branches | 90% / 90% | 99.66% / 98.85% | R12, and in CI |
+| Cells | about 48,000, LANES 6 to 10 | 50,454 synthesized at LANES 9, 58,882 placed | R12 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps | +3.8 ps after the ECO (-6.8 ps routed) | R11, R12 |
+| Hold at FF, 8 ps | met | +1.8 ps | R12 |
+| Outline | 1.6:1 at 56% starting utilization | 194.508 x 121.500 um, 56.02% | R10 |
+| Stall fanout (requirement 6) | slack not negative | +60.5 ps (+221.8 ps to the clock gates) | R13 |
+| SLVT share | at most 32% of cells | 4.62% | R13 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, none above M7 | R12 |
+| Clock insertion / skew at SS | 300 ps / 30 ps | 332.5 ps latest, 48.6 ps skew (missed) | R11, R13 |
+| Static IR drop | 3% per rail | VDD 2.63%, VSS 2.72% at 82.9 mW (workload, TT) | R12 |
+| DRC and LVS | no class of error beyond a stock block's | 202 M6.W.2 markers and 1 router marker (missed); LVS passes | R12 |
+| Full sign-off run | SIGNOFF PASS | @VERDICT@ | R12 |
 
-Open items: the clock tree stage (`flow/cts.tcl`, R07) misses its insertion
-and skew targets and is not yet part of `make`; routing, GDS, the hand-off
-views and the full `signoff run` are still to come. The
-placement's drop estimate for VSS lies above 3% at an assumed activity and
-is to be judged by sign-off on the workload. Two mutants survive that change
-no port in any cycle (R02).
+The open items, each with its figure in `signoff/pending`, are these. The
+rtl check reads 30 registers of the result unit's winner select as
+different from the RTL and leaves 318 undecided, although the final netlist
+is proved equal to the synthesized one and passes every bench run; its
+cause is not yet traced. The DRC deck finds 202 markers of M6's maximum
+vertical width where the power grid's M5-to-M8 via stacks land on M6 between
+its straps, so the grid must be reworked and the block routed again. One
+M4 spacing marker at a current bank's pin is left by the router. Clock slew
+misses 60 ps at TT on 8 clock pins, and data slew misses 320 ps on 26 scan
+enable pins behind one buffer. The clock tree misses its 300 ps and 30 ps
+targets after three attempts (R07, R09, R10), limited by balancing on
+estimated clock wires that route about 20% faster. Two mutants survive that
+change no port in any cycle (R02).
+
+## RTL freeze
+
+The RTL is frozen as of commit 4916742 (its last change is a37714e). The
+outline is fixed with it at 1.6:1 and 56% starting utilization: the die is
+194.508 x 121.500 um and the core 192.348 x 119.340 um (22,955 um2), at a
+starting utilization of 56.02% (run R10, `scripts/check_floorplan.tcl`).
+Sign-off holds the die to this size through two goals in
+`signoff/kyanite_me.toml`. A later RTL change needs a reason from a report,
+a review or a failing test.
 
 ## Building and testing
 
@@ -64,19 +80,33 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, checks that the generated cases are up
 to date, runs `signoff run signoff/kyanite_me.toml --only
-lock,design,bench,mutants,coverage`, runs the four-state reset check, and
-takes the flow through global placement and scan stitching with its checks
-(unconstrained endpoints, SDC names that match nothing, macro legality,
-supplies, the floorplan and scan targets) and `signoff run --early` on the
-placed database. It took 14.5 minutes at 8 threads on a 15-core machine.
+lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and
+branches), runs the four-state reset check, and takes the flow through
+global placement and scan stitching with its checks (unconstrained
+endpoints, SDC names that match nothing, macro legality, supplies, the
+floorplan and scan targets) and `signoff run --early` on the placed
+database.
 
-`make all` builds the placed database from a clean checkout, and `make
-scan-flush`, `make slvt-share` and `make stall-slack` run the project's own
-checks on it. `build/` holds every result and is never committed.
+`make signoff` rebuilds everything from a clean checkout to the routed
+database, GDS and hand-off views, runs `signoff run
+signoff/kyanite_me.toml`, and then the project's own checks, listed below.
+It takes about three hours on 8 threads (R11 to R13). `make views` writes the hand-off views
+to `build/views/`: GDS, LEF, netlist, SPEF, the functional SDC as timed,
+and one Liberty model for each corner (SS and FF), each written in a
+session of its own from constraints without the input driver. `build/`
+holds every result and is never committed.
+
+| Own check | Target | Command | Seen to fail on |
+|---|---|---|---|
+| Scan shift through every chain | each chain flushes its pattern | `make scan-flush` | a chain with one scan input cut |
+| Four-state reset | no unknown control output after reset | `make xcheck` | `res_valid` without its reset |
+| SLVT share | at most 32% of cells | `make slvt-share` | a database with 42% SLVT |
+| Clock insertion and skew at SS | 300 ps, 30 ps | `make clock-report` | the routed database itself (see Status) |
+| Stall fanout slack (requirement 6) | not negative | `make stall-slack` | a 400 ps clock |
+| Starting utilization, outline, pins, chains | 56%, 1.6:1 | `make check-floorplan` | a netlist with the SAD array counted twice |
 
 The design is a single flat level, so flat timing across a hierarchy does
 not apply to it.
-
 
 ## Layout of the repository
 
