@@ -11,7 +11,8 @@ The first ran on the routed database before the ECO (``6_final``) and took
 18 minutes on 8 threads. The second ran on the database of R11 after its
 ECO (commit 4916742, ``6_2_eco.odb`` and its GDS) and ended in SIGNOFF FAIL,
 since ``signoff/pending`` did not yet exist. The third ran on the same
-database with the misses listed there, and ended in VERDICT_FINAL. Every
+database with the misses listed there, and ended in SIGNOFF OPEN (23 checks passed, rtl, routing, drc, clocks
+and electrical open). Every
 figure on an SRAM path rests on a typical-only view and is an estimate.
 
 Results

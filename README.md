@@ -12,15 +12,16 @@ and its cost. One engine keeps up with one 2160p60 stream at one block every
 ![Routed layout](runs/r11_routed.png)
 
 The picture shows the routed design of run R11 (`runs/r11_routing.rst`),
-194.5 x 121.5 um, with the signal layers M2 to M7. The four reference banks
-stand under the AXI strip at the north edge, the current banks on the west
-edge, and the co-located and projected field banks at the south edge. The
-power straps on M8 and M9 are left out of the picture.
+194.5 x 121.5 um, with layers M2 to M7 (the regular horizontal lines are
+the power grid's M6 straps). The four reference banks stand under the AXI
+strip at the north edge, the current banks on the west edge, and the
+co-located and projected field banks at the south edge, all white where no
+signal crosses them. The power straps on M8 and M9 are left out.
 
 ## Status
 
 The design is not signed off. It is routed at full size, and the full
-`signoff run` of run R12 ends in SIGNOFF @VERDICT@, with the open items listed in
+`signoff run` of run R12 ends in SIGNOFF OPEN, with the open items listed in
 `signoff/pending`. The table gives the requirements' targets against the
 measured results, all from the routed database of commit 4916742 unless the
 run says otherwise.
@@ -41,7 +42,7 @@ run says otherwise.
 | Clock insertion / skew at SS | 300 ps / 30 ps | 332.5 ps latest, 48.6 ps skew (missed) | R11, R13 |
 | Static IR drop | 3% per rail | VDD 2.63%, VSS 2.72% at 82.9 mW (workload, TT) | R12 |
 | DRC and LVS | no class of error beyond a stock block's | 202 M6.W.2 markers and 1 router marker (missed); LVS passes | R12 |
-| Full sign-off run | SIGNOFF PASS | @VERDICT@ | R12 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, 5 open | R12 |
 
 The open items, each with its figure in `signoff/pending`, are these. The
 rtl check reads 30 registers of the result unit's winner select as
