@@ -11,8 +11,8 @@ The first ran on the routed database before the ECO (``6_final``) and took
 18 minutes on 8 threads. The second ran on the database of R11 after its
 ECO (commit 4916742, ``6_2_eco.odb`` and its GDS) and ended in SIGNOFF FAIL,
 since ``signoff/pending`` did not yet exist. The third ran on the same
-database with the misses listed there, and ended in SIGNOFF OPEN (23 checks passed, rtl, routing, drc, clocks
-and electrical open). Every
+database with the misses listed there, and ended in SIGNOFF OPEN (23
+checks passed, and rtl, routing, drc, clocks and electrical open). Every
 figure on an SRAM path rests on a typical-only view and is an estimate.
 
 Results
@@ -65,13 +65,13 @@ Misses
 Every miss stands in ``signoff/pending`` with its figure.
 
 The rtl check found the next state of 30 registers of the result unit
-(``r2_sum`` and ``r2_x``) different from the RTL, and left 318 more
-undecided, while equiv proved the final netlist equal to the synthesized one
-and gatesim passed every bench run on both netlists. The winner select ORs
-the values of every lane group that wins, which differs from a priority
-select only when two groups tie in SAD and rank, and 34 RTL registers and
-13 netlist registers have no partner after synthesis merged equal
-registers. The cause was not traced in this run.
+(``r2_sum`` and ``r2_x``) different from the RTL, found no match for 318
+registers of the selection unit (``clamp_x``, ``clamp_y``, the candidates'
+``stored_y`` and more), and left 381 undecided, while equiv proved the final
+netlist equal to the synthesized one and gatesim passed every bench run on
+both netlists. The winner select ORs the values of every lane group that
+wins, which differs from a priority select only when two groups tie in SAD
+and rank. The cause was not traced in this run.
 
 The DRC deck found 202 markers of M6.W.2 (maximum vertical width of M6,
 640 nm) at ten rows of M8 straps, for example at (98.58, 111.78) um. There

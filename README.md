@@ -46,9 +46,9 @@ run says otherwise.
 
 The open items, each with its figure in `signoff/pending`, are these. The
 rtl check reads 30 registers of the result unit's winner select as
-different from the RTL and leaves 318 undecided, although the final netlist
-is proved equal to the synthesized one and passes every bench run; its
-cause is not yet traced. The DRC deck finds 202 markers of M6's maximum
+different from the RTL and finds no match for 318 registers of the
+selection unit, although the final netlist is proved equal to the
+synthesized one and passes every bench run; its cause is not yet traced. The DRC deck finds 202 markers of M6's maximum
 vertical width where the power grid's M5-to-M8 via stacks land on M6 between
 its straps, so the grid must be reworked and the block routed again. One
 M4 spacing marker at a current bank's pin is left by the router. Clock slew
