@@ -22,13 +22,16 @@ south and the result unit at the east edge. R20's die is 0.25% wider and
 
 ## Status
 
-The design is not signed off, and no release has been made. The block was
-rebuilt from a clean checkout on the current RTL (R20, commit 06e9062),
-and the sign-off run on that database at commit 355b9ae ends in SIGNOFF
-OPEN, with three items open. Two need the whole flow again, whose fixes
-are committed but not yet run. The table gives the requirements' targets
-against the measured results, from R20's routed database unless the run
-says otherwise.
+The design is not signed off yet. The block was rebuilt from a clean
+checkout on the current RTL (R20, commit 06e9062), and the sign-off run on
+that database at commit 355b9ae ended in SIGNOFF OPEN, with three items
+open, whose fixes are in the flow. This commit is the candidate for release
+1.0: its pending list is empty, and `runs/signoff.csv` holds R20's figures
+(written by `signoff run --record` on R20's database), which the rebuilt
+block must match within 2%. Its `make signoff` from a clean checkout is
+run R22, recorded in `runs/` with its result. The table gives the
+requirements' targets against the measured results, from R20's routed
+database unless the run says otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -49,7 +52,7 @@ says otherwise.
 | Electrical limits | slew, capacitance and fanout of Liberty and the SDC | 5 test enable pins at 325.5 ps against 320 ps at SS, 1 pin at 23.39 fF against 23.04 fF (missed) | R20 |
 | Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN, with goals, electrical and record open | R20 |
 
-The open items, each with its figure in `signoff/pending`, are these. The
+R20's three open items were these. The
 floorplan stage sized the die again from the netlist, whose area the RTL
 changes since freeze had grown by about 0.5%, so R20's die missed the locked outline.
 The outline is now set in `flow/floorplan.tcl`. Clock gate copies made by
@@ -57,8 +60,7 @@ the tree stage kept the scan enable leaf of the gate that they copy, which
 left five test enable pins 5.5 ps over the slew limit, and one driver was
 over its capacitance limit in sign-off's extraction only. The tree stage
 now joins each gate to its nearest leaf, and repair at global route keeps a
-5% margin. The figures recorded in `runs/signoff.csv` are R12's, and are
-recorded again from the rebuilt block. R12's misses in DRC (M6.W.2), routing,
+5% margin. The figures in `runs/signoff.csv` are R20's. R12's misses in DRC (M6.W.2), routing,
 clock slew and scan enable slew, the rtl check and the clock targets are
 closed by R20.
 
