@@ -47,6 +47,27 @@ clock-report:
 	env CHECK_DB=$(CLOCK_DB) CLOCK_REPORT=$(REPORTS)/$(basename $(notdir $(CLOCK_DB))).clock.txt \
 	  $(OPENROAD) scripts/clock_report.tcl
 
+# Mean clock arrival at the registers at SS, TT and FF, from which the port
+# budgets count, with the register count and the largest distance of any
+# register from the mean. Each corner is timed in a session of its own, as
+# sign-off does, on the flow's SPEF unless CHECK_SPEF names another.
+ARRIVAL_SPEF   = $(or $(CHECK_SPEF),$(FINAL_SPEF))
+ARRIVAL_REPORT = $(REPORTS)/$(basename $(notdir $(CLOCK_DB))).arrival.txt
+
+.PHONY: clock-arrival
+
+clock-arrival:
+	@mkdir -p $(REPORTS) build/checks/clock_arrival
+	@rm -f $(ARRIVAL_REPORT)
+	@for corner in ss tt ff; do \
+	  log=build/checks/clock_arrival/$$corner.log; \
+	  env CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(ARRIVAL_SPEF) CLOCK_CORNER=$$corner ARRIVAL_REPORT=$(ARRIVAL_REPORT) \
+	    CHECK_DIR=build/checks/clock_arrival PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_init -exit -threads $(CHECK_THREADS) scripts/clock_arrival.tcl >$$log 2>&1 \
+	    || { grep -v '^\[WARNING STA-1' $$log; exit 1; }; \
+	done
+	@cat $(ARRIVAL_REPORT)
+
 routed-image: gds
 	$(PYTHON_EXE) scripts/routed_image.py $(RESULTS)/6_2_eco.gds $(PLATFORM_DIR)/KLayout/asap7.lyp runs/r11_routed.png
 
