@@ -35,16 +35,20 @@ R19     3667474     global route         -2.8        -16.2      +2.3    0       
 R20     06e9062     detailed route       -19.4       -38.3      +5.1    0         0       9,358
 R20     06e9062     ECO, sign-off        +4.3        0          +5.7    0         0       9,358
 R21     64bc39f     bench, mutants       --          --         --      --        --      --
+R22     d1fdbc5     global route         -2.6        -6.0       +9.1    0         --      --
+R22     d1fdbc5     detailed route       -3.3        -3.3       -1.4    0         0       9,449
+R22     d1fdbc5     ECO, sign-off        +3.9        0          -1.4    0         0       9,449
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
-and R16 proved the two that remained equivalent to the design. R21 caught
+and R16 proved the two that remained equivalent to the design. R22 is the
+release run of 1.0 from a clean checkout. R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
 that it needed.
 Hold is the worst at FF. Up to R10 slack rests on estimated parasitics,
 after the tree with propagated clocks, and from R11 on extracted ones. The
-DRC column counts router markers, and R12's deck found 202 more (M6.W.2), R20's none. R08's DRC figure is the detailed
+DRC column counts router markers, and R12's deck found 202 more (M6.W.2), R20's and R22's none. R08's DRC figure is the detailed
 router's count after its first pass, where the run was stopped. R09's
 detailed route was stopped in its second pass to give the machine to R10,
 which carries the RTL of the second design review and was taken on to

@@ -11,58 +11,52 @@ and its cost. One engine keeps up with one 2160p60 stream at one block every
 
 ![Layout by unit](runs/kyanite_me_layout.png)
 
-The picture shows the cells of the routed block of run R20
-(`runs/r20_rebuild.rst`) coloured by unit, drawn by `make layout-image`.
-The four reference banks stand under the AXI strip at the north edge, the
-two current banks on the west edge, and the co-located and projected field
-banks at the south edge. The SAD array fills the middle of the block, with
-window fetch beside the reference banks, projection and selection to the
-south and the result unit at the east edge. R20's die is 0.25% wider and
-0.22% taller than the frozen outline (see Status).
+The picture shows the cells of the routed block of run R22
+(`runs/r22_release.rst`) coloured by unit, drawn by `make layout-image`.
+The four reference banks stand in the upper middle of the block, the two
+current banks on the west edge, and the co-located and projected field
+banks in the south-west corner. The SAD array fills most of the north
+half, with window fetch and the result unit to the east, and projection,
+selection and the registers to the south.
 
 ## Status
 
-The design is not signed off yet. The block was rebuilt from a clean
-checkout on the current RTL (R20, commit 06e9062), and the sign-off run on
-that database at commit 355b9ae ended in SIGNOFF OPEN, with three items
-open, whose fixes are in the flow. This commit is the candidate for release
-1.0: its pending list is empty, and `runs/signoff.csv` holds R20's figures
-(written by `signoff run --record` on R20's database), which the rebuilt
-block must match within 2%. Its `make signoff` from a clean checkout is
-run R22, recorded in `runs/` with its result. The table gives the
-requirements' targets against the measured results, from R20's routed
-database unless the run says otherwise.
+Release 1.0 (tag v1.0, commit d1fdbc5) is not signed off. Its `make
+signoff` from a clean checkout, run R22, ended in SIGNOFF FAIL on two
+checks, slack and electrical, with 27 checks passed, and the project's
+clock report missed the clock targets. Each miss is listed with its figure
+in `signoff/pending` and below. The table gives the requirements' targets
+against R22's measured results unless the run says otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the reference model | every bench run passes | 16 of 16 bench items pass on the RTL, and on the synthesized and final netlists (gatesim) | R20 |
-| Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R20 and R14, `test=workload` and `test=no_temporal` |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95%; the two survivors are proved equivalent | R21, R16 |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.57% | R21, and in CI |
-| Cells | about 48,000, LANES 6 to 10 | 51,070 synthesized at LANES 9, 61,798 placed | R20 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps | +4.3 ps after the ECO (-19.4 ps routed) | R20 |
-| Hold at FF, 8 ps | met | +5.7 ps | R20 |
-| Outline | 1.6:1 at 56% starting utilization, 194.508 x 121.500 um frozen | 194.994 x 121.770 um at 56.04% (missed, see below) | R20 |
-| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +67.3 ps, +229.8 ps to the clock gates | R20 |
-| SLVT share | at most 32% of cells | 9.89% | R20 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, none above M7 | R20 |
-| Clock insertion / skew at SS | 300 ps / 30 ps | 288.7 ps latest, 29.7 ps skew | R20 |
-| Static IR drop | 3% per rail | 1.70% on the worse rail at 90.6 mW (workload, TT) | R20 |
-| DRC and LVS | no class of error beyond a stock block's | no marker, LVS passes | R20 |
-| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | 5 test enable pins at 325.5 ps against 320 ps at SS, 1 pin at 23.39 fF against 23.04 fF (missed) | R20 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN, with goals, electrical and record open | R20 |
+| Function, bit-exact against the reference model | every bench run passes | 16 of 16 bench items pass on the RTL, and on the synthesized and final netlists (gatesim) | R22 |
+| Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R22 and R14, `test=workload` and `test=no_temporal` |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95%; the two survivors are proved equivalent | R22, R16 |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.57% | R22 |
+| Cells | about 48,000, LANES 6 to 10 | 51,070 synthesized at LANES 9, 63,187 placed | R22 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps | +3.9 ps after the ECO (-3.3 ps routed) | R22 |
+| Hold at FF, 8 ps | met | -1.4 ps on one scan path (missed) | R22 |
+| Outline | 1.6:1 at 56% starting utilization, 194.508 x 121.500 um frozen | 194.508 x 121.500 um at 56.31% | R22 |
+| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +146.0 ps, +223.0 ps to the clock gates, +65.6 ps to the banks; hold +37.9 ps | R22 |
+| SLVT share | at most 32% of cells | 10.79% | R22 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, none above M7 | R22 |
+| Clock insertion / skew at SS | 300 ps / 30 ps | 310.5 ps latest, 36.8 ps skew (missed; R20 met them with 288.7 ps and 29.7 ps) | R22 |
+| Static IR drop | 3% per rail | 1.89% on the worse rail at 92.1 mW (workload, TT) | R22 |
+| DRC and LVS | no class of error beyond a stock block's | no marker, LVS passes | R22 |
+| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | 4 pins of one scan hop at 339 ps against 320 ps at SS, 1 pin at 23.26 fF against 23.04 fF (missed) | R22 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, with slack and electrical failed | R22 |
 
-R20's three open items were these. The
-floorplan stage sized the die again from the netlist, whose area the RTL
-changes since freeze had grown by about 0.5%, so R20's die missed the locked outline.
-The outline is now set in `flow/floorplan.tcl`. Clock gate copies made by
-the tree stage kept the scan enable leaf of the gate that they copy, which
-left five test enable pins 5.5 ps over the slew limit, and one driver was
-over its capacitance limit in sign-off's extraction only. The tree stage
-now joins each gate to its nearest leaf, and repair at global route keeps a
-5% margin. The figures in `runs/signoff.csv` are R20's. R12's misses in DRC (M6.W.2), routing,
-clock slew and scan enable slew, the rtl check and the clock targets are
-closed by R20.
+The misses are these. One scan path from a flop on the ungated register
+tree to one behind a clock gate missed hold at FF by 1.4 ps, which the
+ECO stage, then repairing setup and slew only, did not see to. A scan hop
+of 106 um driven by an SDFHx1 reached 339 ps of slew, and the ECO stage
+swapped no flop. An AOI21x1 driving both current banks' address pins
+reached 23.26 fF after detailed routing, past global-route repair's 5%
+margin. The clock tree came out 10.5 ps later than the target at its
+latest sink, and routing took only 3 ps off the tree stage's estimate,
+where R20's took 15 to 20 ps. The record of R22 gives the paths and
+nets.
 
 ## RTL freeze
 
