@@ -4,25 +4,23 @@ Kyanite-ME integration notes
 
 Kyanite-ME is delivered to the chip as one hardened block, ``kyanite_me``,
 194.508 x 121.500 um on ASAP7, which the chip places sixteen times, once
-for each stream. It holds about 62,000 placed cells (R20) and eight SRAM
+for each stream. It holds 63,187 placed cells (R22) and eight SRAM
 macros, runs on ``clk`` at 1.25 GHz and on ``clk_reg`` at 200 MHz, and
 routes its signals on M2 to M7. Its supply grid reaches M9, where its
-supply pins are. R20's die is 194.994 x 121.770 um, larger than this
-outline, because the floorplan stage sized it again from the netlist,
-which had grown by 0.5% since the outline was frozen. The flow now sets
-the frozen outline, and the block will have it once rebuilt. The ports,
-registers and protocols are specified in the Kyanite-ME interface
-specification, and the function in the Kyanite-ME specification. This
-document gives what the chip needs to place, connect, clock, power, reset
-and test the block.
+supply pins are. The ports, registers and protocols are specified in the
+Kyanite-ME interface specification, and the function in the Kyanite-ME
+specification. This document gives what the chip needs to place, connect,
+clock, power, reset and test the block.
 
-Every figure names the run that made it. R20 is the full rebuild of the
-block on the current RTL (commit 06e9062), with its sign-off run, the
-project's own checks and the power at each corner on its routed database.
-The views were last read back by R18 against the sign-off run R12, and the
-pins last placed by R11, all on the earlier routed database (commit
-4916742). R20 did not measure these again, so they keep their runs'
-names. The release run replaces every figure with its own.
+Every figure names the run that made it. R22 is the release run, ``make
+signoff`` on 8 threads from a clean checkout of commit d1fdbc5. It rebuilt
+the block to the routed database and the views, and ran sign-off, the
+project's own checks and the power at each corner on that database. Its
+views were read back by its own views-check, and the pin edges and supply
+straps are measured from its LEF. The one figure that R22 did not measure
+again keeps the name of its run (R18, on the earlier routed database of
+commit 4916742). R22's sign-off ended in SIGNOFF FAIL and its clock report
+failed, so the block is not signed off (section 7).
 
 1 Views
 =======
@@ -32,7 +30,8 @@ names. The release run replaces every figure with its own.
 
 ``make views`` writes the views of the routed database to ``build/views/``,
 each from a session of its own, and ``make views-check`` reads each back in
-the tool that consumes it (R18). The files are listed in Table 1.
+the tool that consumes it. R22's views-check passed all 6 of its steps. The
+files are listed in Table 1.
 
 Table 1. Hand-off views
 
@@ -41,7 +40,7 @@ File                       Content
 =========================  ==============================================================
 ``kyanite_me.gds``         Layout. The SRAM macros are empty cells, since the kit
                            ships no layout for them.
-``kyanite_me.lef``         Abstract: outline, 668 signal pins, VDD and VSS on M9,
+``kyanite_me.lef``         Abstract: outline, 668 signal pins (R22), VDD and VSS on M9,
                            obstructions over M1 to M8
 ``kyanite_me_ss.lib``      Timing model at SS (0.63 V, 100 C)
 ``kyanite_me_tt.lib``      Timing model at TT (0.70 V, 25 C)
@@ -57,8 +56,10 @@ input driver, so that the chip's own driver is not counted twice. Their
 arcs count from the block's clock pins and include its insertion delay. The
 two SDC files name the block's reference registers by pin, so they serve
 only for timing the block's netlist flat. Read back in OpenSTA with the
-netlist and SPEF, they gave setup at SS of +3.4 ps against sign-off's
-+3.7 ps and hold at FF of +1.8 ps, as sign-off's (R18).
+netlist and SPEF, they gave setup at SS of +3.9 ps and hold at FF of
+-1.4 ps in the functional mode, and +608.7 ps and -1.4 ps in the shift
+mode, the same as sign-off's (R22). The hold figure is a miss
+(section 7).
 
 ASAP7's ICG cells condition their GCLK arcs on ``(ENA) + (!ENA * SE)``.
 With ``scan_en`` held at 1, OpenSTA then passes only the falling clock edge
@@ -75,49 +76,53 @@ shift mode.
 --------------
 
 Both clocks enter on the south edge, on M5. The clock of each mode is given
-in Table 2.
+in Table 2, with the pin places and loads of R22.
 
-Table 2. Clocks
+Table 2. Clocks (R22)
 
 ===========  ===========  ===========  ===========  =========================
 Clock        Pin at x     Functional   Scan shift   Reaches
 ===========  ===========  ===========  ===========  =========================
 ``clk``      96.300 um    800 ps       10 ns        10,520 flops, 8 macros,
-                                                    675 clock gates
+                                                    674 clock gates
 ``clk_reg``  92.748 um    5 ns         10 ns        37 flops of the register
                                                     port
 ===========  ===========  ===========  ===========  =========================
 
 The clocks are asynchronous to each other in both modes, and every signal
 between them passes the register port's synchronizers (Kyanite-ME
-specification, section 5.1). The block's ``clk`` tree measured 288.7 ps
-of latest insertion and 29.7 ps of skew over the flops at SS, and the
-``clk_reg`` tree 57.1 ps and 1.9 ps (R20). The tree stage splits the clock gates into
-copies near their loads, which gives the 675 gates of Table 2 (R20).
+specification, section 5.1). The block's ``clk`` tree measured 310.5 ps
+of latest insertion and 36.8 ps of skew over the flops at SS, and the
+``clk_reg`` tree 54.2 ps and 1.1 ps (R22, ``make clock-report``). The
+``clk`` figures miss the specification's 300 ps and 30 ps, and the check
+failed (section 7). The tree stage splits the clock gates into copies near
+their loads, which gives the 674 gates of Table 2 (R22).
 
 2.2 Arrival at the registers
 ----------------------------
 
 Every port budget counts from the mean arrival of the port's clock at the
 block's registers, at each corner, and not from the clock pin. The mean
-arrivals are given in Table 3.
+arrivals, from ``make clock-arrival`` on R22's routed database, are given
+in Table 3. They agree with sign-off's own means to 0.1 ps.
 
-Table 3. Mean clock arrival at the registers (R20)
+Table 3. Mean clock arrival at the registers (R22)
 
 ===========  ==========  ==========  ==========
 Clock        SS          TT          FF
 ===========  ==========  ==========  ==========
-``clk``      270.6 ps    205.9 ps    170.7 ps
-``clk_reg``  56.2 ps     42.3 ps     34.8 ps
+``clk``      290.2 ps    221.7 ps    184.6 ps
+``clk_reg``  53.7 ps     40.6 ps     33.5 ps
 ===========  ==========  ==========  ==========
 
 The chip's clock tree must clock the registers on the far side of every
 port at the block's pin arrival plus these figures, at each corner, within
 the skew that the chip's own budget allows. A tree balanced to the clock
 pins instead takes the block's insertion delay from every input budget.
-The block's registers on port paths lie within 14.8 ps of the mean at SS,
-11.0 ps at TT and 13.5 ps at FF for ``clk`` (598 registers), and within
-1.0 ps at every corner for ``clk_reg`` (35 registers) (R20).
+Sign-off's port skew items place the block's registers on port paths
+within 17.7 ps of the mean at SS, 14.6 ps at TT and 13.2 ps at FF for
+``clk`` (598 registers), and within 0.54 ps at SS, 0.51 ps at TT and
+0.50 ps at FF for ``clk_reg`` (35 registers) (R22).
 
 3 Ports
 =======
@@ -127,16 +132,17 @@ The block's registers on port paths lie within 14.8 ps of the mean at SS,
 
 Each interface has its own edge. The pins are 24 x 84 nm, 96 nm apart at
 the least, and the LEF gives the place of each. The edges are given in
-Table 4, with the span along each edge.
+Table 4, with the span along each edge as R22's LEF places it.
 
-Table 4. Pin edges (R11)
+Table 4. Pin edges (R22)
 
 =======  =====  ======  =====================  ============================================
 Edge     Pins   Layer   Span                   Interfaces
 =======  =====  ======  =====================  ============================================
 north    308    M5      x 78.5 to 107.8 um     ``axi_``, with ``axi_rresp[0]`` and the
-                                               unread ``axi_rlast`` at x 193.6 um
-west     198    M4      y 36.3 to 55.2 um      ``cur_``, ``seed_``
+                                               unread ``axi_rlast`` at x 193.5 and
+                                               193.6 um
+west     198    M4      y 35.2 to 54.2 um      ``cur_``, ``seed_``
 east     66     M4      y 58.4 to 64.6 um      ``res_``
 south    96     M5      x 62.8 to 101.1 um     ``reg_``, clocks, resets, scan
 =======  =====  ======  =====================  ============================================
@@ -181,7 +187,7 @@ the Liberty models.
 
 The throughput of one block every 640 cycles rests on the interconnect
 behaving as in Table 6. The workload met it at 525 cycles a block with a
-read latency of 200 cycles (R20).
+read latency of 200 cycles (R22).
 
 Table 6. AXI assumptions
 
@@ -211,14 +217,14 @@ Reset                             The interconnect's port is reset with ``rst_n`
 The block's supply pins are its M9 straps, 9 for VDD and 9 for VSS, each
 1.6 um wide and running north to south from y 1.071 to 120.429 um. The
 VSS straps start at x 2.98 um and the VDD straps at x 6.18 um, each net
-repeating every 21.6 um, on the frozen outline (R11). The grid below them
-has M8 straps east to west, M7 straps north to south, M5 and M6 straps,
-M1 and M2 rails, and M5 straps over each SRAM. M6 and M8 both run east to
-west, so the M7 straps join them.
+repeating every 21.6 um, on the frozen outline (R22's LEF). The grid below
+them has M8 straps east to west, M7 straps north to south, M5 and M6
+straps, M1 and M2 rails, and M5 straps over each SRAM. M6 and M8 both run
+east to west, so the M7 straps join them.
 
 The chip joins each strap from above, through V9 from its Pad-layer
 straps, which run east to west across the block. Sign-off fed every strap
-as an ideal supply over its whole length (R20), so the chip should connect
+as an ideal supply over its whole length (R22), so the chip should connect
 each strap at as many points along its length as its own grid allows. The
 chip may route on M9 between the straps, and on no layer below.
 
@@ -231,17 +237,17 @@ SRAMs' typical-only Liberty, the same at every corner, and on the
 specification's 3 mW for each 256x64 bank and 2 mW for each 128x64, and
 are estimates.
 
-Table 7. Power (R20)
+Table 7. Power (R22)
 
 ========  ========  =================  ===================  ========
 Corner    Cells     Banks, Liberty     Banks, 3 and 2 mW    Total
 ========  ========  =================  ===================  ========
-SS        36.0 mW   28.0 mW            22.0 mW              86.0 mW
-TT        40.4 mW   28.0 mW            22.0 mW              90.4 mW
-FF        54.3 mW   28.0 mW            22.0 mW              104.3 mW
+SS        37.4 mW   28.0 mW            22.0 mW              87.4 mW
+TT        41.9 mW   28.0 mW            22.0 mW              91.9 mW
+FF        56.4 mW   28.0 mW            22.0 mW              106.3 mW
 ========  ========  =================  ===================  ========
 
-Sign-off gave 90.6 mW at TT, 21.9 mW of it in the clock tree (R20). The
+Sign-off gave 92.1 mW at TT, 23.3 mW of it in the clock tree (R22). The
 workload sends a block every 525 cycles, faster than a 2160p60 stream
 needs, so it bounds the power of sustained operation from above.
 
@@ -252,17 +258,17 @@ The specification allows 3% of the supply on each rail, and the drops of
 the block and of the chip's grid add. The block's own drop, with every M9
 strap held at the supply, is given in Table 8.
 
-Table 8. Static drop of the block at TT (R20)
+Table 8. Static drop of the block at TT (R22)
 
 ======  ========  ==========  ===============================  ==================
 Rail    Drop      Of 0.70 V   Worst at                         Left for the chip
 ======  ========  ==========  ===============================  ==================
-VDD     11.9 mV   1.70%       ``u_cur_bank_1`` (9.44, 67.25)   1.30% (9.1 mV)
-VSS     9.5 mV    1.35%       ``u_cur_bank_1`` (9.44, 66.86)   1.65% (11.5 mV)
+VDD     13.2 mV   1.89%       ``u_cur_bank_1`` (9.44, 66.96)   1.11% (7.8 mV)
+VSS     9.6 mV    1.37%       ``u_cur_bank_1`` (9.44, 66.58)   1.63% (11.4 mV)
 ======  ========  ==========  ===============================  ==================
 
-The chip's grid must therefore hold each strap within 9.1 mV of its supply
-(VDD) and 11.5 mV (VSS) at 90.6 mW, or the sum misses 3%. The drop rests on
+The chip's grid must therefore hold each strap within 7.8 mV of its supply
+(VDD) and 11.4 mV (VSS) at 92.1 mW, or the sum misses 3%. The drop rests on
 the banks' estimated currents and is an estimate.
 
 5 Resets and bring-up
@@ -338,7 +344,7 @@ gates while it is high. The chains are listed in Table 10. A chain marked
 inverting returns the complement of its input, because the scan flops have
 only an inverted output.
 
-Table 10. Scan chains (R20)
+Table 10. Scan chains (R22)
 
 =======  ===========  ========  ==========
 Chain    Clock        Flops     Inverting
@@ -350,7 +356,7 @@ Chain    Clock        Flops     Inverting
 
 The chains hold 10,557 flops in all. Each chain was flushed through the
 final netlist in simulation with both clocks in phase at 100 MHz,
-``scan_en`` high and both resets released (``make scan-flush``, R20). No
+``scan_en`` high and both resets released (``make scan-flush``, R22). No
 test patterns or fault coverage are delivered.
 
 6.2 Shift mode
@@ -360,41 +366,50 @@ In the shift mode both clocks run at 100 MHz, ``scan_en`` is held at 1,
 and every port has half its clock's period on either side. The resets and
 the register port's crossings keep their functional bounds, and the
 crossings from the pins 5.8 ns. The shift mode's setup at SS was
-+603.1 ps, on a register port crossing, and its hold at FF +5.7 ps (R20).
++608.7 ps, on a register port crossing (``reg_addr[6]`` to
+``u_reg_bridge/access_addr[6]``), and its hold at FF -1.4 ps, on the same
+scan path as in the functional mode (R22, section 7).
 Chains 0 to 6 shift on ``clk`` and chain 7 on ``clk_reg``, so no chain
 crosses between the clocks.
 
 7 Open items
 ============
 
-The block is not signed off. The sign-off run on R20's database at commit
-355b9ae ends in SIGNOFF OPEN, with the items of Table 11 open. The outline
-and the electrical limits are fixed in the flow, whose rebuild has not yet
-run.
+Release 1.0 is commit d1fdbc5, the commit that R22 built, and it is not
+signed off. R22's sign-off ended in SIGNOFF FAIL, with 27 checks passed and
+the slack and electrical checks failed. The project's clock report failed
+as well. The other sign-off checks passed, among them goals, record,
+clocks, DRC, LVS, IR drop, power and routing, and so did the own checks
+check-floorplan, xcheck, scan-flush, slvt-share (10.79% SLVT), stall-slack
+and views-check (6 of 6). The misses are listed in Table 11.
 
 Table 11. Open items
 
 =====================  ================================================  ====================
 Item                   Figure                                            Run
 =====================  ================================================  ====================
-Outline                Die 194.994 x 121.770 um (23,744 um2) against     R20
-                       the frozen 194.508 x 121.500 um, because the
-                       floorplan stage sized the die from the grown
-                       netlist. The flow now sets the frozen outline.
-Electrical limits      325.5 ps of slew at SS on 5 test enable pins of   R20
-                       ``u_project/u_operand_gate``, against 320 ps,
-                       and 23.39 fF on ``u_cur_intake/_263_/Y``,
-                       against 23.04 fF. The gate copies kept a scan
-                       enable leaf up to 100 um away, and the flow's
-                       extraction read the load under its limit. The
-                       tree stage now joins each gate to its nearest
-                       leaf, and global-route repair keeps a 5% margin.
-Recorded figures       Cell area 9,357.5 um2, power 90.6 mW and 45,022   R20
-                       timed endpoints, against R12's recorded 8,942
-                       um2, 82.9 mW and 43,992. They are recorded again
-                       once the rebuilt block is signed off.
+Hold at FF             -1.4 ps in the functional and shift modes on one  R22
+                       scan path, from ``u_seq/read_candidate[0]``
+                       (QN) to the scan input of
+                       ``u_sad_array/g_lane[1].e4_difference[7]``, the
+                       only one of 22,375 endpoints that misses.
+Slew                   339 ps at SS against 320 ps on the scan input of  R22
+                       ``u_regs/ref_stride[4]`` and 3 other pins of one
+                       net, a 106 um scan hop driven by
+                       ``u_fetch/beat_data[57]`` (an SDFHx1), in both
+                       modes.
+Capacitance            23.26 fF against 23.04 fF on                      R22
+                       ``u_cur_intake/_265_/Y``, an AOI21x1 driving
+                       ``addr_in[4]`` of both current banks, at every
+                       corner.
+Clock target           ``clk`` insertion 310.5 ps and skew 36.8 ps at    R22
+                       SS, against the specification's 300 ps and
+                       30 ps (``make clock-report``).
 =====================  ================================================  ====================
 
-The static drop passes for the block alone, and leaves the chip 1.30%
-(VDD) and 1.65% (VSS) of the 3% (section 4.3). The SRAM timing, power and
-drop figures rest on typical-only models and are estimates throughout.
+R20's open outline and recorded figures are closed by R22. Its die is the
+frozen 194.508 x 121.500 um, with every goal met, and its figures lie
+within 2% of those recorded in ``runs/signoff.csv``. The static drop passes
+for the block alone, and leaves the chip 1.11% (VDD) and 1.63% (VSS) of the
+3% (section 4.3). The SRAM timing, power and drop figures rest on
+typical-only models and are estimates throughout.

@@ -97,13 +97,13 @@ that its own budget allows. Clocked from the pin instead, every port would
 lose the block's insertion delay from its budget. The arrivals of the routed
 block are given in Table 3.
 
-Table 3. Mean clock arrival at the registers (run R20)
+Table 3. Mean clock arrival at the registers (run R22)
 
 ===========  ===========  ===========
 Clock        SS           FF
 ===========  ===========  ===========
-``clk``      270.6 ps     170.7 ps
-``clk_reg``  56.2 ps      34.8 ps
+``clk``      290.2 ps     184.6 ps
+``clk_reg``  53.7 ps      33.5 ps
 ===========  ===========  ===========
 
 2 Registers

@@ -9,8 +9,8 @@ Requirement 6 asks for the sustained workload with stalls injected, results
 that match the reference model bit for bit, and the worst slack on the stall
 fanout. This record holds both on the routed database of R11 after its ECO
 (commit 4916742), with the bench figures of the sign-off run R12, and
-adds the same figures from the rebuilt block of R20 in a section of their
-own. The release run replaces them with its own from these commands::
+adds the same figures from the release run R22 (commit d1fdbc5) in a
+section of their own. R22 made them with these commands::
 
   signoff run signoff/kyanite_me.toml        (bench and gatesim)
   make stall-slack PLACED_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb \
@@ -108,60 +108,64 @@ Clock gates            +221.8 ps                 +221.8 ps setup, +92.6 ps hold
 Banks                  not reported              +60.5 ps setup, +118.8 ps hold
 =====================  ========================  ============================
 
-Rebuilt block (R20)
-===================
+Release run (R22)
+=================
 
-The same check was run on R20's routed database after its ECO (commit
-06e9062), on 2 threads::
+R22's ``make signoff`` ran the check on its routed database after the ECO,
+on 2 threads::
 
-  env CHECK_DB=$R/6_2_eco.odb CHECK_SPEF=$R/6_final.spef \
+  env CHECK_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb \
+      CHECK_SPEF=build/flow/results/asap7/kyanite_me/base/6_final.spef \
       PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 THREADS=2 \
       openroad -no_init -exit scripts/stall_slack.tcl
 
-with ``$R`` the rebuild's ``flow/results/asap7/kyanite_me/base``. It passed
-with this summary::
+It passed with this summary::
 
   Fanout to            Check  Corner Endpoints   Worst (ps)  At
-  pipeline registers   setup  ss           189        150.8  u_seq/g_lane_stall[1].stall_copy$_DFF_P_/D
-  pipeline registers   hold   ff           189         35.5  u_seq/e0_valid$_SDFFE_PN0N_/D
-  clock gates          setup  ss           423        229.8  u_sad_array/g_lane[5].u_e5_gate/u_icg_part5/ENA
-  clock gates          hold   ff           423         68.1  u_sad_array/u_e2_gate/u_icg_part29/ENA
-  banks                setup  ss            22         67.3  u_cur_bank_0/u_macro/addr_in[3]
-  banks                hold   ff            22        109.0  u_ref_bank_3/u_macro/ce_in
+  pipeline registers   setup  ss           189        146.0  u_seq/g_lane_stall[3].stall_copy$_DFF_P_/D
+  pipeline registers   hold   ff           189         37.9  u_seq/e0_valid$_SDFFE_PN0N_/D
+  clock gates          setup  ss           424        223.0  u_sad_array/g_lane[4].u_e4_gate/u_icg/ENA
+  clock gates          hold   ff           424         63.5  u_sad_array/u_e2_gate/u_icg_part28/ENA
+  banks                setup  ss            22         65.6  u_cur_bank_0/u_macro/addr_in[3]
+  banks                hold   ff            22        106.7  u_ref_bank_3/u_macro/ce_in
 
-The clock gate endpoints rose from 176 to 423 with the gate copies that
-R20's tree stage made (675 gates in all). The worst paths of each kind are
-these.
+The clock gate endpoints are 424, against 176 on the R11 database, because
+the tree stage splits the gates into copies near their loads (674 gates in
+R22's netlist). The worst paths of each kind are these.
 
 * Pipeline registers, setup. ``stall_sequencer`` through the current
   intake's stall term (``u_cur_intake/_473_``) and three BUFx6f repeaters
-  back into lane 1's flag, arriving at 846.9 ps against 997.7 ps.
+  back into lane 3's flag, arriving at 861.4 ps against 1,007.4 ps.
 * Pipeline registers, hold. ``stall_sequencer`` to ``u_seq/e0_valid``
-  through two gates, arriving at 212.8 ps against 177.3 ps.
-* Clock gates, setup. ``g_lane_stall[5]`` leaves at 357.4 ps and reaches
-  the enable of ``g_lane[5].u_e5_gate/u_icg_part5`` at 707.6 ps through
-  an inverter, three buffers, a NOR2 and three BUFx6f repeaters, against
-  937.4 ps. The
-  gate's clock arrives 95.7 ps before the flag's.
-* Clock gates, hold. ``stall_array`` to ``u_e2_gate/u_icg_part29`` through
-  an inverter, a buffer and a NOR2, arriving at 237.1 ps against 169.1 ps.
+  through an AO21 and an AOI21, arriving at 223.9 ps against 186.0 ps.
+* Clock gates, setup. ``g_lane_stall[4]`` leaves at 368.8 ps and reaches
+  the enable of ``g_lane[4].u_e4_gate/u_icg`` at 729.8 ps through an
+  inverter, two buffers, a NOR2 and seven repeaters, against 952.9 ps. The
+  gate's clock arrives 92.2 ps before the flag's.
+* Clock gates, hold. ``stall_array`` to ``u_e2_gate/u_icg_part28`` through
+  an inverter, a buffer, a NOR2 and a BUFx10, arriving at 255.9 ps against
+  192.4 ps.
 * Banks, setup. ``stall_sequencer`` through the current intake's logic to
-  ``addr_in[3]`` of ``u_cur_bank_0`` at 882.2 ps against 949.4 ps, the
-  last AO21 alone taking 121.9 ps.
+  ``addr_in[3]`` of ``u_cur_bank_0`` at 899.1 ps against 964.7 ps, the
+  last AO21 alone taking 128.7 ps.
 * Banks, hold. ``stall_sequencer`` to the chip enable of ``u_ref_bank_3``
-  at 307.9 ps against 198.9 ps.
+  at 317.9 ps against 211.2 ps.
 
 The figures against R17 are given below.
 
 =====================  ==============================  ==============================
-Figure                 R17 (R11 database)              R20
+Figure                 R17 (R11 database)              R22
 =====================  ==============================  ==============================
-Pipeline registers     +120.8 ps setup, +43.5 ps hold  +150.8 ps setup, +35.5 ps hold
-Clock gates            +221.8 ps setup, +92.6 ps hold  +229.8 ps setup, +68.1 ps hold
-Banks                  +60.5 ps setup, +118.8 ps hold  +67.3 ps setup, +109.0 ps hold
+Pipeline registers     +120.8 ps setup, +43.5 ps hold  +146.0 ps setup, +37.9 ps hold
+Clock gates            +221.8 ps setup, +92.6 ps hold  +223.0 ps setup, +63.5 ps hold
+Banks                  +60.5 ps setup, +118.8 ps hold  +65.6 ps setup, +106.7 ps hold
 =====================  ==============================  ==============================
 
-R20's sign-off ran the stalled bench with seed 1 only, since the design's
+Every stall fanout slack is positive. R22's sign-off failed elsewhere, on
+hold at FF on one scan path and on slew and capacitance, none of them on the
+stall fanout.
+
+R22's sign-off ran the stalled bench with seed 1 only, since the design's
 run list holds no second seed. The figures of its logs are given below,
 against its own workload run.
 
@@ -169,23 +173,29 @@ against its own workload run.
 Figure                   workload      stalls, 1
 =======================  ============  ============
 Results matched          36 of 36      36 of 36
-Cycles over the last     18,366        29,908
+Cycles over the last     18,366        30,744
 35 blocks
-Cycles a block           525           855
-Slowest band             584           1,071
-Cycles with a result     not printed   14,714
+Cycles a block           525           879
+Slowest band             584           1,129
+Cycles with a result     not printed   17,766
 held by ``res_ready``
-Cycles with a beat held  not printed   17,415
+Cycles with a beat held  not printed   19,933
 by ``axi_rready``
-``clk`` cycles of the    22,166        33,722
+``clk`` cycles of the    22,166        35,766
 run (sign-off's count)
 Verdict                  BENCH PASS    BENCH PASS
 =======================  ============  ============
 
-The stalled run takes 63% more cycles a block than the workload, against
-49% for the same seed in R17, and every result matches. Sign-off's gatesim
-passed both runs on the synthesized and the final netlists from all four
-starting states (R20).
+The stalled run takes 67% more cycles a block than the workload, against
+49% for the same seed in R17 and 63% in R20, and every result matches.
+The testbench changed between R20 and R22. Sign-off's gatesim passed both runs on the synthesized and the
+final netlists from all four starting states (R22). The final netlist
+printed the figures of the table from every starting state. The
+synthesized netlist's stalled run printed other figures from every
+starting state (855 cycles a block, 29,908 cycles over the last 35 blocks,
+1,071 in the slowest band, 14,714 cycles with a result held and 17,415
+with a beat held), and its workload run those of the table. The cause of
+the difference has not been looked into.
 
 Seen to fail
 ============
