@@ -375,8 +375,8 @@ crosses between the clocks.
 7 Open items
 ============
 
-Release 1.0 is commit d1fdbc5, the commit that R22 built, and it is not
-signed off. R22's sign-off ended in SIGNOFF FAIL, with 27 checks passed and
+Release 1.0 is tagged v1.0 on commit d1fdbc5, the commit that R22 built,
+and it is not signed off. R22's sign-off ended in SIGNOFF FAIL, with 27 checks passed and
 the slack and electrical checks failed. The project's clock report failed
 as well. The other sign-off checks passed, among them goals, record,
 clocks, DRC, LVS, IR drop, power and routing, and so did the own checks
