@@ -71,7 +71,8 @@ changes have been made since, each for a failing test or report:
 The outline is fixed with the RTL at 1.6:1 and 56% starting utilization:
 the die is 194.508 x 121.500 um and the core 192.348 x 119.340 um (22,955
 um2), at a starting utilization of 56.02% (run R10,
-`scripts/check_floorplan.tcl`). The locked limits hold the die area, and
+`scripts/check_floorplan.tcl`). The netlist of the two changes since
+freeze fills it to 56.31% (R22). The locked limits hold the die area, and
 two goals in `signoff/kyanite_me.toml` its sides. A later RTL change needs
 a reason from a report, a review or a failing test.
 
