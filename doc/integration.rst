@@ -407,6 +407,12 @@ Clock target           ``clk`` insertion 310.5 ps and skew 36.8 ps at    R22
                        30 ps (``make clock-report``).
 =====================  ================================================  ====================
 
+After the release, the ECO stage was extended to swap a flop that drives a
+slew miss and one cell of each path near hold (R23, on R22's database).
+It closes the hold and slew items of Table 11, with hold at FF of +2.2 ps,
+and sign-off then reads SIGNOFF OPEN with the capacitance item open. The
+views of release 1.0 are R22's, and carry those misses.
+
 R20's open outline and recorded figures are closed by R22. Its die is the
 frozen 194.508 x 121.500 um, with every goal met, and its figures lie
 within 2% of those recorded in ``runs/signoff.csv``. The static drop passes

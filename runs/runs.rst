@@ -38,11 +38,13 @@ R21     64bc39f     bench, mutants       --          --         --      --      
 R22     d1fdbc5     global route         -2.6        -6.0       +9.1    0         --      --
 R22     d1fdbc5     detailed route       -3.3        -3.3       -1.4    0         0       9,449
 R22     d1fdbc5     ECO, sign-off        +3.9        0          -1.4    0         0       9,449
+R23     4410938     ECO, sign-off        +3.9        0          +2.2    0         0       9,449
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
 and R16 proved the two that remained equivalent to the design. R22 is the
-release run of 1.0 from a clean checkout. R21 caught
+release run of 1.0 from a clean checkout, and R23 ran the new ECO stage
+on its database. R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
 that it needed.

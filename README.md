@@ -24,9 +24,13 @@ selection and the registers to the south.
 Release 1.0 (tag v1.0, commit d1fdbc5) is not signed off. Its `make
 signoff` from a clean checkout, run R22, ended in SIGNOFF FAIL on two
 checks, slack and electrical, with 27 checks passed, and the project's
-clock report missed the clock targets. Each miss is listed with its figure
-in `signoff/pending` and below. The table gives the requirements' targets
-against R22's measured results unless the run says otherwise.
+clock report missed the clock targets. The ECO stage of the current commit
+closes R22's hold and slew misses with threshold swaps on the routed
+database (R23, on R22's database, not a clean rebuild): sign-off then
+reads SIGNOFF OPEN, with one capacitance miss and the clock targets open.
+Each open item is listed with its figure in `signoff/pending` and below.
+The table gives the requirements' targets against R22's measured results
+unless the run says otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -36,7 +40,7 @@ against R22's measured results unless the run says otherwise.
 | Coverage, lines / branches | 90% / 90% | 100% / 99.57% | R22 |
 | Cells | about 48,000, LANES 6 to 10 | 51,070 synthesized at LANES 9, 63,187 placed | R22 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps | +3.9 ps after the ECO (-3.3 ps routed) | R22 |
-| Hold at FF, 8 ps | met | -1.4 ps on one scan path (missed) | R22 |
+| Hold at FF, 8 ps | met | +2.2 ps after the new ECO stage (R22: -1.4 ps on one scan path) | R23 |
 | Outline | 1.6:1 at 56% starting utilization, 194.508 x 121.500 um frozen | 194.508 x 121.500 um at 56.31% | R22 |
 | Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +146.0 ps, +223.0 ps to the clock gates, +65.6 ps to the banks; hold +37.9 ps | R22 |
 | SLVT share | at most 32% of cells | 10.79% | R22 |
@@ -44,19 +48,22 @@ against R22's measured results unless the run says otherwise.
 | Clock insertion / skew at SS | 300 ps / 30 ps | 310.5 ps latest, 36.8 ps skew (missed; R20 met them with 288.7 ps and 29.7 ps) | R22 |
 | Static IR drop | 3% per rail | 1.89% on the worse rail at 92.1 mW (workload, TT) | R22 |
 | DRC and LVS | no class of error beyond a stock block's | no marker, LVS passes | R22 |
-| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | 4 pins of one scan hop at 339 ps against 320 ps at SS, 1 pin at 23.26 fF against 23.04 fF (missed) | R22 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, with slack and electrical failed | R22 |
+| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | 1 pin at 23.26 fF against 23.04 fF (missed); R22's 4 pins at 339 ps of slew closed | R23 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL for release 1.0, with slack and electrical failed (R22); SIGNOFF OPEN with electrical open after the new ECO stage (R23) | R22, R23 |
 
-The misses are these. One scan path from a flop on the ungated register
-tree to one behind a clock gate missed hold at FF by 1.4 ps, which the
-ECO stage, then repairing setup and slew only, did not see to. A scan hop
-of 106 um driven by an SDFHx1 reached 339 ps of slew, and the ECO stage
-swapped no flop. An AOI21x1 driving both current banks' address pins
-reached 23.26 fF after detailed routing, past global-route repair's 5%
-margin. The clock tree came out 10.5 ps later than the target at its
-latest sink, and routing took only 3 ps off the tree stage's estimate,
-where R20's took 15 to 20 ps. The record of R22 gives the paths and
-nets.
+R22's misses were these. One scan path from a flop on the ungated register
+tree to one behind a clock gate missed hold at FF by 1.4 ps, and a scan hop
+of 106 um driven by an SDFHx1 reached 339 ps of slew. The ECO stage then
+swapped only combinational cells for setup and slew. It now also swaps a
+flop that drives a slew miss to SLVT and one cell of a path near hold one
+threshold slower, which closed both in R23. An AOI21x1 driving both
+current banks' address pins reached 23.26 fF after detailed routing, past
+global-route repair's 5% margin. No threshold twin has a higher limit, and
+a buffer with new wires on the routed database was tried in R23 and
+stopped, so it stays open. The clock tree came out 10.5 ps later than the
+target at its latest sink, and routing took only 3 ps off the tree
+stage's estimate, where R20's took 15 to 20 ps. The records of R22 and R23
+give the paths and nets.
 
 ## RTL freeze
 
