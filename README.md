@@ -120,7 +120,9 @@ It takes about three hours on 8 threads, two of them in detailed routing.
 | Views read back | LEF, models and netlist agree; netlist, SPEF and SDC give sign-off's slack within 2 ps; GDS matches the LEF | `make views-check` | a LEF without `res_valid` (R18) |
 
 `make corner-power` gives the power at SS, TT and FF at the workload's
-toggle rates. `tb/formal/mutant_proofs.sh` proves the mutants that the
+toggle rates. `make clock-arrival` gives the mean clock arrival at the
+registers of each clock at SS, TT and FF, from which the port budgets
+count. `tb/formal/mutant_proofs.sh` proves the mutants that the
 bench cannot show equivalent to the design (R16).
 
 ## Hand-off
