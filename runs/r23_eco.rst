@@ -56,7 +56,9 @@ of ``signoff/pending``. Of the project's own checks, the floorplan, the
 four-state reset check, the scan flush (8 chains, 10,557 flops), the SLVT
 share (10.81%), the stall fanout (unchanged from R22) and the views read
 back (6 of 6) passed, and the clock report failed as in R22 (310.5 ps,
-36.8 ps). The flow's own timer read +3.9 ps of hold at FF
+36.8 ps). ``runs/signoff.csv`` was then written again by ``signoff run
+--record`` on R23's database at commit b9d1e84, which read SIGNOFF OPEN
+with electrical open as above. The flow's own timer read +3.9 ps of hold at FF
 after the stage, and sign-off +2.2 ps on another endpoint.
 
 Capacitance
