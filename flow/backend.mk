@@ -17,7 +17,7 @@ cts: place
 	  $(OPENROAD) flow/cts.tcl)
 
 grt: cts
-	$(call stage,5_1_grt,$(RESULTS)/5_1_grt.odb,$(RESULTS)/4_cts.odb flow/grt.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
+	$(call stage,5_1_grt,$(RESULTS)/5_1_grt.odb,$(RESULTS)/4_cts.odb flow/grt.tcl flow/clock_groups.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
 	  $(OPENROAD) flow/grt.tcl)
 
 droute: grt

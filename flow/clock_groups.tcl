@@ -169,3 +169,188 @@ proc balance {groups target parasitics} {
     detailed_placement
   }
 }
+
+# ----------------------------------------------------------------------------
+# Groups of a built tree
+# ----------------------------------------------------------------------------
+
+# Every balancing group of the built tree as name -> {entry sinks offset}:
+# each clock gate (entered at its clock input), each leaf net of the
+# ungated tree (at its driver's input) and each bank (at its own buffer).
+proc built_clock_groups {} {
+  set block  [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+      if {[llength $sinks]} {
+        dict set groups [$inst getName] [list [$inst findITerm CLK] $sinks 0.0]
+      }
+    } elseif {[string match clkbuf_sram_* [$inst getName]] && ![string match clkbuf_sram_tap* [$inst getName]]} {
+      set sinks [clock_sinks [[$inst findITerm Y] getNet]]
+      set bank  [[[lindex $sinks 0] getInst] getName]
+      dict set groups $bank [list [$inst findITerm A] $sinks [sram_offset $bank]]
+    }
+  }
+  set split [$block findInst clkbuf_regs_0_clk]
+  if {$split eq "NULL"} {
+    error "no buffer clkbuf_regs_0_clk splits the registers from the clock gates"
+  }
+  set pending [list [[$split findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend flops $iterm
+      } elseif {[string match BUF* $master] && ![string match clkbuf_sram_* [$inst getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+    if {[llength $flops]} {
+      set driver [net_driver $net]
+      dict set groups [$driver getName] [list [$driver findITerm A] $flops 0.0]
+    }
+  }
+  return $groups
+}
+
+# ----------------------------------------------------------------------------
+# Balancing on global routes
+# ----------------------------------------------------------------------------
+
+# Over R22's 1,439 groups, the placement estimate's arrivals differed from
+# the routed extraction by -8.4 ps on average with a spread (one standard
+# deviation) of 4.9 ps, and gated and ungated groups by 7.9 ps between
+# them; the global routes' differed by -20.7 ps with a spread of 3.0 ps,
+# and by 2.9 ps between the two kinds. The trees are therefore balanced
+# once more on global routes: whole delay buffers first, and then in small
+# steps by swapping chain buffers to a slower threshold, which keeps every
+# cell and wire in place. On R22's placement (R24) a whole buffer moved its
+# group by 15.3 ps (standard deviation 0.7 ps over 605 groups), and the
+# groups left untouched moved by 0.1 ps; a swap from SLVT to LVT adds about
+# 3 ps and one from LVT to RVT about 5 ps. A swap only slows a group, so
+# the whole buffers leave every group at or before its target, and the
+# swaps then bring it up.
+set fine_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set fine_step  3.0
+
+# A swap or an edit leaves the nets of the cells that it touched without
+# parasitics until the estimator starts afresh; the timer then reads those
+# nets as bare and the groups as early, and the next repair stops on them
+# (EST-0104). The placement estimate clears them, and the global routes'
+# then replace it wherever a route exists.
+proc estimate_routed {} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
+# The target is the latest group that has no delay buffer left to remove.
+proc routed_target {groups} {
+  set target 0.0
+  dict for {name group} $groups {
+    lassign $group entry sinks offset
+    if {![llength [delay_chain $entry]]} {
+      set target [expr {max($target, [mean_arrival $sinks] + $offset)}]
+    }
+  }
+  return $target
+}
+
+# Whole buffers: run between global_route -start_incremental and
+# -end_incremental, so the new and joined nets are routed again.
+proc balance_coarse {groups target} {
+  global delay_cell delay_step
+  set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
+  set added   0
+  set removed 0
+  dict for {name group} $groups {
+    lassign $group entry sinks offset
+    set late  [expr {[mean_arrival $sinks] + $offset - $target}]
+    set chain [llength [delay_chain $entry]]
+    if {$late > 0} {
+      # A group whose whole chain would go is left late by up to half a
+      # buffer, since no swap could bring it up again.
+      set count [expr {-int(ceil($late / $delay_step))}]
+      if {-$count >= $chain} {
+        set count [expr {-min($chain, int(round($late / $delay_step)))}]
+      }
+    } else {
+      set count [expr {int(floor(-$late / $delay_step))}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [$entry getAvgXY] found x y
+      insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $entry] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkdly -net_name clknet_dly
+      incr added
+    }
+    if {$count < 0} {
+      foreach buffer [lrange [delay_chain $entry] 0 [expr {-$count - 1}]] {
+        remove_buffers [get_cells [$buffer getName]]
+        incr removed
+      }
+    }
+  }
+  puts [format "balancing to %.1f ps on global routes: %d buffers added, %d removed" \
+    $target $added $removed]
+  return [expr {$added + $removed}]
+}
+
+# Threshold steps: a group early by more than half a step gets one chain
+# buffer one threshold slower, SLVT to LVT before any LVT to RVT.
+proc balance_fine {groups target} {
+  global fine_cells fine_step
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set swaps 0
+    dict for {name group} $groups {
+      lassign $group entry sinks offset
+      set early [expr {$target - $offset - [mean_arrival $sinks]}]
+      if {$early <= $fine_step / 2} {
+        continue
+      }
+      set chain [delay_chain $entry]
+      set done  0
+      foreach rung [lrange $fine_cells 0 end-1] {
+        foreach buffer $chain {
+          if {[[$buffer getMaster] getName] eq $rung} {
+            set next [lindex $fine_cells [expr {[lsearch -exact $fine_cells $rung] + 1}]]
+            replace_cell [get_cells [$buffer getName]] $next
+            incr swaps
+            set done 1
+            break
+          }
+        }
+        if {$done} {
+          break
+        }
+      }
+    }
+    estimate_routed
+    puts [format "balancing to %.1f ps on global routes, threshold pass %d: %d swaps" \
+      $target $pass $swaps]
+    if {!$swaps} {
+      return
+    }
+  }
+}
+
+# Spread of the group means around the target, for the log.
+proc report_balance {groups target label} {
+  set low  1e9
+  set high -1e9
+  dict for {name group} $groups {
+    lassign $group entry sinks offset
+    set error [expr {[mean_arrival $sinks] + $offset - $target}]
+    set low  [expr {min($low, $error)}]
+    set high [expr {max($high, $error)}]
+  }
+  puts [format "%s: %d groups from %.1f to %+.1f ps around %.1f ps" \
+    $label [dict size $groups] $low $high $target]
+}

@@ -137,6 +137,20 @@ foreach gate $gates {
 }
 puts "clock gates split: [llength $gates] gates, $copies copies added"
 
+# Every gate drives its flops itself once the tree is built (below), so
+# the tree is built on the clock pin load of the largest gate, which most
+# parts keep.
+set gate_sizes {
+  ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+  ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+}
+set largest_gate [lindex $gate_sizes end]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    replace_cell [get_cells [$inst getName]] $largest_gate
+  }
+}
+
 global_connect
 detailed_placement
 
@@ -178,6 +192,41 @@ if {[llength $delay_buffers]} {
 }
 
 # ----------------------------------------------------------------------------
+# Gates drive their flops
+# ----------------------------------------------------------------------------
+
+# The builder hangs two levels of BUFx12 below every gate, even below a
+# part of one flop. In R22 the gates' clock inputs led their flops by
+# 57.9 ps on average at SS, and the latest gated groups set the balancing
+# target, so every other group was delayed to 317 ps and the latest flops
+# reached 310.5 ps after routing against 300. A part holds at most 24 flops
+# within 20 um, which an ICGx8DC drives directly in 21.8 ps on average and
+# 31.6 ps at worst, with 39.8 ps of slew at its slowest flop (R22's tree,
+# estimated). The buffers below the gates are removed here, and each gate
+# is sized below once it stands at its flops.
+set below_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+        lappend below_gates [get_cells [$load getName]]
+        lappend pending [[$load findITerm Y] getNet]
+      }
+    }
+  }
+}
+if {[llength $below_gates]} {
+  remove_buffers {*}$below_gates
+}
+puts "buffers below the clock gates removed: [llength $below_gates]"
+
+# ----------------------------------------------------------------------------
 # Clock gates beside their subtrees
 # ----------------------------------------------------------------------------
 
@@ -212,6 +261,37 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "clock gates moved to their subtrees: $moved"
+detailed_placement
+
+# Each gate takes the smallest size whose slowest flop sees no more than
+# gate_slew of clock slew at SS. The tree's own leaves reach about 22 ps.
+set gate_slew 40.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sized {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+  if {![llength $sinks]} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  foreach size $gate_sizes {
+    replace_cell $cell $size
+    set slew 0.0
+    foreach iterm $sinks {
+      set pin  [sta_pin $iterm]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$slew <= $gate_slew} {
+      break
+    }
+  }
+  dict incr sized $size
+}
+puts "clock gates sized: $sized"
 detailed_placement
 
 # ----------------------------------------------------------------------------

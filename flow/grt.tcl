@@ -40,7 +40,33 @@ set_global_routing_layer_adjustment M5-M7 0.15
 pin_access
 global_route -verbose -congestion_report_file $reports/5_1_grt.congestion.rpt
 
+# ----------------------------------------------------------------------------
+# Clock balance on global routes
+# ----------------------------------------------------------------------------
+
+source flow/clock_groups.tcl
+set groups [built_clock_groups]
 estimate_parasitics -global_routing
+set target [routed_target $groups]
+report_balance $groups $target "clock groups on global routes"
+
+# The passes stop once no whole buffer moves.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  global_route -start_incremental
+  set moved [balance_coarse $groups $target]
+  detailed_placement
+  global_route -end_incremental
+  estimate_routed
+  report_balance $groups $target "clock groups after whole buffers, pass $pass"
+  if {!$moved} {
+    break
+  }
+}
+
+balance_fine $groups $target
+report_balance $groups $target "clock groups after threshold steps"
+
+estimate_routed
 report_corners $reports/5_1_grt.before_repair.txt
 
 # ----------------------------------------------------------------------------
@@ -48,9 +74,14 @@ report_corners $reports/5_1_grt.before_repair.txt
 # ----------------------------------------------------------------------------
 
 # Sign-off's extraction read 23.39 fF on a driver limited to 23.04 fF
-# where the flow's read less (R20), so repair keeps a margin of 5%.
+# where the flow's read less (R20), so repair kept a margin of 5%. R22's
+# routed extraction then read 23.26 fF on a net that global routes gave
+# 21.64 fF (7.5% more). Over R22's 1,756 nets above 12 fF, extraction read
+# 0.97 times the global routes' capacitance on average, with a standard
+# deviation of 0.12, so repair keeps a margin of 20% (two deviations) on
+# capacitance and 10% on slew.
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin  10 -verbose
 detailed_placement

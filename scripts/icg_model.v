@@ -1,11 +1,12 @@
 // ============================================================================
 // icg_model.v
-// Functional model of the ASAP7 ICG cell
+// Functional model of the ASAP7 ICG cells
 // ============================================================================
 
-// The Liberty view gives this cell as a state table, which read_liberty
-// leaves out, so its model is written here.
-module ICGx2_ASAP7_75t_SL (
+// The Liberty view gives these cells as a state table, which read_liberty
+// leaves out, so their model is written here. The clock tree stage sizes
+// each gate to one of the five sizes below; all share one function.
+module ICG_MODEL (
   output wire GCLK,
   input  wire ENA,
   input  wire SE,
@@ -21,4 +22,49 @@ module ICGx2_ASAP7_75t_SL (
 
   assign GCLK = CLK & enable_latched;
 
+endmodule
+
+module ICGx2_ASAP7_75t_SL (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+  ICG_MODEL u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx3_ASAP7_75t_SL (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+  ICG_MODEL u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx4_ASAP7_75t_SL (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+  ICG_MODEL u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx5_ASAP7_75t_SL (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+  ICG_MODEL u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx8DC_ASAP7_75t_SL (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+  ICG_MODEL u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule
