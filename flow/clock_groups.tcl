@@ -304,38 +304,57 @@ proc balance_coarse {groups target} {
 }
 
 # Threshold steps: a group early by more than half a step gets one chain
-# buffer one threshold slower, SLVT to LVT before any LVT to RVT.
+# buffer one threshold slower, SLVT to LVT before any LVT to RVT, the
+# buffer farthest from the entry first, since the nearest drives the
+# entry pin itself. A swap that leaves its group late by more than half a
+# step is undone and the group left as it was: on R22's placement (R24)
+# swaps without that rule left groups up to 22.1 ps late.
 proc balance_fine {groups target} {
   global fine_cells fine_step
+  set frozen {}
   for {set pass 1} {$pass <= 8} {incr pass} {
-    set swaps 0
+    set swapped {}
     dict for {name group} $groups {
       lassign $group entry sinks offset
+      if {[dict exists $frozen $name]} {
+        continue
+      }
       set early [expr {$target - $offset - [mean_arrival $sinks]}]
       if {$early <= $fine_step / 2} {
         continue
       }
-      set chain [delay_chain $entry]
-      set done  0
+      set chain [lreverse [delay_chain $entry]]
       foreach rung [lrange $fine_cells 0 end-1] {
         foreach buffer $chain {
           if {[[$buffer getMaster] getName] eq $rung} {
             set next [lindex $fine_cells [expr {[lsearch -exact $fine_cells $rung] + 1}]]
             replace_cell [get_cells [$buffer getName]] $next
-            incr swaps
-            set done 1
+            dict set swapped $name [list $buffer $rung]
             break
           }
         }
-        if {$done} {
+        if {[dict exists $swapped $name]} {
           break
         }
       }
     }
     estimate_routed
-    puts [format "balancing to %.1f ps on global routes, threshold pass %d: %d swaps" \
-      $target $pass $swaps]
-    if {!$swaps} {
+    set undone 0
+    dict for {name swap} $swapped {
+      lassign [dict get $groups $name] entry sinks offset
+      if {[mean_arrival $sinks] + $offset - $target > $fine_step / 2} {
+        lassign $swap buffer rung
+        replace_cell [get_cells [$buffer getName]] $rung
+        dict set frozen $name 1
+        incr undone
+      }
+    }
+    if {$undone} {
+      estimate_routed
+    }
+    puts [format "balancing to %.1f ps on global routes, threshold pass %d: %d swaps, %d undone" \
+      $target $pass [dict size $swapped] $undone]
+    if {![dict size $swapped]} {
       return
     }
   }
