@@ -152,6 +152,10 @@ views-check:
 # Threshold swaps on the routed database
 # ----------------------------------------------------------------------------
 
+# eco.tcl also sources flow/clock_groups.tcl, which the tree and global
+# route stages read: a change to it reruns those stages, and so reaches
+# this one through 6_final.odb.
+
 .PHONY: eco
 
 eco: route

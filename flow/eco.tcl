@@ -21,6 +21,87 @@ read_spef -corner ff $results/6_final.spef
 report_corners $reports/6_2_eco.before.txt
 
 # ----------------------------------------------------------------------------
+# Clock balance on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The trees are balanced on estimates up to global route, and R22's
+# extraction differed from the global routes' estimate by 3.0 ps (one
+# standard deviation) from group to group. A threshold swap keeps every
+# wire, so the flop groups are balanced once more here, on the extracted
+# parasitics: a group early on the latest group by more than half a step
+# gets one of its own clock cells one threshold slower, its delay buffers
+# first (farthest from its entry first), then its gate or leaf buffer. A
+# swap that leaves its group late by more than half a step is undone and
+# the group left as it was. The banks keep their offsets untouched.
+source flow/clock_groups.tcl
+
+set clock_rungs {SL L R}
+set clock_step  3.0
+
+proc clock_cells {group} {
+  lassign $group entry sinks offset
+  return [concat [lreverse [delay_chain $entry]] [list [$entry getInst]]]
+}
+
+proc slower_clock_twin {inst} {
+  global clock_rungs
+  set name [[$inst getMaster] getName]
+  foreach from [lrange $clock_rungs 0 end-1] to [lrange $clock_rungs 1 end] {
+    if {[string match *_ASAP7_75t_$from $name]} {
+      return [[ord::get_db] findMaster [string map [list _75t_$from _75t_$to] $name]]
+    }
+  }
+  return NULL
+}
+
+set flop_groups {}
+dict for {name group} [built_clock_groups] {
+  if {[lindex $group 2] == 0.0} {
+    dict set flop_groups $name $group
+  }
+}
+set clock_target 0.0
+dict for {name group} $flop_groups {
+  set clock_target [expr {max($clock_target, [mean_arrival [lindex $group 1]])}]
+}
+report_balance $flop_groups $clock_target "flop groups before clock swaps"
+
+set frozen {}
+for {set pass 1} {$pass <= 12} {incr pass} {
+  set swapped {}
+  dict for {name group} $flop_groups {
+    if {[dict exists $frozen $name]} {
+      continue
+    }
+    if {$clock_target - [mean_arrival [lindex $group 1]] <= $clock_step / 2} {
+      continue
+    }
+    foreach inst [clock_cells $group] {
+      set master [slower_clock_twin $inst]
+      if {$master ne "NULL"} {
+        dict set swapped $name [list $inst [$inst getMaster]]
+        $inst swapMaster $master
+        break
+      }
+    }
+  }
+  set undone 0
+  dict for {name swap} $swapped {
+    if {[mean_arrival [lindex [dict get $flop_groups $name] 1]] - $clock_target > $clock_step / 2} {
+      lassign $swap inst master
+      $inst swapMaster $master
+      dict set frozen $name 1
+      incr undone
+    }
+  }
+  puts "clock round $pass: [dict size $swapped] swapped, $undone undone"
+  if {![dict size $swapped]} {
+    break
+  }
+}
+report_balance $flop_groups $clock_target "flop groups after clock swaps"
+
+# ----------------------------------------------------------------------------
 # Setup and slew
 # ----------------------------------------------------------------------------
 
