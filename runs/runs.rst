@@ -39,12 +39,16 @@ R22     d1fdbc5     global route         -2.6        -6.0       +9.1    0       
 R22     d1fdbc5     detailed route       -3.3        -3.3       -1.4    0         0       9,449
 R22     d1fdbc5     ECO, sign-off        +3.9        0          -1.4    0         0       9,449
 R23     4410938     ECO, sign-off        +3.9        0          +2.2    0         0       9,449
+R24     2db34d4     tree, trial          -1.5        -5.1       +8.1    --        --      --
+R24     a6afb4f     global route, trial  -2.1        -4.5       +7.0    0         --      --
+R24     862721e     ECO on R22, trial    +3.5        0          +4.2    0         0       --
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
 and R16 proved the two that remained equivalent to the design. R22 is the
 release run of 1.0 from a clean checkout, and R23 ran the new ECO stage
-on its database. R21 caught
+on its database. R24 tried the reworked tree, the balance on global routes
+and the clock balance of the ECO stage on copies of R22's databases. R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
 that it needed.
