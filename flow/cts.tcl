@@ -226,6 +226,24 @@ if {[llength $below_gates]} {
 }
 puts "buffers below the clock gates removed: [llength $below_gates]"
 
+# The builder gives the trunk of each gated tree a non-default rule. With
+# the buffers gone, that trunk runs to the flops' clock pins, and R25's
+# detailed router kept 23 spacing violations at such pins on M2 and M3
+# through its stubborn-tile passes. A gate's output net keeps the default
+# rule, as the builder's own leaf nets do.
+set default_rule 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr default_rule
+  }
+}
+puts "gate output nets given the default rule: $default_rule"
+
 # ----------------------------------------------------------------------------
 # Clock gates beside their subtrees
 # ----------------------------------------------------------------------------
