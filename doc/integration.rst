@@ -413,6 +413,12 @@ It closes the hold and slew items of Table 11, with hold at FF of +2.2 ps,
 and sign-off then reads SIGNOFF OPEN with the capacitance item open. The
 views of release 1.0 are R22's, and carry those misses.
 
+The clock tree has since been reworked against the clock target and the
+capacitance item (R24), and the rebuild with it (R25) was stopped in
+detailed routing. A block built with the new tree will clock its
+registers earlier than Table 3 gives, so the chip's budgets must be taken
+from that build's own ``make clock-arrival`` once it is signed off.
+
 R20's open outline and recorded figures are closed by R22. Its die is the
 frozen 194.508 x 121.500 um, with every goal met, and its figures lie
 within 2% of those recorded in ``runs/signoff.csv``. The static drop passes

@@ -140,8 +140,8 @@ Hold at FF                     +3.9 ps (flow)      +4.2 ps (flow)
 Nine rounds of swaps took the groups within 1.5 ps of R22's latest group
 (328.9 ps on the late arrival), with 307 swaps undone for overshooting;
 the setup round then swapped 108 cells to SLVT and the hold round two.
-The latest insertion stays where R22's latest group put it; R25's tree
-is about 35 ps lower.
+The latest insertion stays where R22's latest group put it; the reworked
+tree targets 283.5 ps where R22's targeted 317.0 ps.
 
 Not run
 =======

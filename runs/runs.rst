@@ -42,13 +42,17 @@ R23     4410938     ECO, sign-off        +3.9        0          +2.2    0       
 R24     2db34d4     tree, trial          -1.5        -5.1       +8.1    --        --      --
 R24     a6afb4f     global route, trial  -2.1        -4.5       +7.0    0         --      --
 R24     862721e     ECO on R22, trial    +3.5        0          +4.2    0         0       --
+R25     041cd26     global route         -2.1        -4.5       +7.0    0         --      --
+R25     d6482d5     detailed route, cut  --          --         --      --        23      --
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
 and R16 proved the two that remained equivalent to the design. R22 is the
 release run of 1.0 from a clean checkout, and R23 ran the new ECO stage
 on its database. R24 tried the reworked tree, the balance on global routes
-and the clock balance of the ECO stage on copies of R22's databases. R21 caught
+and the clock balance of the ECO stage on copies of R22's databases. R25
+rebuilt the block with them from a clean checkout and was stopped in
+detailed routing, where 23 violations on the clock gates' output nets held. R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
 that it needed.

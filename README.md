@@ -32,6 +32,19 @@ Each open item is listed with its figure in `signoff/pending` and below.
 The table gives the requirements' targets against R22's measured results
 unless the run says otherwise.
 
+Since then the clock tree has been reworked (R24, `runs/r24_clock_rework.rst`):
+the clock gates drive their flops without the two buffer levels that the
+tree builder hung below them, the groups are balanced again on global
+routes and, by threshold swaps, in the ECO stage on extracted parasitics,
+and global-route repair keeps a 20% capacitance margin. On R22's placement
+the tree stage's estimate reads 277.8 ps and 22.6 ps, and the ECO stage's
+balance on R22's routed database took its skew from 36.8 ps to 9.6 ps.
+The rebuild with these changes (R25, `runs/r25_rebuild.rst`) was stopped in
+detailed routing with 23 spacing violations at flop clock pins, on gate
+output nets that still carried the tree builder's non-default rule. The
+tree stage now clears that rule, and the next rebuild has not been run, so
+no figure in the table comes from the reworked tree.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Function, bit-exact against the reference model | every bench run passes | 16 of 16 bench items pass on the RTL, and on the synthesized and final netlists (gatesim) | R22 |
