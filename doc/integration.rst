@@ -415,9 +415,10 @@ views of release 1.0 are R22's, and carry those misses.
 
 The clock tree has since been reworked against the clock target and the
 capacitance item (R24), and the rebuild with it (R25) was stopped in
-detailed routing. A block built with the new tree will clock its
-registers earlier than Table 3 gives, so the chip's budgets must be taken
-from that build's own ``make clock-arrival`` once it is signed off.
+detailed routing. The new tree's target is 283.5 ps on the tree stage's
+estimate, where R22's was 317.0 ps, so a block built with it is expected
+to clock its registers earlier than Table 3 gives; the chip's budgets must
+then be taken from that build's own ``make clock-arrival``.
 
 R20's open outline and recorded figures are closed by R22. Its die is the
 frozen 194.508 x 121.500 um, with every goal met, and its figures lie

@@ -13,9 +13,9 @@ of the ECO stage (``flow/eco.tcl``) and a comment in
 file. The commit carries R24's tree rework, the balance on global routes
 and the 20% capacitance margin, and an empty pending list.
 
-The run was stopped in detailed routing before the session's end, with the
-router holding 23 violations, so no routed database, sign-off or own
-check came from it.
+The run was stopped at 04:07 UTC in detailed routing, with the router
+holding 23 violations, so no routed database, sign-off or own check came
+from it.
 
 Flow
 ====
