@@ -61,6 +61,20 @@ on each gate's output net in the tree stage; on R24's tree 35 nets keep a
 rule, none of them at a flop. The fix needs a rebuild from the tree stage
 on.
 
+Fix through global route (R26)
+==============================
+
+The tree and global-route stages of commit e51406b were run by hand
+(``openroad -no_init -exit``, 8 threads) on R25's ``3_3_place.odb`` in a
+build folder of their own. The tree stage gave 631 gate output nets the
+default rule and otherwise matched R25 (-1.5 ps setup at SS, +8.1 ps hold
+at FF). On global routes the balance target was 278.9 ps and the groups
+ended from -14.3 to +10.9 ps around it; repair found 24 capacitance misses
+and inserted 279 buffers in 116 nets. Routing demand fell from 25.93% to
+24.95% with no overflow, and setup read -6.6 ps at SS (TNS -13.8 ps, 129
+endpoints within 10 ps) and hold +4.4 ps at FF (R25: -2.1 ps, -4.5 ps,
+138; +7.0 ps). Detailed routing was not run.
+
 Not run
 =======
 
