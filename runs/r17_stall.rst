@@ -194,8 +194,54 @@ printed the figures of the table from every starting state. The
 synthesized netlist's stalled run printed other figures from every
 starting state (855 cycles a block, 29,908 cycles over the last 35 blocks,
 1,071 in the slowest band, 14,714 cycles with a result held and 17,415
-with a beat held), and its workload run those of the table. The cause of
-the difference has not been looked into.
+with a beat held), and its workload run those of the table.
+
+R28 traced the difference to the testbench. Three ``always`` blocks on the
+same ``clk`` edge (the current stream, the seed stream and the
+``res_ready`` pattern) drew from one shared random generator, and the
+simulator chooses the order of blocks on one edge. Rebuilt with a trace of
+the ports and the generator state at every cycle, the two netlists agreed
+up to cycle 8 and differed first at cycle 9, the first edge with the
+synchronized reset released. Every design output was still equal there,
+and only the generator state differed (33c4ceba after the synthesized
+netlist's edge with ``res_ready`` at 1, 4784d47a after the final netlist's
+with ``res_ready`` at 0). Stepping the generator from its state before the
+edge gives both values, with the result block drawing first in the
+synthesized build and the seed block first in the final one. The design
+then met a different stall pattern on each netlist.
+
+Each source now has its own generator, started from a hashed point of
+``+seed``. The main generator keeps its start value and still seeds the
+memory model, so every other test keeps its stimulus. The memory model's
+generator is seeded from a value of the main sequence and uses the same
+xorshift, so it repeats the testbench's numbers a few cycles later. This is
+listed as a weakness and has not been changed.
+
+The figures of the stalled run on the new testbench are given below. The
+netlists are R22's, run by sign-off's gate-level bench from all four
+starting states, and the RTL column is sign-off's bench check of R28.
+
+=======================  ============  ============  ============
+Figure                   RTL           synthesized   final
+=======================  ============  ============  ============
+Cycles a block, seed 1   654           654           654
+Cycles over the last     22,857        22,857        22,857
+35 blocks, seed 1
+Slowest band, seed 1     759           759           759
+Cycles with a result     6,862         6,862         6,862
+held, seed 1
+Cycles with a beat       11,166        11,166        11,166
+held, seed 1
+Cycles a block, seed 2   683           683           683
+=======================  ============  ============  ============
+
+The stalled run is lighter than before, because the long refusal runs of
+``res_ready`` (500 to 2,500 cycles, drawn on 7.5% of the runs) fall
+elsewhere and dominate the held count. In R28 sign-off's bench passed 16 of
+16 items, coverage read 1,237 of 1,237 lines and 458 of 460 branches (as
+before), and the mutants check caught 29 of 30 and 19 of 20 control
+mutants with the same two survivors as R22. Gate-level runs of the other
+ten bench items on the new testbench were not made in R28.
 
 Seen to fail
 ============

@@ -45,6 +45,7 @@ R24     862721e     ECO on R22, trial    +3.5        0          +4.2    0       
 R25     041cd26     global route         -2.1        -4.5       +7.0    0         --      --
 R25     d6482d5     detailed route, cut  --          --         --      --        23      --
 R26     e51406b     global route, trial  -6.6        -13.8      +4.4    0         --      --
+R28     6c97ba1     bench, mutants       --          --         --      --        --      --
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -54,7 +55,9 @@ on its database. R24 tried the reworked tree, the balance on global routes
 and the clock balance of the ECO stage on copies of R22's databases. R25
 rebuilt the block with them from a clean checkout and was stopped in
 detailed routing, where 23 violations on the clock gates' output nets held,
-and R26 took the fix for them through global route. R21 caught
+and R26 took the fix for them through global route. R28 found the cause
+of the stalled bench's different figures on the two netlists in the
+testbench's shared random generator. R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
 that it needed.
