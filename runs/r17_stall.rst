@@ -218,8 +218,11 @@ xorshift, so it repeats the testbench's numbers a few cycles later. This is
 listed as a weakness and has not been changed.
 
 The figures of the stalled run on the new testbench are given below. The
-netlists are R22's, run by sign-off's gate-level bench from all four
-starting states, and the RTL column is sign-off's bench check of R28.
+netlists are R22's, built with sign-off's gate-level command lines of R22
+on the new testbench and run from all four starting states. The RTL
+column's seed 1 figures are those of sign-off's bench check in R28, and
+seed 2 was run by hand on the same kind of build (sign-off runs only
+seed 1).
 
 =======================  ============  ============  ============
 Figure                   RTL           synthesized   final
