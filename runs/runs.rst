@@ -45,6 +45,9 @@ R24     862721e     ECO on R22, trial    +3.5        0          +4.2    0       
 R25     041cd26     global route         -2.1        -4.5       +7.0    0         --      --
 R25     d6482d5     detailed route, cut  --          --         --      --        23      --
 R26     e51406b     global route, trial  -6.6        -13.8      +4.4    0         --      --
+R27     a4a63f7     global route         -6.6        -13.8      +4.4    0         --      --
+R27     a4a63f7     detailed route       -15.4       -34.5      -1.7    0         0       8,895
+R27     d2f5552     ECO, sign-off        +7.9        0          +4.1    0         0       8,895
 R28     6c97ba1     bench, mutants       --          --         --      --        --      --
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
@@ -55,7 +58,9 @@ on its database. R24 tried the reworked tree, the balance on global routes
 and the clock balance of the ECO stage on copies of R22's databases. R25
 rebuilt the block with them from a clean checkout and was stopped in
 detailed routing, where 23 violations on the clock gates' output nets held,
-and R26 took the fix for them through global route. R28 found the cause
+and R26 took the fix for them through global route. R27 rebuilt the
+block with that fix from a clean checkout, and sign-off on its database
+read SIGNOFF PASS at d2f5552 once its figures were recorded. R28 found the cause
 of the stalled bench's different figures on the two netlists in the
 testbench's shared random generator. R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14

@@ -11,8 +11,8 @@ and its cost. One engine keeps up with one 2160p60 stream at one block every
 
 ![Layout by unit](runs/kyanite_me_layout.png)
 
-The picture shows the cells of the routed block of run R22
-(`runs/r22_release.rst`) coloured by unit, drawn by `make layout-image`.
+The picture shows the cells of the routed block of run R27
+(`runs/r27_rebuild.rst`) coloured by unit, drawn by `make layout-image`.
 The four reference banks stand in the upper middle of the block, the two
 current banks on the west edge, and the co-located and projected field
 banks in the south-west corner. The SAD array fills most of the north
@@ -21,62 +21,52 @@ selection and the registers to the south.
 
 ## Status
 
-Release 1.0 (tag v1.0, commit d1fdbc5) is not signed off. Its `make
-signoff` from a clean checkout, run R22, ended in SIGNOFF FAIL on two
-checks, slack and electrical, with 27 checks passed, and the project's
-clock report missed the clock targets. The ECO stage of the current commit
-closes R22's hold and slew misses with threshold swaps on the routed
-database (R23, on R22's database, not a clean rebuild): sign-off then
-reads SIGNOFF OPEN, with one capacitance miss and the clock targets open.
-Each open item is listed with its figure in `signoff/pending` and below.
-The table gives the requirements' targets against R22's measured results
-unless the run says otherwise.
+Release 1.1 (tag v1.1, commit d2f5552) is signed off. Run R27 rebuilt the
+block with `make signoff` from a clean checkout of a4a63f7 with `build/`
+empty. The commits up to d2f5552 change no input of a flow stage: they
+give the scan flush's model every clock gate flavour, give each stimulus
+source of the testbench its own random generator (R28), record R27's
+figures in `runs/signoff.csv` and empty `signoff/pending`. `make signoff`
+at d2f5552 on R27's build then reran no flow stage and read SIGNOFF PASS,
+with 29 checks passed and frozen, antenna, rebuilt, levels and faults not
+applicable, and the project's own checks passed 9 of 9. `signoff run
+--release` on the same database also read SIGNOFF PASS. `signoff/pending`
+is empty. Every figure on an SRAM path rests on the typical-only views of
+the SRAM macros and is an estimate.
 
-Since then the clock tree has been reworked (R24, `runs/r24_clock_rework.rst`):
-the clock gates drive their flops without the two buffer levels that the
-tree builder hung below them, the groups are balanced again on global
-routes and, by threshold swaps, in the ECO stage on extracted parasitics,
-and global-route repair keeps a 20% capacitance margin. On R22's placement
-the tree stage's estimate reads 277.8 ps and 22.6 ps, and the ECO stage's
-balance on R22's routed database took its skew from 36.8 ps to 9.6 ps.
-The rebuild with these changes (R25, `runs/r25_rebuild.rst`) was stopped in
-detailed routing with 23 spacing violations at flop clock pins, on gate
-output nets that still carried the tree builder's non-default rule. The
-tree stage now clears that rule, and the next rebuild has not been run, so
-no figure in the table comes from the reworked tree.
+Release 1.0 (tag v1.0, commit d1fdbc5, run R22) is not signed off. Its
+misses (hold at FF, slew and capacitance, and the clock targets) were
+closed by the reworked clock tree of R24, in which the clock gates drive
+their flops without the two buffer levels that the tree builder hung
+below them and the flop groups are balanced again on global routes and
+in the ECO stage, and by a 20% capacitance margin at global-route repair.
+
+The table gives the requirements' targets against R27's measured results
+unless the run says otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the reference model | every bench run passes | 16 of 16 bench items pass on the RTL, and on the synthesized and final netlists (gatesim) | R22 |
-| Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R22 and R14, `test=workload` and `test=no_temporal` |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95%; the two survivors are proved equivalent | R22, R16 |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.57% | R22 |
-| Cells | about 48,000, LANES 6 to 10 | 51,070 synthesized at LANES 9, 63,187 placed | R22 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps | +3.9 ps after the ECO (-3.3 ps routed) | R22 |
-| Hold at FF, 8 ps | met | +2.2 ps after the new ECO stage (R22: -1.4 ps on one scan path) | R23 |
-| Outline | 1.6:1 at 56% starting utilization, 194.508 x 121.500 um frozen | 194.508 x 121.500 um at 56.31% | R22 |
-| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +146.0 ps, +223.0 ps to the clock gates, +65.6 ps to the banks; hold +37.9 ps | R22 |
-| SLVT share | at most 32% of cells | 10.79% | R22 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, none above M7 | R22 |
-| Clock insertion / skew at SS | 300 ps / 30 ps | 310.5 ps latest, 36.8 ps skew (missed; R20 met them with 288.7 ps and 29.7 ps) | R22 |
-| Static IR drop | 3% per rail | 1.89% on the worse rail at 92.1 mW (workload, TT) | R22 |
-| DRC and LVS | no class of error beyond a stock block's | no marker, LVS passes | R22 |
-| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | 1 pin at 23.26 fF against 23.04 fF (missed); R22's 4 pins at 339 ps of slew closed | R23 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL for release 1.0, with slack and electrical failed (R22); SIGNOFF OPEN with electrical open after the new ECO stage (R23) | R22, R23 |
+| Function, bit-exact against the reference model | every bench run passes | 16 of 16 bench items pass on the RTL, and 24 of 24 on the synthesized and final netlists (gatesim) | R27 |
+| Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R27 and R14, `test=workload` and `test=no_temporal` |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95%; the two survivors are proved equivalent | R27, R16 |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.57% | R27 |
+| Cells | about 48,000, LANES 6 to 10 | 51,070 synthesized at LANES 9, 59,166 placed | R27 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps | +7.9 ps after the ECO (-15.4 ps routed), 4 endpoints within 10 ps | R27 |
+| Hold at FF, 8 ps | met | +4.1 ps after the ECO (-1.7 ps routed), 80 endpoints within 10 ps | R27 |
+| Outline | 1.6:1 at 56% starting utilization, 194.508 x 121.500 um frozen | 194.508 x 121.500 um at 56.31% | R27 |
+| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +172.6 ps, +185.3 ps to the clock gates, +73.5 ps to the banks; hold +40.4 ps | R27 |
+| SLVT share | at most 32% of cells | 3.01% | R27 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | no signal net above M7 | R27 |
+| Clock insertion / skew at SS | 300 ps / 30 ps | 262.9 ps latest, 19.4 ps skew | R27 |
+| Static IR drop | 3% per rail | 1.86% on the worse rail at 80.4 mW (workload, TT) | R27 |
+| DRC and LVS | no class of error beyond a stock block's | no marker, LVS passes | R27 |
+| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over; worst slew 301.7 ps against 320 ps, worst capacitance 16.86 fF against 23.04 fF | R27 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS at d2f5552, and with `--release` | R27 |
 
-R22's misses were these. One scan path from a flop on the ungated register
-tree to one behind a clock gate missed hold at FF by 1.4 ps, and a scan hop
-of 106 um driven by an SDFHx1 reached 339 ps of slew. The ECO stage then
-swapped only combinational cells for setup and slew. It now also swaps a
-flop that drives a slew miss to SLVT and one cell of a path near hold one
-threshold slower, which closed both in R23. An AOI21x1 driving both
-current banks' address pins reached 23.26 fF after detailed routing, past
-global-route repair's 5% margin. No threshold twin has a higher limit, and
-a buffer with new wires on the routed database was tried in R23 and
-stopped, so it stays open. The clock tree came out 10.5 ps later than the
-target at its latest sink, and routing took only 3 ps off the tree
-stage's estimate, where R20's took 15 to 20 ps. The records of R22 and R23
-give the paths and nets.
+The margins are small: setup +7.9 ps at SS and hold +4.1 ps at FF. A top
+that times the block flat can read hold a few ps worse than the block
+alone. The records of R22 to R27 give the paths and nets, and
+`runs/r27_signoff_timing.txt` the worst setup and hold paths.
 
 ## RTL freeze
 
@@ -92,7 +82,7 @@ The outline is fixed with the RTL at 1.6:1 and 56% starting utilization:
 the die is 194.508 x 121.500 um and the core 192.348 x 119.340 um (22,955
 um2), at a starting utilization of 56.02% (run R10,
 `scripts/check_floorplan.tcl`). The netlist of the two changes since
-freeze fills it to 56.31% (R22). The locked limits hold the die area, and
+freeze fills it to 56.31% (R27). The locked limits hold the die area, and
 two goals in `signoff/kyanite_me.toml` its sides. A later RTL change needs
 a reason from a report, a review or a failing test.
 
@@ -119,7 +109,8 @@ database.
 `make signoff` rebuilds everything from a clean checkout to the routed
 database, GDS and hand-off views, runs `signoff run
 signoff/kyanite_me.toml`, and then the project's own checks, listed below.
-It takes about three hours on 8 threads, two of them in detailed routing.
+It took about two hours on 8 threads in R27: 91 minutes to the views, 47
+of them in detailed routing, and 26 minutes of checks.
 `build/` holds every result and is never committed.
 
 | Own check | Target | Command | Seen to fail on |
