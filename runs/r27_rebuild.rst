@@ -77,6 +77,20 @@ The setup round then swapped 46 cells and no hold swap was needed. At SS
 4 endpoints are within 10 ps of setup (TNS 0), and at FF 80 within 10 ps
 of hold.
 
+The ECO stage's closing report (the flow's timer, extracted parasitics,
+functional mode) is given below for each corner that it loads.
+
+=================  ==========  =========  ======================
+Check              Worst       TNS        Endpoints within 10 ps
+=================  ==========  =========  ======================
+Setup at SS        +7.9 ps     0          4
+Hold at FF         +4.1 ps     0          80
+Setup at FF        +138.0 ps   0          0
+Hold at SS         +12.3 ps    0          0
+=================  ==========  =========  ======================
+
+At TT, sign-off read +96.9 ps of setup and +12.3 ps of hold.
+
 Sign-off
 ========
 
