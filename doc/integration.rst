@@ -4,7 +4,7 @@ Kyanite-ME integration notes
 
 Kyanite-ME is delivered to the chip as one hardened block, ``kyanite_me``,
 194.508 x 121.500 um on ASAP7, which the chip places sixteen times, once
-for each stream. It holds 63,187 placed cells (R22) and eight SRAM
+for each stream. It holds 59,166 placed cells (R27) and eight SRAM
 macros, runs on ``clk`` at 1.25 GHz and on ``clk_reg`` at 200 MHz, and
 routes its signals on M2 to M7. Its supply grid reaches M9, where its
 supply pins are. The ports, registers and protocols are specified in the
@@ -12,15 +12,18 @@ Kyanite-ME interface specification, and the function in the Kyanite-ME
 specification. This document gives what the chip needs to place, connect,
 clock, power, reset and test the block.
 
-Every figure names the run that made it. R22 is the release run, ``make
-signoff`` on 8 threads from a clean checkout of commit d1fdbc5. It rebuilt
-the block to the routed database and the views, and ran sign-off, the
-project's own checks and the power at each corner on that database. Its
-views were read back by its own views-check, and the pin edges and supply
-straps are measured from its LEF. The one figure that R22 did not measure
-again keeps the name of its run (R18, on the earlier routed database of
-commit 4916742). R22's sign-off ended in SIGNOFF FAIL and its clock report
-failed, so the block is not signed off (section 7).
+Every figure names the run that made it. R27 rebuilt the block with the
+reworked clock tree, with ``make signoff`` on 8 threads from a clean
+checkout of commit a4a63f7, to the routed database and the views. The
+same ``make signoff`` was then run at commit d2f5552 on a copy of that
+build. It took every flow stage unchanged from the rebuild, since the
+commits in between touch no input of a flow stage, and ran sign-off, the
+project's own checks and the power at each corner on R27's database. The
+views were read back by that run's views-check, and the pin edges and supply
+straps are measured from R27's LEF. The one figure that R27 did not
+measure again keeps the name of its run (R18, on the earlier routed
+database of commit 4916742). The sign-off at d2f5552 ended in SIGNOFF
+PASS, and every own check passed (section 7).
 
 1 Views
 =======
@@ -30,8 +33,8 @@ failed, so the block is not signed off (section 7).
 
 ``make views`` writes the views of the routed database to ``build/views/``,
 each from a session of its own, and ``make views-check`` reads each back in
-the tool that consumes it. R22's views-check passed all 6 of its steps. The
-files are listed in Table 1.
+the tool that consumes it. R27's views-check, run at d2f5552, passed all
+6 of its steps. The files are listed in Table 1.
 
 Table 1. Hand-off views
 
@@ -40,7 +43,7 @@ File                       Content
 =========================  ==============================================================
 ``kyanite_me.gds``         Layout. The SRAM macros are empty cells, since the kit
                            ships no layout for them.
-``kyanite_me.lef``         Abstract: outline, 668 signal pins (R22), VDD and VSS on M9,
+``kyanite_me.lef``         Abstract: outline, 668 signal pins (R27), VDD and VSS on M9,
                            obstructions over M1 to M8
 ``kyanite_me_ss.lib``      Timing model at SS (0.63 V, 100 C)
 ``kyanite_me_tt.lib``      Timing model at TT (0.70 V, 25 C)
@@ -56,10 +59,9 @@ input driver, so that the chip's own driver is not counted twice. Their
 arcs count from the block's clock pins and include its insertion delay. The
 two SDC files name the block's reference registers by pin, so they serve
 only for timing the block's netlist flat. Read back in OpenSTA with the
-netlist and SPEF, they gave setup at SS of +3.9 ps and hold at FF of
--1.4 ps in the functional mode, and +608.7 ps and -1.4 ps in the shift
-mode, the same as sign-off's (R22). The hold figure is a miss
-(section 7).
+netlist and SPEF, they gave setup at SS of +7.9 ps and hold at FF of
++4.1 ps in the functional mode, and +610.8 ps and +4.1 ps in the shift
+mode, the same as sign-off's (R27).
 
 ASAP7's ICG cells condition their GCLK arcs on ``(ENA) + (!ENA * SE)``.
 With ``scan_en`` held at 1, OpenSTA then passes only the falling clock edge
@@ -76,9 +78,9 @@ shift mode.
 --------------
 
 Both clocks enter on the south edge, on M5. The clock of each mode is given
-in Table 2, with the pin places and loads of R22.
+in Table 2, with the pin places and loads of R27.
 
-Table 2. Clocks (R22)
+Table 2. Clocks (R27)
 
 ===========  ===========  ===========  ===========  =========================
 Clock        Pin at x     Functional   Scan shift   Reaches
@@ -91,28 +93,50 @@ Clock        Pin at x     Functional   Scan shift   Reaches
 
 The clocks are asynchronous to each other in both modes, and every signal
 between them passes the register port's synchronizers (Kyanite-ME
-specification, section 5.1). The block's ``clk`` tree measured 310.5 ps
-of latest insertion and 36.8 ps of skew over the flops at SS, and the
-``clk_reg`` tree 54.2 ps and 1.1 ps (R22, ``make clock-report``). The
-``clk`` figures miss the specification's 300 ps and 30 ps, and the check
-failed (section 7). The tree stage splits the clock gates into copies near
-their loads, which gives the 674 gates of Table 2 (R22).
+specification, section 5.1). The block's ``clk`` tree measured 262.9 ps
+of latest insertion and 19.4 ps of skew over the flops at SS, and the
+``clk_reg`` tree 54.8 ps and 1.4 ps (R27, ``make clock-report``), within
+the specification's 300 ps and 30 ps.
+
+The tree stage splits the 106 clock gates of the netlist into copies near
+their loads, which gives the 674 gates of Table 2. Each gate drives its
+flops directly, with no buffer below it, and its output net keeps the
+default routing rule. Each is sized to the smallest ICG that holds 40 ps
+of slew at its slowest flop at SS, from ICGx2 to ICGx8DC. The sizes are
+given in Table 3. The groups of flops are balanced on the placement
+estimate, again on global routes, and once more in the ECO stage on the
+extracted parasitics by threshold swaps of their own clock cells, so the
+gates come in three threshold flavours. The worst clock slew at a flop
+was 40.4 ps at TT (R27, sign-off).
+
+Table 3. Clock gates by size and flavour (R27)
+
+=========  =====  =====  =====  =====
+Size       SL     L      R      All
+=========  =====  =====  =====  =====
+ICGx2      75     43     32     150
+ICGx3      70     32     25     127
+ICGx4      84     96     75     255
+ICGx5      9      51     16     76
+ICGx8DC    26     36     4      66
+All        264    258    152    674
+=========  =====  =====  =====  =====
 
 2.2 Arrival at the registers
 ----------------------------
 
 Every port budget counts from the mean arrival of the port's clock at the
 block's registers, at each corner, and not from the clock pin. The mean
-arrivals, from ``make clock-arrival`` on R22's routed database, are given
-in Table 3. They agree with sign-off's own means to 0.1 ps.
+arrivals, from ``make clock-arrival`` on R27's routed database, are given
+in Table 4. They agree with sign-off's own means to 0.1 ps.
 
-Table 3. Mean clock arrival at the registers (R22)
+Table 4. Mean clock arrival at the registers (R27)
 
 ===========  ==========  ==========  ==========
 Clock        SS          TT          FF
 ===========  ==========  ==========  ==========
-``clk``      290.2 ps    221.7 ps    184.6 ps
-``clk_reg``  53.7 ps     40.6 ps     33.5 ps
+``clk``      250.8 ps    187.6 ps    153.4 ps
+``clk_reg``  54.1 ps     40.9 ps     33.8 ps
 ===========  ==========  ==========  ==========
 
 The chip's clock tree must clock the registers on the far side of every
@@ -120,9 +144,12 @@ port at the block's pin arrival plus these figures, at each corner, within
 the skew that the chip's own budget allows. A tree balanced to the clock
 pins instead takes the block's insertion delay from every input budget.
 Sign-off's port skew items place the block's registers on port paths
-within 17.7 ps of the mean at SS, 14.6 ps at TT and 13.2 ps at FF for
-``clk`` (598 registers), and within 0.54 ps at SS, 0.51 ps at TT and
-0.50 ps at FF for ``clk_reg`` (35 registers) (R22).
+within 12.0 ps of the mean at SS, 9.6 ps at TT and 13.4 ps at FF for
+``clk`` (598 registers), and within 0.75 ps at SS, 0.73 ps at TT and
+0.74 ps at FF for ``clk_reg`` (35 registers) (R27, sign-off's figures).
+The arrivals of ``clk`` are earlier than those of release 1.0 (290.2 ps at
+SS in R22), so a chip clock tree planned from release 1.0's figures must be
+planned again from Table 4.
 
 3 Ports
 =======
@@ -132,9 +159,9 @@ within 17.7 ps of the mean at SS, 14.6 ps at TT and 13.2 ps at FF for
 
 Each interface has its own edge. The pins are 24 x 84 nm, 96 nm apart at
 the least, and the LEF gives the place of each. The edges are given in
-Table 4, with the span along each edge as R22's LEF places it.
+Table 5, with the span along each edge as R27's LEF places it.
 
-Table 4. Pin edges (R22)
+Table 5. Pin edges (R27)
 
 =======  =====  ======  =====================  ============================================
 Edge     Pins   Layer   Span                   Interfaces
@@ -150,12 +177,12 @@ south    96     M5      x 62.8 to 101.1 um     ``reg_``, clocks, resets, scan
 3.2 Budgets
 -----------
 
-The external delays of the functional mode are given in Table 5. Each is
+The external delays of the functional mode are given in Table 6. Each is
 the chip's share of the period outside the pin, counted from the edge at
-the mean arrival of Table 3. Every minimum is 0, so the chip must hold an
+the mean arrival of Table 4. Every minimum is 0, so the chip must hold an
 input until that edge and may capture an output from it.
 
-Table 5. Port budgets, functional mode
+Table 6. Port budgets, functional mode
 
 ======================================  ===========  ======  ======
 Ports                                   Clock        Input   Output
@@ -186,10 +213,10 @@ the Liberty models.
 -----------------
 
 The throughput of one block every 640 cycles rests on the interconnect
-behaving as in Table 6. The workload met it at 525 cycles a block with a
-read latency of 200 cycles (R22).
+behaving as in Table 7. The workload met it at 525 cycles a block with a
+read latency of 200 cycles (R27).
 
-Table 6. AXI assumptions
+Table 7. AXI assumptions
 
 ================================  ==========================================================
 Item                              Assumption
@@ -217,14 +244,14 @@ Reset                             The interconnect's port is reset with ``rst_n`
 The block's supply pins are its M9 straps, 9 for VDD and 9 for VSS, each
 1.6 um wide and running north to south from y 1.071 to 120.429 um. The
 VSS straps start at x 2.98 um and the VDD straps at x 6.18 um, each net
-repeating every 21.6 um, on the frozen outline (R22's LEF). The grid below
+repeating every 21.6 um, on the frozen outline (R27's LEF). The grid below
 them has M8 straps east to west, M7 straps north to south, M5 and M6
 straps, M1 and M2 rails, and M5 straps over each SRAM. M6 and M8 both run
 east to west, so the M7 straps join them.
 
 The chip joins each strap from above, through V9 from its Pad-layer
 straps, which run east to west across the block. Sign-off fed every strap
-as an ideal supply over its whole length (R22), so the chip should connect
+as an ideal supply over its whole length (R27), so the chip should connect
 each strap at as many points along its length as its own grid allows. The
 chip may route on M9 between the straps, and on no layer below.
 
@@ -232,22 +259,23 @@ chip may route on M9 between the straps, and on no layer below.
 ------------------------
 
 The power of the block at the workload's toggle rates (``test=workload``,
-525 cycles a block) is given in Table 7. The bank figures rest on the
+525 cycles a block) is given in Table 8. The bank figures rest on the
 SRAMs' typical-only Liberty, the same at every corner, and on the
 specification's 3 mW for each 256x64 bank and 2 mW for each 128x64, and
 are estimates.
 
-Table 7. Power (R22)
+Table 8. Power (R27)
 
 ========  ========  =================  ===================  ========
 Corner    Cells     Banks, Liberty     Banks, 3 and 2 mW    Total
 ========  ========  =================  ===================  ========
-SS        37.4 mW   28.0 mW            22.0 mW              87.4 mW
-TT        41.9 mW   28.0 mW            22.0 mW              91.9 mW
-FF        56.4 mW   28.0 mW            22.0 mW              106.3 mW
+SS        25.8 mW   28.0 mW            22.0 mW              75.8 mW
+TT        30.3 mW   28.0 mW            22.0 mW              80.2 mW
+FF        40.1 mW   28.0 mW            22.0 mW              90.1 mW
 ========  ========  =================  ===================  ========
 
-Sign-off gave 92.1 mW at TT, 23.3 mW of it in the clock tree (R22). The
+Sign-off gave 80.4 mW at TT, 11.8 mW of it in the clock tree (R27),
+against 23.3 mW in the clock tree of release 1.0 (R22). The
 workload sends a block every 525 cycles, faster than a 2160p60 stream
 needs, so it bounds the power of sustained operation from above.
 
@@ -256,19 +284,19 @@ needs, so it bounds the power of sustained operation from above.
 
 The specification allows 3% of the supply on each rail, and the drops of
 the block and of the chip's grid add. The block's own drop, with every M9
-strap held at the supply, is given in Table 8.
+strap held at the supply, is given in Table 9.
 
-Table 8. Static drop of the block at TT (R22)
+Table 9. Static drop of the block at TT (R27)
 
 ======  ========  ==========  ===============================  ==================
 Rail    Drop      Of 0.70 V   Worst at                         Left for the chip
 ======  ========  ==========  ===============================  ==================
-VDD     13.2 mV   1.89%       ``u_cur_bank_1`` (9.44, 66.96)   1.11% (7.8 mV)
-VSS     9.6 mV    1.37%       ``u_cur_bank_1`` (9.44, 66.58)   1.63% (11.4 mV)
+VDD     13.1 mV   1.86%       ``u_cur_bank_1`` (9.44, 66.96)   1.14% (7.9 mV)
+VSS     9.4 mV    1.34%       ``u_cur_bank_1`` (9.44, 66.58)   1.66% (11.6 mV)
 ======  ========  ==========  ===============================  ==================
 
-The chip's grid must therefore hold each strap within 7.8 mV of its supply
-(VDD) and 11.4 mV (VSS) at 92.1 mW, or the sum misses 3%. The drop rests on
+The chip's grid must therefore hold each strap within 7.9 mV of its supply
+(VDD) and 11.6 mV (VSS) at 80.4 mW, or the sum misses 3%. The drop rests on
 the banks' estimated currents and is an estimate.
 
 5 Resets and bring-up
@@ -285,10 +313,10 @@ first edge that samples the reset low, the stream outputs are low from edge
 A+1 and the state is at its reset values from edge A+2. Both clocks must
 therefore run while a reset is low, for at least three rising edges of
 each, and the outputs are unknown until then. What each reset alone does
-at the ports is given in Table 9, and the exact cycles in the interface
+at the ports is given in Table 10, and the exact cycles in the interface
 specification, section 7.
 
-Table 9. Each reset alone at the ports
+Table 10. Each reset alone at the ports
 
 =============  =====================================================  ================================
 Reset          At the ports                                           Keeps
@@ -340,11 +368,11 @@ band.
 
 Every flop is a scan flop, in one of eight chains. ``scan_en`` drives
 every scan enable and the test enable of every clock gate, which opens the
-gates while it is high. The chains are listed in Table 10. A chain marked
+gates while it is high. The chains are listed in Table 11. A chain marked
 inverting returns the complement of its input, because the scan flops have
 only an inverted output.
 
-Table 10. Scan chains (R22)
+Table 11. Scan chains (R27)
 
 =======  ===========  ========  ==========
 Chain    Clock        Flops     Inverting
@@ -356,8 +384,10 @@ Chain    Clock        Flops     Inverting
 
 The chains hold 10,557 flops in all. Each chain was flushed through the
 final netlist in simulation with both clocks in phase at 100 MHz,
-``scan_en`` high and both resets released (``make scan-flush``, R22). No
-test patterns or fault coverage are delivered.
+``scan_en`` high and both resets released (``make scan-flush``, R27). The
+clock gates of the final netlist come in the SL, L and R flavours
+(Table 3), so a simulation of the netlist needs the kit's models of all
+three. No test patterns or fault coverage are delivered.
 
 6.2 Shift mode
 --------------
@@ -366,63 +396,72 @@ In the shift mode both clocks run at 100 MHz, ``scan_en`` is held at 1,
 and every port has half its clock's period on either side. The resets and
 the register port's crossings keep their functional bounds, and the
 crossings from the pins 5.8 ns. The shift mode's setup at SS was
-+608.7 ps, on a register port crossing (``reg_addr[6]`` to
-``u_reg_bridge/access_addr[6]``), and its hold at FF -1.4 ps, on the same
-scan path as in the functional mode (R22, section 7).
++610.8 ps, on a register port crossing (``reg_addr[6]`` to
+``u_reg_bridge/access_addr[6]``), and its hold at FF +4.1 ps, on the same
+path as in the functional mode, from ``u_project/colocated_wdata[56]`` to
+``wd_in[56]`` of the co-located bank (R27).
 Chains 0 to 6 shift on ``clk`` and chain 7 on ``clk_reg``, so no chain
 crosses between the clocks.
 
-7 Open items
-============
+7 Release state and open items
+==============================
 
 Release 1.0 is tagged v1.0 on commit d1fdbc5, the commit that R22 built,
-and it is not signed off. R22's sign-off ended in SIGNOFF FAIL, with 27 checks passed and
-the slack and electrical checks failed. The project's clock report failed
-as well. The other sign-off checks passed, among them goals, record,
-clocks, DRC, LVS, IR drop, power and routing, and so did the own checks
-check-floorplan, xcheck, scan-flush, slvt-share (10.79% SLVT), stall-slack
-and views-check (6 of 6). The misses are listed in Table 11.
+and it is not signed off. R22's sign-off ended in SIGNOFF FAIL, with 27
+checks passed and the slack and electrical checks failed, and the
+project's clock report failed as well. The views of release 1.0 are R22's
+and carry those misses.
 
-Table 11. Open items
+The block described here is R27's database, built from a clean checkout
+of commit a4a63f7. Its ``make signoff`` at commit d2f5552 reused every
+flow stage of that build, and its sign-off ended in SIGNOFF PASS, with 29
+checks passed and frozen, antenna, rebuilt, levels and faults not
+applicable. The commits after a4a63f7 changed only the testbench, the
+scan-flush model, records, ``runs/signoff.csv`` and ``signoff/pending``,
+none of them an input of a flow stage. The run ended with 9 passed and
+0 failed, the sign-off run and the own checks check-floorplan, xcheck,
+scan-flush (8 chains, 10,557 flops), slvt-share (3.01% SLVT),
+stall-slack, clock-report, views-check (6 of 6) and corner-power. A
+sign-off run with ``--release`` on the same inputs
+also ended in SIGNOFF PASS with 29 checks passed. No release has been
+tagged from R27's database.
 
-=====================  ================================================  ====================
-Item                   Figure                                            Run
-=====================  ================================================  ====================
-Hold at FF             -1.4 ps in the functional and shift modes on one  R22
-                       scan path, from ``u_seq/read_candidate[0]``
-                       (QN) to the scan input of
-                       ``u_sad_array/g_lane[1].e4_difference[7]``, the
-                       only one of 22,375 endpoints that misses.
-Slew                   339 ps at SS against 320 ps on the scan input of  R22
-                       ``u_regs/ref_stride[4]`` and 3 other pins of one
-                       net, a 106 um scan hop driven by
-                       ``u_fetch/beat_data[57]`` (an SDFHx1), in both
-                       modes.
-Capacitance            23.26 fF against 23.04 fF on                      R22
-                       ``u_cur_intake/_265_/Y``, an AOI21x1 driving
-                       ``addr_in[4]`` of both current banks, at every
-                       corner.
-Clock target           ``clk`` insertion 310.5 ps and skew 36.8 ps at    R22
-                       SS, against the specification's 300 ps and
-                       30 ps (``make clock-report``).
-=====================  ================================================  ====================
+The four items that release 1.0 left open are closed on R27's database.
+They are listed in Table 12 with the change that closed each.
 
-After the release, the ECO stage was extended to swap a flop that drives a
-slew miss and one cell of each path near hold (R23, on R22's database).
-It closes the hold and slew items of Table 11, with hold at FF of +2.2 ps,
-and sign-off then reads SIGNOFF OPEN with the capacitance item open. The
-views of release 1.0 are R22's, and carry those misses.
+Table 12. Items of release 1.0 closed in R27
 
-The clock tree has since been reworked against the clock target and the
-capacitance item (R24), and the rebuild with it (R25) was stopped in
-detailed routing. The new tree's target is 283.5 ps on the tree stage's
-estimate, where R22's was 317.0 ps, so a block built with it is expected
-to clock its registers earlier than Table 3 gives; the chip's budgets must
-then be taken from that build's own ``make clock-arrival``.
+=============  ============================  ============================  ================================
+Item           Release 1.0 (R22)             R27                           Closed by
+=============  ============================  ============================  ================================
+Hold at FF     -1.4 ps on one scan path,     +4.1 ps in both modes, on     The ECO stage, whose clock
+               in both modes                 ``wd_in[56]`` of the          balance and setup swaps took
+                                             co-located bank               hold from -1.7 ps to +4.1 ps
+Slew           339 ps against 320 ps at SS   301.7 ps at SS at the worst   Repair on global routes with
+               on 4 pins of a scan hop       pin, none over 320 ps         a 10% slew margin, and the ECO
+                                                                           stage's threshold swaps of
+                                                                           slew drivers
+Capacitance    23.26 fF against 23.04 fF     16.86 fF at the worst pin     Repair on global routes with
+               on ``u_cur_intake/_265_/Y``   (``u_project/_10313_/Y``),    a 20% capacitance margin
+                                             none over 23.04 fF
+Clock target   ``clk`` 310.5 ps insertion,   262.9 ps insertion, 19.4 ps   The reworked clock tree
+               36.8 ps skew at SS            skew at SS                    (section 2.1)
+=============  ============================  ============================  ================================
 
-R20's open outline and recorded figures are closed by R22. Its die is the
-frozen 194.508 x 121.500 um, with every goal met, and its figures lie
-within 2% of those recorded in ``runs/signoff.csv``. The static drop passes
-for the block alone, and leaves the chip 1.11% (VDD) and 1.63% (VSS) of the
-3% (section 4.3). The SRAM timing, power and drop figures rest on
-typical-only models and are estimates throughout.
+The rebuild itself (the first ``make signoff``, at a4a63f7) ended in
+SIGNOFF FAIL, with 27 checks passed. Its electrical check failed only on
+the pending row for capacitance, under which nothing failed any more, and
+its record check on ``runs/signoff.csv``, which still held R22's figures.
+The run ended with 7 passed and 2 failed, the sign-off run and scan-flush,
+which stopped in the Verilator build because the flush's model lacked the
+L and R flavours of the clock gates. The pending list is
+now empty, the figures are recorded from R27's database, and the model
+holds every flavour, which gives the result above. No item is open on
+R27's database.
+
+The die is the frozen 194.508 x 121.500 um, with every goal met (R27).
+``runs/signoff.csv`` holds R27's figures, written by ``signoff run
+--record`` at commit 49e9496 on a copy of R27's build. The static drop
+passes for the block alone, and leaves the chip 1.14% (VDD) and 1.66%
+(VSS) of the 3% (section 4.3). The SRAM timing, power and drop figures
+rest on typical-only models and are estimates throughout.

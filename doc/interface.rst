@@ -97,13 +97,13 @@ that its own budget allows. Clocked from the pin instead, every port would
 lose the block's insertion delay from its budget. The arrivals of the routed
 block are given in Table 3.
 
-Table 3. Mean clock arrival at the registers (run R22)
+Table 3. Mean clock arrival at the registers (run R27)
 
 ===========  ===========  ===========
 Clock        SS           FF
 ===========  ===========  ===========
-``clk``      290.2 ps     184.6 ps
-``clk_reg``  53.7 ps      33.5 ps
+``clk``      250.8 ps     153.4 ps
+``clk_reg``  54.1 ps      33.8 ps
 ===========  ===========  ===========
 
 2 Registers

@@ -8,9 +8,10 @@ Run
 Requirement 6 asks for the sustained workload with stalls injected, results
 that match the reference model bit for bit, and the worst slack on the stall
 fanout. This record holds both on the routed database of R11 after its ECO
-(commit 4916742), with the bench figures of the sign-off run R12, and
-adds the same figures from the release run R22 (commit d1fdbc5) in a
-section of their own. R22 made them with these commands::
+(commit 4916742), with the bench figures of the sign-off run R12. The same
+figures from the release run R22 (commit d1fdbc5) and from R27, the
+rebuild with the reworked clock tree, follow in sections of their own.
+R27's are the current ones. Both runs made them with these commands::
 
   signoff run signoff/kyanite_me.toml        (bench and gatesim)
   make stall-slack PLACED_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb \
@@ -131,35 +132,8 @@ It passed with this summary::
 
 The clock gate endpoints are 424, against 176 on the R11 database, because
 the tree stage splits the gates into copies near their loads (674 gates in
-R22's netlist). The worst paths of each kind are these.
-
-* Pipeline registers, setup. ``stall_sequencer`` through the current
-  intake's stall term (``u_cur_intake/_473_``) and three BUFx6f repeaters
-  back into lane 3's flag, arriving at 861.4 ps against 1,007.4 ps.
-* Pipeline registers, hold. ``stall_sequencer`` to ``u_seq/e0_valid``
-  through an AO21 and an AOI21, arriving at 223.9 ps against 186.0 ps.
-* Clock gates, setup. ``g_lane_stall[4]`` leaves at 368.8 ps and reaches
-  the enable of ``g_lane[4].u_e4_gate/u_icg`` at 729.8 ps through an
-  inverter, two buffers, a NOR2 and seven repeaters, against 952.9 ps. The
-  gate's clock arrives 92.2 ps before the flag's.
-* Clock gates, hold. ``stall_array`` to ``u_e2_gate/u_icg_part28`` through
-  an inverter, a buffer, a NOR2 and a BUFx10, arriving at 255.9 ps against
-  192.4 ps.
-* Banks, setup. ``stall_sequencer`` through the current intake's logic to
-  ``addr_in[3]`` of ``u_cur_bank_0`` at 899.1 ps against 964.7 ps, the
-  last AO21 alone taking 128.7 ps.
-* Banks, hold. ``stall_sequencer`` to the chip enable of ``u_ref_bank_3``
-  at 317.9 ps against 211.2 ps.
-
-The figures against R17 are given below.
-
-=====================  ==============================  ==============================
-Figure                 R17 (R11 database)              R22
-=====================  ==============================  ==============================
-Pipeline registers     +120.8 ps setup, +43.5 ps hold  +146.0 ps setup, +37.9 ps hold
-Clock gates            +221.8 ps setup, +92.6 ps hold  +223.0 ps setup, +63.5 ps hold
-Banks                  +60.5 ps setup, +118.8 ps hold  +65.6 ps setup, +106.7 ps hold
-=====================  ==============================  ==============================
+R22's netlist). R27's worst paths, which replace R22's, are given in the
+section on R27 with the figures of every run.
 
 Every stall fanout slack is positive. R22's sign-off failed elsewhere, on
 hold at FF on one scan path and on slew and capacitance, none of them on the
@@ -245,6 +219,94 @@ elsewhere and dominate the held count. In R28 sign-off's bench passed 16 of
 before), and the mutants check caught 29 of 30 and 19 of 20 control
 mutants with the same two survivors as R22. Gate-level runs of the other
 ten bench items on the new testbench were not made in R28.
+
+Rebuilt block (R27)
+===================
+
+R27 rebuilt the block with the reworked clock tree from a clean checkout of
+commit a4a63f7, and ``make signoff`` then ran again at commit d2f5552 on a
+copy of that build, with every flow stage unchanged. The figures below are
+those of the second run, which ran the check with the same command on
+R27's routed database and the stalled bench on the new testbench. The first
+run, on the old testbench, printed R22's stalled figures on every build
+(879 cycles a block on the RTL and the final netlist, 855 on the
+synthesized one). The check passed with this summary::
+
+  Fanout to            Check  Corner Endpoints   Worst (ps)  At
+  pipeline registers   setup  ss           189        172.6  u_seq/g_lane_stall[3].stall_copy$_DFF_P_/D
+  pipeline registers   hold   ff           189         40.4  u_seq/e0_valid$_SDFFE_PN0N_/D
+  clock gates          setup  ss           424        185.3  u_sad_array/g_lane[4].u_e4_gate/u_icg_part11/ENA
+  clock gates          hold   ff           424         63.0  u_sad_array/u_e2_gate/u_icg_part33/ENA
+  banks                setup  ss            22         73.5  u_cur_bank_0/u_macro/addr_in[3]
+  banks                hold   ff            22        111.5  u_ref_bank_3/u_macro/ce_in
+
+The clock gate endpoints stay at 424, because the tree stage still splits
+the gates into copies near their loads. The gates now drive their flops
+directly and have sizes from ICGx2 to ICGx8DC. The worst paths of each kind
+are these.
+
+* Pipeline registers, setup. ``stall_sequencer`` through the current
+  intake's stall term (``u_cur_intake/_473_``) and three BUFx6f repeaters
+  back into lane 3's flag, arriving at 813.6 ps against 986.2 ps.
+* Pipeline registers, hold. ``stall_sequencer`` to ``u_seq/e0_valid``
+  through an AO21 and an AOI21, arriving at 205.0 ps against 164.6 ps.
+* Clock gates, setup. ``g_lane_stall[4]`` leaves at 387.8 ps and reaches
+  the enable of ``g_lane[4].u_e4_gate/u_icg_part11`` (an ICGx4 of the R
+  flavour) at 710.0 ps through an inverter, two buffers, a NOR2 and six
+  BUFx6f repeaters, against 895.3 ps. The gate's clock arrives 81.1 ps
+  before the flag's, against 92.2 ps in R22.
+* Clock gates, hold. ``stall_array`` to ``u_e2_gate/u_icg_part33`` through
+  an inverter, a buffer and a NOR2, arriving at 217.2 ps against 154.3 ps.
+* Banks, setup. ``stall_sequencer`` through the current intake's logic to
+  ``addr_in[3]`` of ``u_cur_bank_0`` at 849.6 ps against 923.2 ps, the
+  last AO21 alone taking 111.6 ps.
+* Banks, hold. ``stall_sequencer`` to the chip enable of ``u_ref_bank_3``
+  at 299.2 ps against 187.7 ps.
+
+The figures of every run are given below.
+
+=====================  ===============  ===============  ===============
+Figure                 R17              R22              R27
+=====================  ===============  ===============  ===============
+Pipeline registers,    +120.8 ps        +146.0 ps        +172.6 ps
+setup
+Pipeline registers,    +43.5 ps         +37.9 ps         +40.4 ps
+hold
+Clock gates, setup     +221.8 ps        +223.0 ps        +185.3 ps
+Clock gates, hold      +92.6 ps         +63.5 ps         +63.0 ps
+Banks, setup           +60.5 ps         +65.6 ps         +73.5 ps
+Banks, hold            +118.8 ps        +106.7 ps        +111.5 ps
+=====================  ===============  ===============  ===============
+
+The stalled bench ran on the new testbench, with seed 1 only, on the RTL
+(sign-off's bench check) and on R27's synthesized and final netlists
+(gatesim, from all four starting states). Every run printed the figures
+below.
+
+=======================  ============  ============  ============
+Figure                   RTL           synthesized   final
+=======================  ============  ============  ============
+Cycles a block           654           654           654
+Cycles over the last     22,857        22,857        22,857
+35 blocks
+Slowest band             759           759           759
+Cycles with a result     6,862         6,862         6,862
+held by ``res_ready``
+Cycles with a beat held  11,166        11,166        11,166
+by ``axi_rready``
+``clk`` cycles of the    26,860        26,860        26,860
+run (sign-off's count)
+Workload, cycles a       525           525           525
+block
+Verdict                  BENCH PASS    BENCH PASS    BENCH PASS
+=======================  ============  ============  ============
+
+The two netlists now agree with the RTL, and the stalled figures equal
+those of R28 on R22's netlists. The stalled run takes 25% more cycles a
+block than the workload, and every result matches. In R27 sign-off's
+bench passed 16 of 16 items, and its gatesim passed 24 of 24, the twelve
+bench items on both netlists, which covers the gate-level runs that R28
+did not make.
 
 Seen to fail
 ============
