@@ -423,27 +423,29 @@ none of them an input of a flow stage. The run ended with 9 passed and
 scan-flush (8 chains, 10,557 flops), slvt-share (3.01% SLVT),
 stall-slack, clock-report, views-check (6 of 6) and corner-power. A
 sign-off run with ``--release`` on the same inputs
-also ended in SIGNOFF PASS with 29 checks passed. No release has been
-tagged from R27's database.
+also ended in SIGNOFF PASS with 29 checks passed. Release 1.1 is tagged
+v1.1 on commit d2f5552.
 
 The four items that release 1.0 left open are closed on R27's database.
-They are listed in Table 12 with the change that closed each.
+They are listed in Table 12 with the changes in the flow that act on each.
+No single change was traced as the cause of a closure.
 
 Table 12. Items of release 1.0 closed in R27
 
 =============  ============================  ============================  ================================
-Item           Release 1.0 (R22)             R27                           Closed by
+Item           Release 1.0 (R22)             R27                           Changes acting on it
 =============  ============================  ============================  ================================
 Hold at FF     -1.4 ps on one scan path,     +4.1 ps in both modes, on     The ECO stage, whose clock
                in both modes                 ``wd_in[56]`` of the          balance and setup swaps took
                                              co-located bank               hold from -1.7 ps to +4.1 ps
+                                                                           (its hold round swapped none)
 Slew           339 ps against 320 ps at SS   301.7 ps at SS at the worst   Repair on global routes with
                on 4 pins of a scan hop       pin, none over 320 ps         a 10% slew margin, and the ECO
                                                                            stage's threshold swaps of
-                                                                           slew drivers
+                                                                           slew drivers (5 in R27)
 Capacitance    23.26 fF against 23.04 fF     16.86 fF at the worst pin     Repair on global routes with
-               on ``u_cur_intake/_265_/Y``   (``u_project/_10313_/Y``),    a 20% capacitance margin
-                                             none over 23.04 fF
+               on ``u_cur_intake/_265_/Y``   (``u_project/_10313_/Y``),    a 20% capacitance margin (24
+                                             none over 23.04 fF            misses repaired in R27)
 Clock target   ``clk`` 310.5 ps insertion,   262.9 ps insertion, 19.4 ps   The reworked clock tree
                36.8 ps skew at SS            skew at SS                    (section 2.1)
 =============  ============================  ============================  ================================
