@@ -147,8 +147,9 @@ Open and not checked
   as is the hold margin (+4.1 ps at FF, 80 within 10 ps). A top that
   times the block flat can read hold a few ps worse.
 * The global-route balance's threshold swaps still move groups that
-  they do not touch (R24), which points at the estimator. This has not
-  been looked into. The ECO stage's balance on extracted parasitics
-  brings the groups back, so the clock targets were met here.
-* The record of R27 is that of the first sign-off run of this database.
-  No second placement or routing seed was tried.
+  they do not touch (R24). R29 found the cause in the balance reading
+  arrivals while the swapped cells' nets have no parasitics, not in the
+  estimate, and the fix has not been made. The ECO stage's balance on
+  extracted parasitics brings the groups back, so the clock targets were
+  met here.
+* No second placement or routing seed was tried.

@@ -49,6 +49,7 @@ R27     a4a63f7     global route         -6.6        -13.8      +4.4    0       
 R27     a4a63f7     detailed route       -15.4       -34.5      -1.7    0         0       8,895
 R27     d2f5552     ECO, sign-off        +7.9        0          +4.1    0         0       8,895
 R28     6c97ba1     bench, mutants       --          --         --      --        --      --
+R29     a4a63f7     global route, probe  --          --         --      --        --      --
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -62,7 +63,8 @@ and R26 took the fix for them through global route. R27 rebuilt the
 block with that fix from a clean checkout, and sign-off on its database
 read SIGNOFF PASS at d2f5552 once its figures were recorded. R28 found the cause
 of the stalled bench's different figures on the two netlists in the
-testbench's shared random generator. R21 caught
+testbench's shared random generator, and R29 that of the global-route
+balance's stray moves in readings taken before a fresh estimate. R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
 that it needed.
