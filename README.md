@@ -59,7 +59,7 @@ unless the run says otherwise.
 | Routing layers | signals M1 to M7, M8 and M9 for power | no signal net above M7 | R27 |
 | Clock insertion / skew at SS | 300 ps / 30 ps | 262.9 ps latest, 19.4 ps skew | R27 |
 | Static IR drop | 3% per rail | 1.86% on the worse rail at 80.4 mW (workload, TT) | R27 |
-| DRC and LVS | no class of error beyond a stock block's | no marker, LVS passes | R27 |
+| DRC and LVS | no class of error beyond a stock block's | no judged marker (sign-off's deck ran on 52 of the die's 260 windows; 42,250 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | R27 |
 | Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over; worst slew 301.7 ps against 320 ps, worst capacitance 16.86 fF against 23.04 fF | R27 |
 | Full sign-off run | SIGNOFF PASS | SIGNOFF PASS at d2f5552, and with `--release` | R27 |
 
