@@ -247,6 +247,47 @@ module kme_sad_array #(
   assign ahead_index      = stage_pass[3];
 
   // ==========================================================================
+  // E3 lane inputs, one copy for each group of lanes
+  // ==========================================================================
+
+  // Lanes side by side share their reference bytes, so a group of three
+  // holds 18 reference bytes and the current row in place of three copies
+  // of 32 bytes. Every E3 register is clocked in nearly every cycle of a
+  // search, so this removes two thirds of the stage's clock and register
+  // power.
+  localparam int GROUP_LANES = 3;
+  localparam int GROUPS      = LANES / GROUP_LANES;
+  localparam int GROUP_BYTES = 15 + GROUP_LANES;
+
+  if (LANES % GROUP_LANES != 0) begin : g_lane_count_check
+    $error("LANES must be a multiple of %0d", GROUP_LANES);
+  end
+
+  logic [8*GROUP_BYTES-1:0] group_ref [GROUPS];
+  logic [127:0]             group_cur [GROUPS];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic                     e3_clk;
+    logic [8*GROUP_BYTES-1:0] e3_ref;
+    logic [127:0]             e3_cur;
+
+    kme_clock_gate u_e3_gate (
+      .clk         (clk),
+      .enable      (!stall_lane[group*GROUP_LANES] & t2_valid),
+      .test_enable (scan_en),
+      .gated_clk   (e3_clk)
+    );
+
+    always_ff @(posedge e3_clk) begin
+      e3_ref <= e2_ref[group*GROUP_LANES*8 +: 8*GROUP_BYTES];
+      e3_cur <= e2_cur;
+    end
+
+    assign group_ref[group] = e3_ref;
+    assign group_cur[group] = e3_cur;
+  end
+
+  // ==========================================================================
   // Lanes
   // ==========================================================================
 
@@ -254,7 +295,6 @@ module kme_sad_array #(
     logic             stall;
     logic [6:3]       valid;
     logic [6:3]       first;
-    logic             e3_clk;
     logic             e4_clk;
     logic             e5_clk;
     logic             e6_clk;
@@ -285,13 +325,6 @@ module kme_sad_array #(
     end
 
     // stage clock gates
-    kme_clock_gate u_e3_gate (
-      .clk         (clk),
-      .enable      (!stall & t2_valid),
-      .test_enable (scan_en),
-      .gated_clk   (e3_clk)
-    );
-
     kme_clock_gate u_e4_gate (
       .clk         (clk),
       .enable      (!stall & valid[3]),
@@ -320,11 +353,9 @@ module kme_sad_array #(
       .gated_clk   (e7_clk)
     );
 
-    // E3 lane inputs
-    always_ff @(posedge e3_clk) begin
-      e3_ref <= e2_ref[lane*8 +: 128];
-      e3_cur <= e2_cur;
-    end
+    // E3 bytes of the lane
+    assign e3_ref = group_ref[lane/GROUP_LANES][(lane%GROUP_LANES)*8 +: 128];
+    assign e3_cur = group_cur[lane/GROUP_LANES];
 
     // E4 differences, negative ones kept inverted
     always_ff @(posedge e4_clk) begin
