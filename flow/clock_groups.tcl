@@ -270,9 +270,17 @@ proc balance_coarse {groups target} {
   set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
   set added   0
   set removed 0
+
+  # Every group is read before the first edit, as in balance_fine.
+  set lateness {}
   dict for {name group} $groups {
     lassign $group entry sinks offset
-    set late  [expr {[mean_arrival $sinks] + $offset - $target}]
+    dict set lateness $name [expr {[mean_arrival $sinks] + $offset - $target}]
+  }
+
+  dict for {name group} $groups {
+    lassign $group entry sinks offset
+    set late  [dict get $lateness $name]
     set chain [llength [delay_chain $entry]]
     if {$late > 0} {
       # A group whose whole chain would go is left late by up to half a
@@ -309,18 +317,26 @@ proc balance_coarse {groups target} {
 # entry pin itself. A swap that leaves its group late by more than half a
 # step is undone and the group left as it was: on R22's placement (R24)
 # swaps without that rule left groups up to 22.1 ps late.
+#
+# replace_cell drops the parasitics of the nets on the swapped cell, and
+# groups that share such a net read early until the next estimate (R29).
+# Every group is therefore read before the first swap or undo of a pass.
 proc balance_fine {groups target} {
   global fine_cells fine_step
   set frozen {}
   for {set pass 1} {$pass <= 8} {incr pass} {
+    set early {}
+    dict for {name group} $groups {
+      lassign $group entry sinks offset
+      if {![dict exists $frozen $name]} {
+        dict set early $name [expr {$target - $offset - [mean_arrival $sinks]}]
+      }
+    }
+
     set swapped {}
     dict for {name group} $groups {
       lassign $group entry sinks offset
-      if {[dict exists $frozen $name]} {
-        continue
-      }
-      set early [expr {$target - $offset - [mean_arrival $sinks]}]
-      if {$early <= $fine_step / 2} {
+      if {![dict exists $early $name] || [dict get $early $name] <= $fine_step / 2} {
         continue
       }
       set chain [lreverse [delay_chain $entry]]
@@ -339,21 +355,24 @@ proc balance_fine {groups target} {
       }
     }
     estimate_routed
-    set undone 0
+
+    set late {}
     dict for {name swap} $swapped {
       lassign [dict get $groups $name] entry sinks offset
       if {[mean_arrival $sinks] + $offset - $target > $fine_step / 2} {
-        lassign $swap buffer rung
-        replace_cell [get_cells [$buffer getName]] $rung
-        dict set frozen $name 1
-        incr undone
+        lappend late $name
       }
     }
-    if {$undone} {
+    foreach name $late {
+      lassign [dict get $swapped $name] buffer rung
+      replace_cell [get_cells [$buffer getName]] $rung
+      dict set frozen $name 1
+    }
+    if {[llength $late]} {
       estimate_routed
     }
     puts [format "balancing to %.1f ps on global routes, threshold pass %d: %d swaps, %d undone" \
-      $target $pass [dict size $swapped] $undone]
+      $target $pass [dict size $swapped] [llength $late]]
     if {![dict size $swapped]} {
       return
     }
