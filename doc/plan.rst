@@ -198,12 +198,23 @@ Stage      Register          Content
 E0         read address      window row dy + j of the slot, current row j
 E1         bank output       256 reference bits and 128 current bits, one-entry skid
 E2         aligned row       15 + L bytes from the window's byte offset, current row
-E3         lane inputs       a copy in each lane of its 16 reference bytes and the row
+E3         lane inputs       a copy for each group of three lanes of its 18 reference
+                             bytes and the current row
 E4         differences       16 absolute differences a lane
 E5, E6     adder tree        row SAD
 E7         accumulator       16-bit SAD over 16 rows
 R1 to R3   result            minimum over lanes, then against the running best
 =========  ================  =========================================================
+
+Lane l compares reference bytes l to l + 15 of the aligned row with the
+current row, so neighbouring lanes share 15 of their 16 bytes. The E3
+registers are therefore held once for each group of three lanes (18
+reference bytes and the 16 current bytes, 272 flops), and each lane takes its
+16 bytes from its group's copy. One copy in each lane needed 2,304 flops at
+LANES 9 and this needs 816. Every E3 register is clocked in nearly every
+cycle of a search, so the 1,488 flops saved are among the block's most
+active, and their clock gates and tree branches go with them (run R30).
+LANES must be a multiple of three.
 
 4.2 Stall
 ---------
@@ -465,8 +476,8 @@ south edge east of them.
 Channels are about 10 um wide and carry a hard placement blockage. Any row
 beside a macro is either blocked or at least 14 um long, and each macro has a
 2 um halo. The lanes stand side by side under the alignment stage, so the
-aligned row and the current row run along the array and each lane's E3 copy
-is placed in its lane. The result unit is at the east edge.
+aligned row and the current row run along the array and each group's E3 copy
+is placed among its three lanes. The result unit is at the east edge.
 
 6.4 Power and layers
 --------------------

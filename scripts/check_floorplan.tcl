@@ -84,8 +84,16 @@ proc module_area {module} {
 set start_area  [module_area kyanite_me]
 set utilization [expr {100.0 * $start_area / $core_area}]
 figure "starting utilization (%)" [format "%.2f" $utilization]
-if {abs($utilization - 56.0) > 1.0} {
-  fail "starting utilization is [format %.2f $utilization] %, not 56 %"
+
+# The outline was sized for 56% at RTL freeze (56.02%, R10) and stays as
+# frozen, so a netlist that has shrunk since then only leaves it emptier.
+# One that has grown must still fit at the planned density.
+set frozen_die {194.508 121.500}
+if {abs($die_width - [lindex $frozen_die 0]) > 0.001 || abs($die_height - [lindex $frozen_die 1]) > 0.001} {
+  fail "die is [format "%.3f x %.3f" $die_width $die_height] um, not the frozen [join $frozen_die " x "] um"
+}
+if {$utilization > 57.0} {
+  fail "starting utilization is [format %.2f $utilization] %, above the planned 56 %"
 }
 
 set placed_area 0.0
