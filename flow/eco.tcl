@@ -110,9 +110,11 @@ report_balance $flop_groups $clock_target "flop groups after clock swaps"
 # takes the cells of every path within margin of setup to SLVT, and the
 # driver of every pin within 5% of its slew limit. A flop is swapped only
 # as such a driver, where a long scan hop gives it no buffer to swap
-# (R22: 339 ps on a 106 um hop from an SDFHx1).
+# (R22: 339 ps on a 106 um hop from an SDFHx1). The margin keeps sign-off's
+# setup at SS at or above release 1.1's +7.9 ps (R27), since sign-off read
+# the same slack as this stage there.
 set db     [ord::get_db]
-set margin 3.0
+set margin 12.0
 
 proc twin {inst from to} {
   global db
@@ -192,8 +194,9 @@ for {set round 1} {$round <= 4} {incr round} {
 # launching flop included, swapped one threshold slower (SLVT to LVT, LVT
 # to RVT). A cell is taken only where setup through its output keeps 60 ps
 # at SS and its output slew stays under 150 ps, so that the slower twin
-# breaks neither.
-set hold_margin 3.0
+# breaks neither. The margin keeps hold at FF at or above release 1.1's
+# +4.1 ps (R27).
+set hold_margin 8.0
 
 proc setup_room {cell} {
   set room 1e9

@@ -477,13 +477,29 @@ module kme_fetch (
   // Slot flags
   // ==========================================================================
 
+  logic flag_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_filled    <= 8'd0;
-      slot_error     <= 8'd0;
       read_error_set <= 1'b0;
     end else begin
       read_error_set <= fill_en & fill_error;
+    end
+  end
+
+  // filled and error flags
+  kme_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      ((slot_release != 8'd0) | (fill_en & (fill_job_done | fill_error)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
+    if (!rst_n) begin
+      slot_filled <= 8'd0;
+      slot_error  <= 8'd0;
+    end else begin
       for (int slot = 0; slot < 8; slot++) begin
         if (slot_release[slot]) begin
           slot_filled[slot] <= 1'b0;

@@ -141,7 +141,17 @@ module kme_project (
   assign count_base      = record_first ? 9'd0 : neighbour_count;
   assign neighbour_write = record_valid & !record_kind & (count_base < width);
 
-  always_ff @(posedge clk) begin
+  // Neighbour count
+  logic count_clk;
+
+  kme_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (record_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       neighbour_count <= 9'd0;
     end else if (record_valid) begin
@@ -462,7 +472,17 @@ module kme_project (
   assign buffer_write = buffer_valid & !read_valid;
   assign bypass       = buffer_valid & (buffer_column == entry_column);
 
-  always_ff @(posedge clk) begin
+  // Compare stage
+  logic compare_clk;
+
+  kme_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     if (capture_valid) begin
       compare_column <= entry_column;
       compare_entry  <= entry;
@@ -488,7 +508,19 @@ module kme_project (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Write buffer
+  // The gate opens on every compare, so the 32-bit key compare stays off
+  // its enable.
+  logic buffer_clk;
+
+  kme_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (compare_valid),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (wins) begin
       buffer_column <= compare_column;
       buffer_entry  <= compare_entry;
@@ -503,7 +535,17 @@ module kme_project (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Projected field valid bits
+  logic field_clk;
+
+  kme_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (seed_set_load | winner_pending | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
     if (!rst_n) begin
       projected_valid <= '0;
     end else if (seed_set_load) begin

@@ -65,10 +65,19 @@ module kme_regs (
   logic [31:0] gmv0;
   logic [31:0] gmv1;
   logic        read_error;
+  logic        software_clk;
 
   assign write = access_valid & access_we;
 
-  always_ff @(posedge clk) begin
+  // register writes
+  kme_clock_gate u_software_gate (
+    .clk         (clk),
+    .enable      (write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (software_clk)
+  );
+
+  always_ff @(posedge software_clk) begin
     if (!rst_n) begin
       halt       <= 1'b0;
       width      <= 9'd240;
@@ -128,17 +137,30 @@ module kme_regs (
   // ==========================================================================
 
   logic        result_taken_q;
+  logic        count_clk;
   logic [31:0] block_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_taken_q <= 1'b0;
-      block_count    <= 32'd0;
     end else begin
       result_taken_q <= result_taken;
-      if (result_taken_q) begin
-        block_count <= block_count + 32'd1;
-      end
+    end
+  end
+
+  // count step
+  kme_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (result_taken_q | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      block_count <= 32'd0;
+    end else if (result_taken_q) begin
+      block_count <= block_count + 32'd1;
     end
   end
 

@@ -386,7 +386,17 @@ module kme_result #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // left vector
+  logic left_clk;
+
+  kme_clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
     if (push) begin
       left_x <= {best_x[13:0], 2'b00};
       left_y <= {best_y[13:0], 2'b00};

@@ -195,7 +195,17 @@ module kme_select #(
   // The zero vector is always a candidate.
   assign present = found | (8'd1 << KIND_ZERO);
 
-  always_ff @(posedge clk) begin
+  // found flags
+  logic found_clk;
+
+  kme_clock_gate u_found_gate (
+    .clk         (clk),
+    .enable      ((state == S_READ_FIRST) | (state == S_READ_SECOND) | feed_left),
+    .test_enable (scan_en),
+    .gated_clk   (found_clk)
+  );
+
+  always_ff @(posedge found_clk) begin
     if (state == S_READ_FIRST) begin
       found[KIND_COLOCATED] <= column_has_record & (colocated_rdata[15:0] != ABSENT);
       found[KIND_PROJECTED] <= projected_valid[column];
@@ -400,10 +410,20 @@ module kme_select #(
     assign candidate_y[kind] = stored_y;
   end
 
+  // overlap rows
+  logic overlap_clk;
+
+  kme_clock_gate u_overlap_gate (
+    .clk         (clk),
+    .enable      (clamp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (overlap_clk)
+  );
+
   // Each candidate is compared with all eight stored ones. Only the pairs
   // with an earlier kind are used, except that the row of left also
   // serves every later kind.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge overlap_clk) begin
     if (clamp_valid) begin
       for (int other = 0; other < 8; other++) begin
         overlap[clamp_index][other] <= close(clamp_x, clamp_y, candidate_x[other], candidate_y[other]);
@@ -526,7 +546,21 @@ module kme_select #(
     full_rest = count == 3'd3;
   end
 
-  always_ff @(posedge clk) begin
+  // keep sets
+  logic keep_clk;
+  logic keep_load;
+
+  assign keep_load = (state == S_GREEDY_LOW) | (state == S_GREEDY_HIGH) |
+                     ((state == S_SPLIT) & open_set & full_rest);
+
+  kme_clock_gate u_keep_gate (
+    .clk         (clk),
+    .enable      (keep_load),
+    .test_enable (scan_en),
+    .gated_clk   (keep_clk)
+  );
+
+  always_ff @(posedge keep_clk) begin
     if (state == S_GREEDY_LOW) begin
       keep_low <= keep_low_next;
     end
@@ -582,7 +616,20 @@ module kme_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // slot map
+  logic slot_of_clk;
+  logic slot_of_load;
+
+  assign slot_of_load = ((state == S_GREEDY_HIGH) & !(final_phase & open_set)) | ((state == S_ASSIGN) & open_set);
+
+  kme_clock_gate u_slot_of_gate (
+    .clk         (clk),
+    .enable      (slot_of_load),
+    .test_enable (scan_en),
+    .gated_clk   (slot_of_clk)
+  );
+
+  always_ff @(posedge slot_of_clk) begin
     if (state == S_GREEDY_HIGH && !(final_phase && open_set)) begin
       for (int kind = 0; kind < 8; kind++) begin
         logic [2:0] rank;
@@ -668,55 +715,29 @@ module kme_select #(
 
   assign unused_window_bits = {first_column[15:12], first_row[15:12], last_in_word[4:0]};
 
+  // request sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_state   <= W_SCAN;
-      window_pending <= 8'd0;
-      window_reserve <= 8'd0;
-      window_valid   <= 1'b0;
+      window_state <= W_SCAN;
+      window_valid <= 1'b0;
     end else begin
       case (window_state)
         W_SCAN: begin
-          if (state == S_GREEDY_HIGH && !final_phase) begin
-            window_pending <= keep_next;
-            window_reserve <= reserve_next;
-          end else if (state == S_ASSIGN) begin
-            window_pending <= late;
-          end else if (windows_active && window_pending != 8'd0) begin
-            window_kind    <= lowest_pending;
-            window_pending <= window_pending & ~(8'd1 << lowest_pending);
-            window_state   <= W_SETUP;
-          end else if (windows_active && window_reserve != 8'd0) begin
-            window_pending <= window_reserve;
-            window_reserve <= 8'd0;
+          if (windows_active && window_pending != 8'd0) begin
+            window_kind  <= lowest_pending;
+            window_state <= W_SETUP;
           end
         end
         W_SETUP: begin
-          window_column    <= first_column[11:0];
-          window_row       <= first_row[11:0];
-          window_slot      <= {group, slot_of[window_kind]};
-          window_stride    <= ref_stride;
-          window_hold      <= (state == S_EARLY_WINDOWS) & held_keep[window_kind];
-          window_state     <= W_BASE;
+          window_state <= W_BASE;
         end
         W_BASE: begin
-          window_two_words <= last_in_word[5];
-          window_shift     <= window_column[4:3];
-          window_addr      <= ref_base + 27'(window_column[11:5]);
-          multiplicand     <= 27'(window_row);
-          multiplier       <= window_stride;
-          window_state     <= W_MULTIPLY;
+          window_state <= W_MULTIPLY;
         end
         W_MULTIPLY: begin
           if (multiplier == 11'd0) begin
             window_valid <= 1'b1;
             window_state <= W_OFFER;
-          end else begin
-            if (multiplier[0]) begin
-              window_addr <= window_addr + multiplicand;
-            end
-            multiplicand <= multiplicand << 1;
-            multiplier   <= multiplier >> 1;
           end
         end
         default: begin
@@ -726,6 +747,85 @@ module kme_select #(
           end
         end
       endcase
+    end
+  end
+
+  // pending and reserve lists
+  logic pending_clk;
+  logic pending_load;
+
+  assign pending_load = !rst_n | ((window_state == W_SCAN) &
+                        (((state == S_GREEDY_HIGH) & !final_phase) | (state == S_ASSIGN) | windows_active));
+
+  kme_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (!rst_n) begin
+      window_pending <= 8'd0;
+      window_reserve <= 8'd0;
+    end else if (window_state == W_SCAN) begin
+      if (state == S_GREEDY_HIGH && !final_phase) begin
+        window_pending <= keep_next;
+        window_reserve <= reserve_next;
+      end else if (state == S_ASSIGN) begin
+        window_pending <= late;
+      end else if (windows_active && window_pending != 8'd0) begin
+        window_pending <= window_pending & ~(8'd1 << lowest_pending);
+      end else if (windows_active && window_reserve != 8'd0) begin
+        window_pending <= window_reserve;
+        window_reserve <= 8'd0;
+      end
+    end
+  end
+
+  // window position and stride
+  logic setup_clk;
+
+  kme_clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (window_state == W_SETUP),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    if (rst_n && window_state == W_SETUP) begin
+      window_column <= first_column[11:0];
+      window_row    <= first_row[11:0];
+      window_slot   <= {group, slot_of[window_kind]};
+      window_stride <= ref_stride;
+      window_hold   <= (state == S_EARLY_WINDOWS) & held_keep[window_kind];
+    end
+  end
+
+  // row address multiply
+  logic multiply_clk;
+
+  kme_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      ((window_state == W_BASE) | ((window_state == W_MULTIPLY) & (multiplier != 11'd0))),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
+    if (rst_n && window_state == W_BASE) begin
+      window_two_words <= last_in_word[5];
+      window_shift     <= window_column[4:3];
+      window_addr      <= ref_base + 27'(window_column[11:5]);
+      multiplicand     <= 27'(window_row);
+      multiplier       <= window_stride;
+    end else if (rst_n && window_state == W_MULTIPLY && multiplier != 11'd0) begin
+      if (multiplier[0]) begin
+        window_addr <= window_addr + multiplicand;
+      end
+      multiplicand <= multiplicand << 1;
+      multiplier   <= multiplier >> 1;
     end
   end
 
@@ -751,7 +851,17 @@ module kme_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // left vector
+  logic left_clk;
+
+  kme_clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (left_valid),
+    .test_enable (scan_en),
+    .gated_clk   (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
     if (left_valid) begin
       left_x_value <= left_x;
       left_y_value <= left_y;
@@ -831,7 +941,17 @@ module kme_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // held window decision
+  logic decide_clk;
+
+  kme_clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (decide),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
     if (decide) begin
       decide_keep <= final_keep & held_keep & {8{!held_dropped}};
       for (int kind = 0; kind < 8; kind++) begin
@@ -881,7 +1001,21 @@ module kme_select #(
   assign filled_group = group ? slot_filled[7:4] : slot_filled[3:0];
   assign early_filled = !open_set | ((early_slots & ~filled_group) == 4'd0);
 
-  always_ff @(posedge clk) begin
+  // drop and busy flags
+  logic occupancy_clk;
+  logic occupancy_load;
+
+  assign occupancy_load = !rst_n | finalize | (slot_drop != 8'd0) | (slot_release != 8'd0) |
+                          ((state == S_EARLY_WINDOWS) & (window_state == W_SCAN));
+
+  kme_clock_gate u_occupancy_gate (
+    .clk         (clk),
+    .enable      (occupancy_load),
+    .test_enable (scan_en),
+    .gated_clk   (occupancy_clk)
+  );
+
+  always_ff @(posedge occupancy_clk) begin
     if (!rst_n) begin
       slot_drop <= 8'd0;
     end else if (finalize && open_set) begin
@@ -891,7 +1025,7 @@ module kme_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge occupancy_clk) begin
     if (!rst_n) begin
       slot_busy <= 8'd0;
     end else begin
@@ -915,14 +1049,11 @@ module kme_select #(
     if (!rst_n) begin
       state       <= S_IDLE;
       final_phase <= 1'b0;
-      column      <= 8'd0;
-      group       <= 1'b0;
     end else begin
       case (state)
         S_IDLE: begin
           if (band_ready && !band_closed) begin
-            column <= 8'd0;
-            state  <= S_GROUP;
+            state <= S_GROUP;
           end
         end
         S_GROUP: begin
@@ -979,13 +1110,38 @@ module kme_select #(
             if (last_column) begin
               state <= S_IDLE;
             end else begin
-              column <= column + 8'd1;
-              state  <= S_GROUP;
+              state <= S_GROUP;
             end
-            group <= !group;
           end
         end
       endcase
+    end
+  end
+
+  // block position
+  logic position_clk;
+  logic position_load;
+
+  assign position_load = !rst_n | search_set_load | ((state == S_ADDED_WINDOWS) & windows_done);
+
+  kme_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_load),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (!rst_n) begin
+      column <= 8'd0;
+      group  <= 1'b0;
+    end else if (search_set_load) begin
+      column <= 8'd0;
+    end else if (state == S_ADDED_WINDOWS && windows_done) begin
+      if (!last_column) begin
+        column <= column + 8'd1;
+      end
+      group <= !group;
     end
   end
 

@@ -278,7 +278,17 @@ module kme_seq #(
   // Slot release
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  logic release_clk;
+
+  // release pulse
+  kme_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      ((read_issued & last_read) | (slot_release != 8'h00) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
     if (!rst_n) begin
       slot_release <= 8'h00;
       cur_release  <= 1'b0;
