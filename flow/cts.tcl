@@ -320,9 +320,11 @@ detailed_placement
 # and moved, so a copy kept the leaf of the gate that it copies, up to
 # 100 um away, and R20's sign-off read 325.5 ps of slew at SS on five such
 # pins. Each gate's test enable now joins the nearest leaf.
+# insert_buffer names a leaf inside the module of its loads when they all
+# belong to one, so the name is matched anywhere in the hierarchy.
 set scan_leaves {}
 foreach inst [$block getInsts] {
-  if {[string match scan_en_leaf_* [$inst getName]]} {
+  if {[string match *scan_en_leaf_* [$inst getName]]} {
     lappend scan_leaves [$inst findITerm Y]
   }
 }
@@ -333,7 +335,7 @@ foreach inst [$block getInsts] {
   }
   set pin    [$inst findITerm SE]
   set driver [net_driver [$pin getNet]]
-  if {$driver eq "NULL" || ![string match scan_en_leaf_* [$driver getName]]} {
+  if {$driver eq "NULL" || ![string match *scan_en_leaf_* [$driver getName]]} {
     error "[$inst getName]/SE is not on a scan enable leaf"
   }
   lassign [$pin getAvgXY] found x y
