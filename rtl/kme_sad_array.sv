@@ -254,36 +254,37 @@ module kme_sad_array #(
   // holds 18 reference bytes and the current row in place of three copies
   // of 32 bytes. Every E3 register is clocked in nearly every cycle of a
   // search, so this removes two thirds of the stage's clock and register
-  // power.
+  // power. The last group holds the lanes left over, and its gate takes
+  // the stall copy of the group's middle lane.
   localparam int GROUP_LANES = 3;
-  localparam int GROUPS      = LANES / GROUP_LANES;
-  localparam int GROUP_BYTES = 15 + GROUP_LANES;
+  localparam int GROUPS      = (LANES + GROUP_LANES - 1) / GROUP_LANES;
+  localparam int GROUP_BITS  = 8 * (15 + GROUP_LANES);
 
-  if (LANES % GROUP_LANES != 0) begin : g_lane_count_check
-    $error("LANES must be a multiple of %0d", GROUP_LANES);
-  end
-
-  logic [8*GROUP_BYTES-1:0] group_ref [GROUPS];
-  logic [127:0]             group_cur [GROUPS];
+  logic [GROUP_BITS-1:0] group_ref [GROUPS];
+  logic [127:0]          group_cur [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic                     e3_clk;
-    logic [8*GROUP_BYTES-1:0] e3_ref;
-    logic [127:0]             e3_cur;
+    localparam int FIRST  = group * GROUP_LANES;
+    localparam int COUNT  = (LANES - FIRST < GROUP_LANES) ? LANES - FIRST : GROUP_LANES;
+    localparam int MIDDLE = FIRST + COUNT / 2;
+
+    logic                      e3_clk;
+    logic [8*(15+COUNT)-1:0]   e3_ref;
+    logic [127:0]              e3_cur;
 
     kme_clock_gate u_e3_gate (
       .clk         (clk),
-      .enable      (!stall_lane[group*GROUP_LANES] & t2_valid),
+      .enable      (!stall_lane[MIDDLE] & t2_valid),
       .test_enable (scan_en),
       .gated_clk   (e3_clk)
     );
 
     always_ff @(posedge e3_clk) begin
-      e3_ref <= e2_ref[group*GROUP_LANES*8 +: 8*GROUP_BYTES];
+      e3_ref <= e2_ref[FIRST*8 +: 8*(15+COUNT)];
       e3_cur <= e2_cur;
     end
 
-    assign group_ref[group] = e3_ref;
+    assign group_ref[group] = GROUP_BITS'(e3_ref);
     assign group_cur[group] = e3_cur;
   end
 
