@@ -268,3 +268,66 @@ Table 3. Findings after RTL freeze
      - ``test=no_temporal`` (fails over 640 cycles a block in any band),
        ``test=left_displace`` (slot release, second pass at 600 cycles of
        read latency, R21)
+
+5 Review of the power changes
+=============================
+
+The changes of release 1.2 (the E3 copy for each group of three lanes and
+the new clock gates, section 4.1 of the specification and run R30) were
+reviewed by a reviewer who had no part in them and had the requirements,
+the specification and the RTL change. The findings are listed in Table 4,
+in the form of Table 1.
+
+Table 4. Findings of the power change review
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 28 27
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The requirements accept LANES 6 to 10, and the first version of the
+       E3 groups elaborated only for a multiple of three. At LANES 8, the
+       module's default, elaboration stopped on its own check.
+     - Medium
+     - The last group holds the lanes left over (commit cc96ec8). The
+       design's LANES stays 9.
+     - Elaboration at LANES 6 to 10 (Yosys ``read_slang``), and the
+       testbench at LANES 9. The groups were compared lane by lane with the
+       array of release 1.1 only in the reviewer's scratch simulation.
+   * - 21
+     - The floorplan check failed outside 56% plus or minus one point. The
+       outline was fixed at RTL freeze, and the smaller netlist of release
+       1.2 fills it to about 54%, so the check was changed in the same
+       series to hold the frozen outline and fail above 57%.
+     - Medium
+     - The change is kept and stated in the specification (section 6.1) and
+       the README: the outline stays as frozen, and the 56% stands for the
+       netlist at freeze (56.02%, R10). The die area is held by the locked
+       limits.
+     - ``make check-floorplan`` on the rebuild; it still fails on a netlist
+       with the SAD array counted twice
+   * - 22
+     - The gate of an E3 group took the stall copy of the group's first
+       lane, and that copy then drove the E3 gate copies of three lanes.
+     - Low
+     - Each group's gate takes the copy of its middle lane (cc96ec8),
+       stated in section 4.2.
+     - ``make stall-slack`` on the rebuild, ``test=stalls``
+   * - 23
+     - The specification's counts of flops and clock gates, and the
+       integration notes, still gave release 1.1's figures.
+     - Low
+     - Updated from the rebuild.
+     - Review of the documents
+   * - 24
+     - RTL changed after the signed-off release with no run of its own.
+     - Medium
+     - The block is rebuilt with ``make signoff`` from a clean checkout
+       before release 1.2 is named, and release 1.1 stays the signed-off
+       design until then.
+     - The rebuild's run record

@@ -214,7 +214,8 @@ reference bytes and the 16 current bytes, 272 flops), and each lane takes its
 LANES 9 and this needs 816. Every E3 register is clocked in nearly every
 cycle of a search, so the 1,488 flops saved are among the block's most
 active, and their clock gates and tree branches go with them (run R30).
-LANES must be a multiple of three.
+At a LANES that is not a multiple of three, the last group holds the lanes
+left over.
 
 4.2 Stall
 ---------
@@ -223,7 +224,8 @@ The stall is the OR of registered flags: a window row write due, and the
 output queue full. It drives the enable of every pipeline clock gate and
 every enabled pipeline flop in the same cycle. The flag registers are
 replicated, one copy for each lane and each control group, and kept apart in
-synthesis so that each copy drives a local fanout.
+synthesis so that each copy drives a local fanout. The gate of each E3 group
+takes the copy of the group's middle lane.
 
 A window row write uses the reference banks in the stall cycle. The bank
 output cannot be frozen, because a write or an idle cycle changes it, so the
@@ -344,9 +346,9 @@ func     800 ps          5 ns            Functional operation
 shift    10 ns           10 ns           Scan shift
 =======  ==============  ==============  ============================
 
-``clk`` reaches about 10,400 flops, the eight macros and 262 clock gates,
-the larger gates being split by region so that none drives more than 48
-flops. The tree is driven from the pin at the centre of the south edge and
+``clk`` reaches about 9,300 flops, the eight macros and 120 clock gates of
+the RTL. The tree stage splits the larger gates by region, so that no copy
+drives more than 24 flops or spreads over more than 20 um. The tree is driven from the pin at the centre of the south edge and
 routed on M5 and above. The SRAM clock pins are taken off the macro tree and
 hung on the register tree. The targets are 300 ps of insertion delay and
 30 ps of skew at the slow corner, with skew taken over the flops.
@@ -396,9 +398,11 @@ Every flop is scanned. Chains 0 to 6 are on ``clk`` and chain 7 is on
 enable and the SE pin of every clock gate. The flow's ``scan_replace`` fails on
 ASAP7, so an odb script replaces each DFFHQN with an SDFH after the floorplan
 and stitches the chains by location after global placement. SDFH has only a
-QN output, so the chains invert. Clock gates are ICGx1 behind
-``kme_clock_gate``, one for each pipeline stage of each lane and each register
-group.
+QN output, so the chains invert. Clock gates are SLVT ICG cells behind
+``kme_clock_gate``, one for each pipeline stage of each lane (E3 for each
+group of three lanes) and each register group. A register that is written in
+few cycles has a gate of its own even outside the pipeline, since a flop
+costs about 1.5 uW at TT in every cycle that clocks it (run R30).
 
 6 Floorplan
 ===========

@@ -21,25 +21,35 @@ selection and the registers to the south.
 
 ## Status
 
-Release 1.1 (tag v1.1, commit d2f5552) is signed off. Run R27 rebuilt the
-block with `make signoff` from a clean checkout of a4a63f7 with `build/`
-empty. The commits up to d2f5552 change no input of a flow stage: they
-give the scan flush's model every clock gate flavour, give each stimulus
-source of the testbench its own random generator (R28), record R27's
-figures in `runs/signoff.csv` and empty `signoff/pending`. `make signoff`
-at d2f5552 on R27's build then reran no flow stage and read SIGNOFF PASS,
-with 29 checks passed and frozen, antenna, rebuilt, levels and faults not
-applicable, and the project's own checks passed 9 of 9. `signoff run
---release` on the same database also read SIGNOFF PASS. `signoff/pending`
-is empty. Every figure on an SRAM path rests on the typical-only views of
-the SRAM macros and is an estimate.
+Release 1.1 (commit d2f5552, run R27) is the signed-off design. Releases
+are named by commit in the table below.
 
-Release 1.0 (tag v1.0, commit d1fdbc5, run R22) is not signed off. Its
-misses (hold at FF, slew and capacitance, and the clock targets) were
-closed by the reworked clock tree of R24, in which the clock gates drive
-their flops without the two buffer levels that the tree builder hung
-below them and the flop groups are balanced again on global routes and
-in the ECO stage, and by a 20% capacitance margin at global-route repair.
+| Release | Commit | Run | Sign-off | Cell power at TT (workload) |
+|---|---|---|---|---|
+| 1.0 | d1fdbc5 | R22 | SIGNOFF FAIL (slack, electrical; clock report among own checks) | 92.1 mW with the banks |
+| 1.1 | d2f5552 | R27 | SIGNOFF PASS, and with `--release`; own checks 9 of 9 | 30.34 mW (80.44 mW with the banks) |
+
+Main carries, beyond release 1.1, a power recovery at the same clock and
+outline that has not yet been signed off: the SAD array's E3 registers
+held once for each group of three lanes, clock gates on the registers that
+were clocked in every cycle and rarely change, and the flow changes listed
+under RTL freeze below. Run R30 (`runs/r30_power_table.rst`) measured where
+release 1.1's power goes, and chose these changes from it.
+
+Release 1.1 was rebuilt from a clean checkout once more in R30 and repeated
+R27 exactly. The commits up to d2f5552 change no input of a flow stage
+after R27's build: they give the scan flush's model every clock gate
+flavour, give each stimulus source of the testbench its own random
+generator (R28), record R27's figures in `runs/signoff.csv` and empty
+`signoff/pending`. Every figure on an SRAM path rests on the typical-only
+views of the SRAM macros and is an estimate.
+
+Release 1.0 is not signed off. Its misses (hold at FF, slew and
+capacitance, and the clock targets) were closed by the reworked clock tree
+of R24, in which the clock gates drive their flops without the two buffer
+levels that the tree builder hung below them and the flop groups are
+balanced again on global routes and in the ECO stage, and by a 20%
+capacitance margin at global-route repair.
 
 The table gives the requirements' targets against R27's measured results
 unless the run says otherwise.
@@ -70,13 +80,15 @@ alone. The records of R22 to R27 give the paths and nets, and
 
 ## RTL freeze
 
-The RTL is frozen as of commit 4916742 (its last change is a37714e). Two
-changes have been made since, each for a failing test or report:
+The RTL is frozen as of commit 4916742 (its last change is a37714e). Four
+changes have been made since, each for a failing test or a report:
 
 | Commits | Change | Reason |
 |---|---|---|
 | 1a35747, 5e158b1 | a block without co-located or projected windows writes its early windows as they arrive | `test=no_temporal` took 676 cycles a block in a band, against 640 (R14) |
 | ac5bbbf | no register holds a constant one in the result and selection units | sign-off's rtl check failed on 348 registers, which synthesis had removed as constants (R12, R15) |
+| 445f651, cc96ec8 | the SAD array's E3 registers are held once for each group of three lanes, not once a lane | the E3 copies were 2,304 of 10,557 flops, clocked in two thirds of the cycles, and cost 5.52 mW of release 1.1's 30.34 mW (R30); design review DR-20 and DR-22 |
+| d23f19d | clock gates on 1,015 flops of the projection, selection, result, register and fetch units and the sequencer, whose registers were clocked in every cycle and change in under 5% of them | 1,212 such flops cost 1.83 mW in release 1.1 (R30) |
 
 The outline is fixed with the RTL at 1.6:1 and 56% starting utilization:
 the die is 194.508 x 121.500 um and the core 192.348 x 119.340 um (22,955
