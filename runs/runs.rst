@@ -50,6 +50,10 @@ R27     a4a63f7     detailed route       -15.4       -34.5      -1.7    0       
 R27     d2f5552     ECO, sign-off        +7.9        0          +4.1    0         0       8,895
 R28     6c97ba1     bench, mutants       --          --         --      --        --      --
 R29     a4a63f7     global route, probe  --          --         --      --        --      --
+R30     200f7c0     sign-off, power      +7.9        0          +4.1    0         0       8,895
+R31     aaa091a     global route, trial  -7.3        -34.1      +9.2    0         --      --
+R31     69ebfc0     clock tree, trial    -0.7        -1.0       +6.2    --        --      --
+R32     445f651     placement, trials    -2.5        -3.0       --      --        --      7,655
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -64,7 +68,10 @@ block with that fix from a clean checkout, and sign-off on its database
 read SIGNOFF PASS at d2f5552 once its figures were recorded. R28 found the cause
 of the stalled bench's different figures on the two netlists in the
 testbench's shared random generator, and R29 that of the global-route
-balance's stray moves in readings taken before a fresh estimate. R21 caught
+balance's stray moves in readings taken before a fresh estimate. R30 rebuilt release 1.1 once more and measured its power by unit, group
+and clock gate; R31 took the power changes chosen from it through the tree
+and global route, and R32 tried placement plans for the lanes and kept
+none. R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
 that it needed.
