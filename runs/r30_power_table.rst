@@ -147,12 +147,20 @@ Levers chosen
 * ``u_fetch.u_beat_gate`` holds in half of its open cycles because its
   enable is ``axi_rready`` alone, which keeps the late ``axi_rvalid`` input
   off the enable. The waste is about 0.13 mW and was left.
-* The tree buffers (5.78 mW, BUFx12 SLVT only) and the chains (3.15 mW)
-  are the largest clock items. Fewer flops and gates shorten both, and the
-  chains follow the latest ungated leaf, which the gating also moves. No
-  change was made to the tree builder's buffer list, since the clock
-  targets (262.9 ps and 19.4 ps against 300 ps and 30 ps) leave little room
-  for slower buffers.
+* The tree buffers (5.78 mW, 365 BUFx12 SLVT, 15.8 uW each) and the
+  chains (3.15 mW, 1,307 BUFx2 SLVT, 2.4 uW each) are the largest clock
+  items. Fewer flops and gates shorten both, and every chain is as long as
+  the latest ungated leaf makes it, which the gating also moves. No change
+  was made to the tree builder's buffer list, since the clock targets
+  (262.9 ps and 19.4 ps against 300 ps and 30 ps) leave little room for
+  slower buffers.
+* The 674 gate copies cost 3.9 uW each with their output nets. A copy
+  drives its 24 flops or fewer directly, where the tree builder had hung
+  two levels of BUFx12 below each gate (R24), so fewer, larger copies
+  would bring back buffers that cost four times as much. The split was
+  kept.
+* The banks' own clock buffers and chains cost 0.03 to 0.05 mW a bank, so
+  their delay cells were kept for the write-data hold that they give.
 
 Not measured
 ============
