@@ -212,16 +212,25 @@ proc setup_room {cell} {
   return $room
 }
 
+# The cells of every path are listed before the first swap, since a later
+# search or swap frees the paths that find_timing_paths returned (R33: the
+# stage stopped on a signal 11 in get_property).
 for {set round 1} {$round <= 4} {incr round} {
   set swapped 0
-  set paths [find_timing_paths -path_delay min -scenes ff -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]
-  foreach path $paths {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
     set endpoint [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    set cells {}
     foreach point [lreverse [get_property $path points]] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {![llength $cell] || [get_full_name $cell] eq $endpoint} {
-        continue
+      if {[llength $cell] && [get_full_name $cell] ne $endpoint} {
+        lappend cells $cell
       }
+    }
+    lappend candidates $cells
+  }
+  foreach cells $candidates {
+    foreach cell $cells {
       set inst [sta::sta_to_db_inst $cell]
       set slower [expr {[twin $inst SL L] ne "NULL" ? "SL L" : "L R"}]
       if {[twin $inst {*}$slower] eq "NULL" || [setup_room $cell] < 60.0} {
@@ -231,7 +240,7 @@ for {set round 1} {$round <= 4} {incr round} {
       break
     }
   }
-  puts "hold round $round: [llength $paths] paths within $hold_margin ps, $swapped swapped"
+  puts "hold round $round: [llength $candidates] paths within $hold_margin ps, $swapped swapped"
   if {!$swapped} {
     break
   }
