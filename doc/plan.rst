@@ -431,6 +431,12 @@ then 22,864 um2, the core 192.0 x 119.1 um and the die, with a 1.08 um
 margin on every side, 194.2 x 121.2 um. This is the trial outline until RTL
 freeze.
 
+The outline was frozen at 194.508 x 121.500 um with 56.02% starting
+utilization (run R10). The power changes of release 1.2 removed 1,488 of
+the E3 flops, and their netlist fills the frozen outline to 53.79% (run
+R33). The outline is not reopened for them, so the floorplan check holds
+the frozen die and fails only a netlist above 57%.
+
 6.2 Pins
 --------
 

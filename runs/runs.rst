@@ -54,6 +54,9 @@ R30     200f7c0     sign-off, power      +7.9        0          +4.1    0       
 R31     aaa091a     global route, trial  -7.3        -34.1      +9.2    0         --      --
 R31     69ebfc0     clock tree, trial    -0.7        -1.0       +6.2    --        --      --
 R32     445f651     placement, trials    -2.5        -3.0       --      --        --      7,655
+R33     cc96ec8     global route         -0.4        -0.4       +1.2    0         --      --
+R33     cc96ec8     detailed route       +2.7        0          +1.4    0         0       8,117
+R33     cb8eab1     ECO, sign-off        +12.0       0          +8.1    0         0       8,117
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -71,7 +74,8 @@ testbench's shared random generator, and R29 that of the global-route
 balance's stray moves in readings taken before a fresh estimate. R30 rebuilt release 1.1 once more and measured its power by unit, group
 and clock gate; R31 took the power changes chosen from it through the tree
 and global route, and R32 tried placement plans for the lanes and kept
-none. R21 caught
+none. R33 rebuilt the block with the power changes from a clean checkout
+for release 1.2. R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
 that it needed.

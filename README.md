@@ -11,12 +11,13 @@ and its cost. One engine keeps up with one 2160p60 stream at one block every
 
 ![Layout by unit](runs/kyanite_me_layout.png)
 
-The picture shows the cells of the routed block of run R27
-(`runs/r27_rebuild.rst`) coloured by unit, drawn by `make layout-image`.
+The picture shows the cells of the routed block of run R33
+(`runs/r33_release.rst`) coloured by unit, drawn by `make layout-image`.
 The four reference banks stand in the upper middle of the block, the two
 current banks on the west edge, and the co-located and projected field
-banks in the south-west corner. The SAD array fills most of the north
-half, with window fetch and the result unit to the east, and projection,
+banks in the south-west corner. The SAD array fills the north-west and
+the strip under the reference banks, with window fetch along the north
+edge and in the middle, the result unit to the east, and projection,
 selection and the registers to the south.
 
 ## Status
@@ -51,32 +52,35 @@ levels that the tree builder hung below them and the flop groups are
 balanced again on global routes and in the ECO stage, and by a 20%
 capacitance margin at global-route repair.
 
-The table gives the requirements' targets against R27's measured results
-unless the run says otherwise.
+The table gives the requirements' targets, and the targets of the power
+recovery against release 1.1, with R33's measured results unless the run
+says otherwise. R33 is the rebuild of release 1.2 (`runs/r33_release.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the reference model | every bench run passes | 16 of 16 bench items pass on the RTL, and 24 of 24 on the synthesized and final netlists (gatesim) | R27 |
-| Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R27 and R14, `test=workload` and `test=no_temporal` |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95%; the two survivors are proved equivalent | R27, R16 |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.57% | R27 |
-| Cells | about 48,000, LANES 6 to 10 | 51,070 synthesized at LANES 9, 59,166 placed | R27 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps | +7.9 ps after the ECO (-15.4 ps routed), 4 endpoints within 10 ps | R27 |
-| Hold at FF, 8 ps | met | +4.1 ps after the ECO (-1.7 ps routed), 80 endpoints within 10 ps | R27 |
-| Outline | 1.6:1 at 56% starting utilization, 194.508 x 121.500 um frozen | 194.508 x 121.500 um at 56.31% | R27 |
-| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +172.6 ps, +185.3 ps to the clock gates, +73.5 ps to the banks; hold +40.4 ps | R27 |
-| SLVT share | at most 32% of cells | 3.01% | R27 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | no signal net above M7 | R27 |
-| Clock insertion / skew at SS | 300 ps / 30 ps | 262.9 ps latest, 19.4 ps skew | R27 |
-| Static IR drop | 3% per rail | 1.86% on the worse rail at 80.4 mW (workload, TT) | R27 |
-| DRC and LVS | no class of error beyond a stock block's | no judged marker (sign-off's deck ran on 52 of the die's 260 windows; 42,250 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | R27 |
-| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over; worst slew 301.7 ps against 320 ps, worst capacitance 16.86 fF against 23.04 fF | R27 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS at d2f5552, and with `--release` | R27 |
+| Function, bit-exact against the reference model | every bench run passes | 16 of 16 bench items pass on the RTL, and 24 of 24 on the synthesized and final netlists (gatesim) | R33 |
+| Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R33, and R14 for `test=no_temporal` |
+| Cell power at TT on the workload (`power_mw` less `macro_power_mw`) | at most 25.8 mW, 15% below release 1.1's 30.34 mW, at 800 ps and the frozen outline | 22.84 mW (24.7% below), 72.95 mW with the banks | R33 against R27 |
+| Workload energy (`workload_energy_nj`) | falls with the power, same workload time | 1,293.6 nJ against 1,426.4 nJ, over 17,733.6 ns in both | R33 against R27 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 90%; the three survivors are proved equivalent | R33, R16, `scripts/mutant_proof_102.sh` |
+| Coverage, lines / branches | 90% / 90% | 100% / 96.87% | R33 |
+| Cells | about 48,000, LANES 6 to 10 | 48,905 synthesized at LANES 9, 55,265 placed | R33 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps, and no worse than release 1.1's +7.9 ps | +12.0 ps after the ECO, no endpoint within 10 ps | R33 |
+| Hold at FF, 8 ps | met, and no worse than release 1.1's +4.1 ps | +8.1 ps after the ECO, 79 endpoints within 10 ps | R33 |
+| Outline | 1.6:1, fixed at RTL freeze at 56% starting utilization, 194.508 x 121.500 um | 194.508 x 121.500 um; the netlist of release 1.2 fills it to 53.79% | R33, R10 for the freeze |
+| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +171.9 ps, +199.3 ps to the clock gates, +95.6 ps to the banks; hold +50.3 ps | R33 |
+| SLVT share | at most 32% of cells | 2.81% | R33 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | no signal net above M7 | R33 |
+| Clock insertion / skew at SS | 300 ps / 30 ps | 246.2 ps latest, 18.8 ps skew | R33 |
+| Static IR drop | 3% per rail | 1.86% on the worse rail at 72.9 mW (workload, TT) | R33 |
+| DRC and LVS | no class of error beyond a stock block's | no judged marker (sign-off's deck ran on 52 of the die's 260 windows; 40,270 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | R33 |
+| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over; worst slew 295.5 ps against 320 ps, worst capacitance 15.96 fF against 23.04 fF | R33 |
+| Full sign-off run | SIGNOFF PASS | @@VERDICT@@ | R33 |
 
-The margins are small: setup +7.9 ps at SS and hold +4.1 ps at FF. A top
+The margins are small: setup +12.0 ps at SS and hold +8.1 ps at FF. A top
 that times the block flat can read hold a few ps worse than the block
-alone. The records of R22 to R27 give the paths and nets, and
-`runs/r27_signoff_timing.txt` the worst setup and hold paths.
+alone. The records of R22 to R33 give the paths and nets, and
+`runs/r33_signoff_timing.txt` the worst setup and hold paths.
 
 ## RTL freeze
 
@@ -93,8 +97,11 @@ changes have been made since, each for a failing test or a report:
 The outline is fixed with the RTL at 1.6:1 and 56% starting utilization:
 the die is 194.508 x 121.500 um and the core 192.348 x 119.340 um (22,955
 um2), at a starting utilization of 56.02% (run R10,
-`scripts/check_floorplan.tcl`). The netlist of the two changes since
-freeze fills it to 56.31% (R27). The locked limits hold the die area, and
+`scripts/check_floorplan.tcl`). The netlist of the first two changes since
+freeze filled it to 56.31% (R27), and that of release 1.2, with 1,488
+fewer flops, to 53.79% (R33). The outline stays as frozen, so
+`make check-floorplan` holds the frozen die and fails above 57% (DR-21).
+The locked limits hold the die area, and
 two goals in `signoff/kyanite_me.toml` its sides. A later RTL change needs
 a reason from a report, a review or a failing test.
 
@@ -121,8 +128,9 @@ database.
 `make signoff` rebuilds everything from a clean checkout to the routed
 database, GDS and hand-off views, runs `signoff run
 signoff/kyanite_me.toml`, and then the project's own checks, listed below.
-It took about two hours on 8 threads in R27: 91 minutes to the views, 47
-of them in detailed routing, and 26 minutes of checks.
+It took about two hours on 8 threads in R33: about 80 minutes to the
+views, 40 of them in detailed routing, and about 35 minutes of sign-off
+and checks.
 `build/` holds every result and is never committed.
 
 | Own check | Target | Command | Seen to fail on |
@@ -132,7 +140,7 @@ of them in detailed routing, and 26 minutes of checks.
 | SLVT share | at most 32% of cells | `make slvt-share` | a database with 42% SLVT |
 | Clock insertion and skew at SS | 300 ps, 30 ps | `make clock-report` | the routed database of R11 (332.5 ps, 48.6 ps) |
 | Stall fanout slack (requirement 6) | setup at SS and hold at FF not negative, to registers, clock gates and banks | `make stall-slack` | hold uncertainty raised to 60 ps (R17) |
-| Starting utilization, outline, pins, chains, grid layers | 56%, 1.6:1 | `make check-floorplan` | a netlist with the SAD array counted twice |
+| Outline, starting utilization, pins, chains, grid layers | the frozen 194.508 x 121.500 um at 1.6:1, the netlist within it at no more than 57% | `make check-floorplan` | a netlist with the SAD array counted twice (68.09%, R33) |
 | Views read back | LEF, models and netlist agree; netlist, SPEF and SDC give sign-off's slack within 2 ps; GDS matches the LEF | `make views-check` | a LEF without `res_valid` (R18) |
 
 `make corner-power` gives the power at SS, TT and FF at the workload's
