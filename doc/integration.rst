@@ -4,7 +4,7 @@ Kyanite-ME integration notes
 
 Kyanite-ME is delivered to the chip as one hardened block, ``kyanite_me``,
 194.508 x 121.500 um on ASAP7, which the chip places sixteen times, once
-for each stream. It holds 59,166 placed cells (R27) and eight SRAM
+for each stream. It holds 55,265 placed cells (R33) and eight SRAM
 macros, runs on ``clk`` at 1.25 GHz and on ``clk_reg`` at 200 MHz, and
 routes its signals on M2 to M7. Its supply grid reaches M9, where its
 supply pins are. The ports, registers and protocols are specified in the
@@ -12,18 +12,20 @@ Kyanite-ME interface specification, and the function in the Kyanite-ME
 specification. This document gives what the chip needs to place, connect,
 clock, power, reset and test the block.
 
-Every figure names the run that made it. R27 rebuilt the block with the
-reworked clock tree, with ``make signoff`` on 8 threads from a clean
-checkout of commit a4a63f7, to the routed database and the views. The
-same ``make signoff`` was then run at commit d2f5552 on a copy of that
-build. It took every flow stage unchanged from the rebuild, since the
-commits in between touch no input of a flow stage, and ran sign-off, the
-project's own checks and the power at each corner on R27's database. The
-views were read back by that run's views-check, and the pin edges and supply
-straps are measured from R27's LEF. The one figure that R27 did not
-measure again keeps the name of its run (R18, on the earlier routed
-database of commit 4916742). The sign-off at d2f5552 ended in SIGNOFF
-PASS, and every own check passed (section 7).
+Every figure names the run that made it. R33 is the rebuild for release
+1.2, which recovers power at the same clock and outline. It ran
+``make signoff`` on 8 threads from a clean checkout of commit cc96ec8,
+with ``build/`` empty, through detailed routing. Its ECO stage stopped on
+a signal 11, and the ECO stage and every stage after it were run again at
+commit cb8eab1 on the same build, which took the earlier stages unchanged
+by their content hash. That run went on to sign-off, the project's own
+checks and the power at each corner on R33's database. The views were
+read back by its views-check, and the pin edges and supply straps are
+measured from R33's LEF. Release 1.1's figures (R27) are given where the
+chip needs to know what moved. The one figure that neither run measured
+keeps the name of its run (R18, on the earlier routed database of commit
+4916742). R33's figures are recorded in ``runs/signoff.csv``, and
+sign-off's final verdict on them is given in the README (section 7).
 
 1 Views
 =======
@@ -33,7 +35,7 @@ PASS, and every own check passed (section 7).
 
 ``make views`` writes the views of the routed database to ``build/views/``,
 each from a session of its own, and ``make views-check`` reads each back in
-the tool that consumes it. R27's views-check, run at d2f5552, passed all
+the tool that consumes it. R33's views-check, run at cb8eab1, passed all
 6 of its steps. The files are listed in Table 1.
 
 Table 1. Hand-off views
@@ -43,7 +45,7 @@ File                       Content
 =========================  ==============================================================
 ``kyanite_me.gds``         Layout. The SRAM macros are empty cells, since the kit
                            ships no layout for them.
-``kyanite_me.lef``         Abstract: outline, 668 signal pins (R27), VDD and VSS on M9,
+``kyanite_me.lef``         Abstract: outline, 668 signal pins (R33), VDD and VSS on M9,
                            obstructions over M1 to M8
 ``kyanite_me_ss.lib``      Timing model at SS (0.63 V, 100 C)
 ``kyanite_me_tt.lib``      Timing model at TT (0.70 V, 25 C)
@@ -59,9 +61,10 @@ input driver, so that the chip's own driver is not counted twice. Their
 arcs count from the block's clock pins and include its insertion delay. The
 two SDC files name the block's reference registers by pin, so they serve
 only for timing the block's netlist flat. Read back in OpenSTA with the
-netlist and SPEF, they gave setup at SS of +7.9 ps and hold at FF of
-+4.1 ps in the functional mode, and +610.8 ps and +4.1 ps in the shift
-mode, the same as sign-off's (R27).
+netlist and SPEF, they gave setup at SS of +12.1 ps and hold at FF of
++8.1 ps in the functional mode, and +623.0 ps and +8.1 ps in the shift
+mode (R33). Sign-off read +12.0 ps, +8.1 ps, +623.0 ps and +8.1 ps, so the
+views agree with it to 0.2 ps.
 
 ASAP7's ICG cells condition their GCLK arcs on ``(ENA) + (!ENA * SE)``.
 With ``scan_en`` held at 1, OpenSTA then passes only the falling clock edge
@@ -77,49 +80,57 @@ shift mode.
 2.1 Clock pins
 --------------
 
-Both clocks enter on the south edge, on M5. The clock of each mode is given
-in Table 2, with the pin places and loads of R27.
+Both clocks enter on the south edge, on M5, where R27 placed them.
+``clk`` reaches 1,488 fewer flops and 53 fewer clock gates than in R27
+(10,520 flops and 674 gates), and ``clk_reg`` the same 37 flops. The clock
+of each mode is given in Table 2, with the pin places and loads of R33.
 
-Table 2. Clocks (R27)
+Table 2. Clocks (R33)
 
 ===========  ===========  ===========  ===========  =========================
 Clock        Pin at x     Functional   Scan shift   Reaches
 ===========  ===========  ===========  ===========  =========================
-``clk``      96.300 um    800 ps       10 ns        10,520 flops, 8 macros,
-                                                    674 clock gates
+``clk``      96.300 um    800 ps       10 ns        9,032 flops, 8 macros,
+                                                    621 clock gates
 ``clk_reg``  92.748 um    5 ns         10 ns        37 flops of the register
                                                     port
 ===========  ===========  ===========  ===========  =========================
 
 The clocks are asynchronous to each other in both modes, and every signal
 between them passes the register port's synchronizers (Kyanite-ME
-specification, section 5.1). The block's ``clk`` tree measured 262.9 ps
-of latest insertion and 19.4 ps of skew over the flops at SS, and the
-``clk_reg`` tree 54.8 ps and 1.4 ps (R27, ``make clock-report``), within
-the specification's 300 ps and 30 ps.
+specification, section 5.1). The block's ``clk`` tree measured 246.2 ps
+of latest insertion and 18.8 ps of skew over the flops at SS, and the
+``clk_reg`` tree 55.3 ps and 1.9 ps (R33, ``make clock-report``), within
+the specification's 300 ps and 30 ps. Against R27 (262.9 ps and 19.4 ps,
+54.8 ps and 1.4 ps), the latest insertion of ``clk`` is 16.7 ps shorter
+and its skew 0.6 ps smaller, and the insertion and skew of ``clk_reg`` are
+each 0.5 ps larger.
 
-The tree stage splits the 106 clock gates of the netlist into copies near
-their loads, which gives the 674 gates of Table 2. Each gate drives its
+The tree stage splits the 120 clock gates of the netlist into copies near
+their loads, which gives the 621 gates of Table 2. Each gate drives its
 flops directly, with no buffer below it, and its output net keeps the
 default routing rule. Each is sized to the smallest ICG that holds 40 ps
-of slew at its slowest flop at SS, from ICGx2 to ICGx8DC. The sizes are
-given in Table 3. The groups of flops are balanced on the placement
-estimate, again on global routes, and once more in the ECO stage on the
-extracted parasitics by threshold swaps of their own clock cells, so the
-gates come in three threshold flavours. The worst clock slew at a flop
-was 40.4 ps at TT (R27, sign-off).
+of slew at its slowest flop at SS, from ICGx2 to ICGx8DC. The groups of
+flops are balanced on the placement estimate, again on global routes, and
+once more in the ECO stage on the extracted parasitics by threshold swaps
+of their own clock cells, so the gates come in three threshold flavours.
+The worst clock slew at a flop was 43.5 ps at TT (R33, sign-off), 3.1 ps
+more than R27's 40.4 ps and within sign-off's limit of 60 ps. Against
+R27's 674 gates (264 SL, 258 L and 152 R), there are 92 more SL gates,
+30 fewer L gates and 115 fewer R gates. The sizes and flavours of R33's
+gates are given in Table 3.
 
-Table 3. Clock gates by size and flavour (R27)
+Table 3. Clock gates by size and flavour (R33)
 
 =========  =====  =====  =====  =====
 Size       SL     L      R      All
 =========  =====  =====  =====  =====
-ICGx2      75     43     32     150
-ICGx3      70     32     25     127
-ICGx4      84     96     75     255
-ICGx5      9      51     16     76
-ICGx8DC    26     36     4      66
-All        264    258    152    674
+ICGx2      74     29     18     121
+ICGx3      46     57     10     113
+ICGx4      106    83     4      193
+ICGx5      71     52     1      124
+ICGx8DC    59     7      4      70
+All        356    228    37     621
 =========  =====  =====  =====  =====
 
 2.2 Arrival at the registers
@@ -127,29 +138,42 @@ All        264    258    152    674
 
 Every port budget counts from the mean arrival of the port's clock at the
 block's registers, at each corner, and not from the clock pin. The mean
-arrivals, from ``make clock-arrival`` on R27's routed database, are given
-in Table 4. They agree with sign-off's own means to 0.1 ps.
+arrivals, from ``make clock-arrival`` on R33's routed database, are given
+in Table 4 with those of release 1.1 (R27) and the change between them.
+R33's agree with sign-off's own means to 0.1 ps.
 
-Table 4. Mean clock arrival at the registers (R27)
+Table 4. Mean clock arrival at the registers
 
-===========  ==========  ==========  ==========
-Clock        SS          TT          FF
-===========  ==========  ==========  ==========
-``clk``      250.8 ps    187.6 ps    153.4 ps
-``clk_reg``  54.1 ps     40.9 ps     33.8 ps
-===========  ==========  ==========  ==========
+===========  ======  ============  ============  ==========
+Clock        Corner  Release 1.2   Release 1.1   Change
+                     (R33)         (R27)
+===========  ======  ============  ============  ==========
+``clk``      SS      240.4 ps      250.8 ps      -10.4 ps
+``clk``      TT      180.4 ps      187.6 ps      -7.2 ps
+``clk``      FF      148.1 ps      153.4 ps      -5.3 ps
+``clk_reg``  SS      54.2 ps       54.1 ps       +0.1 ps
+``clk_reg``  TT      40.9 ps       40.9 ps       0.0 ps
+``clk_reg``  FF      33.7 ps       33.8 ps       -0.1 ps
+===========  ======  ============  ============  ==========
 
 The chip's clock tree must clock the registers on the far side of every
 port at the block's pin arrival plus these figures, at each corner, within
 the skew that the chip's own budget allows. A tree balanced to the clock
 pins instead takes the block's insertion delay from every input budget.
 Sign-off's port skew items place the block's registers on port paths
-within 12.0 ps of the mean at SS, 9.6 ps at TT and 13.4 ps at FF for
-``clk`` (598 registers), and within 0.75 ps at SS, 0.73 ps at TT and
-0.74 ps at FF for ``clk_reg`` (35 registers) (R27, sign-off's figures).
-The arrivals of ``clk`` are earlier than those of release 1.0 (290.2 ps at
-SS in R22), so a chip clock tree planned from release 1.0's figures must be
-planned again from Table 4.
+within 5.8 ps of the mean at SS, 6.1 ps at TT and 7.8 ps at FF for
+``clk`` (598 registers), and within 1.05 ps at SS, 1.01 ps at TT and
+1.03 ps at FF for ``clk_reg`` (35 registers) (R33, sign-off's figures).
+Against R27 (12.0, 9.6 and 13.4 ps for ``clk``, 0.75, 0.73 and 0.74 ps
+for ``clk_reg``), the spread of ``clk`` is 6.2 ps narrower at SS, 3.5 ps
+at TT and 5.6 ps at FF, and that of ``clk_reg`` 0.30, 0.28 and 0.29 ps
+wider.
+
+The mean arrival of ``clk`` is 5.3 to 10.4 ps earlier than in release 1.1
+(Table 4), so a chip clock tree planned from release 1.1's figures must be
+planned again from R33's. The same holds for one planned from release
+1.0's (290.2 ps at SS in R22). The arrivals of ``clk_reg`` moved by at
+most 0.1 ps.
 
 3 Ports
 =======
@@ -159,9 +183,11 @@ planned again from Table 4.
 
 Each interface has its own edge. The pins are 24 x 84 nm, 96 nm apart at
 the least, and the LEF gives the place of each. The edges are given in
-Table 5, with the span along each edge as R27's LEF places it.
+Table 5, with the span along each edge as R33's LEF places it. Every
+signal pin of R33's LEF has the layer, size and place that it had in
+R27's, so no pin moved against release 1.1.
 
-Table 5. Pin edges (R27)
+Table 5. Pin edges (R33, the same as R27)
 
 =======  =====  ======  =====================  ============================================
 Edge     Pins   Layer   Span                   Interfaces
@@ -177,10 +203,12 @@ south    96     M5      x 62.8 to 101.1 um     ``reg_``, clocks, resets, scan
 3.2 Budgets
 -----------
 
-The external delays of the functional mode are given in Table 6. Each is
-the chip's share of the period outside the pin, counted from the edge at
-the mean arrival of Table 4. Every minimum is 0, so the chip must hold an
-input until that edge and may capture an output from it.
+The constraints are those of release 1.1, unchanged. The external delays
+of the functional mode are given in Table 6. Each is the chip's share of
+the period outside the pin, counted from the edge at the mean arrival of
+Table 4, which for ``clk`` is earlier than in release 1.1. Every minimum
+is 0, so the chip must hold an input until that edge and may capture an
+output from it.
 
 Table 6. Port budgets, functional mode
 
@@ -214,7 +242,7 @@ the Liberty models.
 
 The throughput of one block every 640 cycles rests on the interconnect
 behaving as in Table 7. The workload met it at 525 cycles a block with a
-read latency of 200 cycles (R27).
+read latency of 200 cycles (R33).
 
 Table 7. AXI assumptions
 
@@ -244,14 +272,15 @@ Reset                             The interconnect's port is reset with ``rst_n`
 The block's supply pins are its M9 straps, 9 for VDD and 9 for VSS, each
 1.6 um wide and running north to south from y 1.071 to 120.429 um. The
 VSS straps start at x 2.98 um and the VDD straps at x 6.18 um, each net
-repeating every 21.6 um, on the frozen outline (R27's LEF). The grid below
-them has M8 straps east to west, M7 straps north to south, M5 and M6
-straps, M1 and M2 rails, and M5 straps over each SRAM. M6 and M8 both run
-east to west, so the M7 straps join them.
+repeating every 21.6 um, on the frozen outline (R33's LEF, where every
+strap is as in R27's). The grid below them has M8 straps east to west, M7
+straps north to south, M5 and M6 straps, M1 and M2 rails, and M5 straps
+over each SRAM. M6 and M8 both run east to west, so the M7 straps join
+them.
 
 The chip joins each strap from above, through V9 from its Pad-layer
 straps, which run east to west across the block. Sign-off fed every strap
-as an ideal supply over its whole length (R27), so the chip should connect
+as an ideal supply over its whole length (R33), so the chip should connect
 each strap at as many points along its length as its own grid allows. The
 chip may route on M9 between the straps, and on no layer below.
 
@@ -259,25 +288,34 @@ chip may route on M9 between the straps, and on no layer below.
 ------------------------
 
 The power of the block at the workload's toggle rates (``test=workload``,
-525 cycles a block) is given in Table 8. The bank figures rest on the
-SRAMs' typical-only Liberty, the same at every corner, and on the
-specification's 3 mW for each 256x64 bank and 2 mW for each 128x64, and
-are estimates.
+525 cycles a block) is given in Table 8, from ``make corner-power`` on
+R33's database, with release 1.1's total (R27) and the change. The bank
+figures rest on the SRAMs' typical-only Liberty, the same at every corner,
+and on the specification's 3 mW for each 256x64 bank and 2 mW for each
+128x64, and are estimates. They are the same as in R27, so the whole
+change is in the cells. The figures are rounded to 0.1 mW.
 
-Table 8. Power (R27)
+Table 8. Power (R33, against R27)
 
-========  ========  =================  ===================  ========
-Corner    Cells     Banks, Liberty     Banks, 3 and 2 mW    Total
-========  ========  =================  ===================  ========
-SS        25.8 mW   28.0 mW            22.0 mW              75.8 mW
-TT        30.3 mW   28.0 mW            22.0 mW              80.2 mW
-FF        40.1 mW   28.0 mW            22.0 mW              90.1 mW
-========  ========  =================  ===================  ========
+========  ========  ===============  =================  ========  ========  =========
+Corner    Cells     Banks, Liberty   Banks, 3 and 2 mW  Total     Total,    Change
+                                                                  R27
+========  ========  ===============  =================  ========  ========  =========
+SS        19.6 mW   28.0 mW          22.0 mW            69.6 mW   75.8 mW   -6.2 mW
+TT        22.8 mW   28.0 mW          22.0 mW            72.7 mW   80.2 mW   -7.5 mW
+FF        30.2 mW   28.0 mW          22.0 mW            80.1 mW   90.1 mW   -10.0 mW
+========  ========  ===============  =================  ========  ========  =========
 
-Sign-off gave 80.4 mW at TT, 11.8 mW of it in the clock tree (R27),
-against 23.3 mW in the clock tree of release 1.0 (R22). The
-workload sends a block every 525 cycles, faster than a 2160p60 stream
-needs, so it bounds the power of sustained operation from above.
+Sign-off gave 72.9 mW at TT (R33), 7.5 mW below R27's 80.4 mW. The cells
+took 22.8 mW of it against 30.3 mW, 24.7% less. Most of the saving is in
+the flops (7.7 mW against 11.5 mW) and the clock tree (8.7 mW against
+11.8 mW), and the combinational cells took 6.4 mW against 7.0 mW. The
+clock tree's 8.7 mW is 2.1 mW in the clock gates, 4.0 mW in the tree
+buffers, 2.4 mW in the delay chains and 0.2 mW in the dummy loads. The
+workload ran for the same 17,733.6 ns in both runs and took 1,293.6 nJ in
+R33 against 1,426.4 nJ in R27, 9.3% less. The workload sends a block every
+525 cycles, faster than a 2160p60 stream needs, so it bounds the power of
+sustained operation from above.
 
 4.3 Static IR drop
 ------------------
@@ -286,18 +324,21 @@ The specification allows 3% of the supply on each rail, and the drops of
 the block and of the chip's grid add. The block's own drop, with every M9
 strap held at the supply, is given in Table 9.
 
-Table 9. Static drop of the block at TT (R27)
+Table 9. Static drop of the block at TT (R33)
 
 ======  ========  ==========  ===============================  ==================
 Rail    Drop      Of 0.70 V   Worst at                         Left for the chip
 ======  ========  ==========  ===============================  ==================
-VDD     13.1 mV   1.86%       ``u_cur_bank_1`` (9.44, 66.96)   1.14% (7.9 mV)
+VDD     13.0 mV   1.86%       ``u_cur_bank_1`` (9.44, 66.96)   1.14% (8.0 mV)
 VSS     9.4 mV    1.34%       ``u_cur_bank_1`` (9.44, 66.58)   1.66% (11.6 mV)
 ======  ========  ==========  ===============================  ==================
 
-The chip's grid must therefore hold each strap within 7.9 mV of its supply
-(VDD) and 11.6 mV (VSS) at 80.4 mW, or the sum misses 3%. The drop rests on
-the banks' estimated currents and is an estimate.
+The worst points are those of R27, and each drop is within 0.1 mV of R27's
+(13.1 mV and 9.4 mV), so the chip's share on VDD grows from 7.9 mV to
+8.0 mV and that on VSS stays at 11.6 mV. The chip's grid must therefore
+hold each strap within 8.0 mV of its supply (VDD) and 11.6 mV (VSS) at
+72.9 mW, or the sum misses 3%. The drop rests on the banks' estimated
+currents and is an estimate.
 
 5 Resets and bring-up
 =====================
@@ -372,22 +413,23 @@ gates while it is high. The chains are listed in Table 11. A chain marked
 inverting returns the complement of its input, because the scan flops have
 only an inverted output.
 
-Table 11. Scan chains (R27)
+Table 11. Scan chains (R33)
 
 =======  ===========  ========  ==========
 Chain    Clock        Flops     Inverting
 =======  ===========  ========  ==========
-0 to 5   ``clk``      1,503     yes
-6        ``clk``      1,502     no
+0 to 5   ``clk``      1,291     yes
+6        ``clk``      1,286     no
 7        ``clk_reg``  37        yes
 =======  ===========  ========  ==========
 
-The chains hold 10,557 flops in all. Each chain was flushed through the
-final netlist in simulation with both clocks in phase at 100 MHz,
-``scan_en`` high and both resets released (``make scan-flush``, R27). The
-clock gates of the final netlist come in the SL, L and R flavours
-(Table 3), so a simulation of the netlist needs the kit's models of all
-three. No test patterns or fault coverage are delivered.
+The chains hold 9,069 flops in all, 1,488 fewer than in R27, all of them
+on ``clk``. Each chain was flushed through the final netlist in simulation
+with both clocks in phase at 100 MHz, ``scan_en`` high and both resets
+released (``make scan-flush``, R33). The clock gates of the final netlist
+come in the SL, L and R flavours (Table 3), so a simulation of the netlist
+needs the kit's models of all three. No test patterns or fault coverage
+are delivered.
 
 6.2 Shift mode
 --------------
@@ -396,12 +438,11 @@ In the shift mode both clocks run at 100 MHz, ``scan_en`` is held at 1,
 and every port has half its clock's period on either side. The resets and
 the register port's crossings keep their functional bounds, and the
 crossings from the pins 5.8 ns. The shift mode's setup at SS was
-+610.8 ps, on a register port crossing (``reg_addr[6]`` to
-``u_reg_bridge/access_addr[6]``), and its hold at FF +4.1 ps, on the same
-path as in the functional mode, from ``u_project/colocated_wdata[56]`` to
-``wd_in[56]`` of the co-located bank (R27).
-Chains 0 to 6 shift on ``clk`` and chain 7 on ``clk_reg``, so no chain
-crosses between the clocks.
++623.0 ps, on a register port crossing (``u_reg_bridge/read_data_core[8]``
+to ``u_reg_bridge/read_data_port[8]``), and its hold at FF +8.1 ps, on the
+same path as in the functional mode, from ``u_select/blk_cx[53]`` to
+``u_seq/desc_cx[53]`` (R33). Chains 0 to 6 shift on ``clk`` and chain 7
+on ``clk_reg``, so no chain crosses between the clocks.
 
 7 Release state and open items
 ==============================
@@ -412,58 +453,73 @@ checks passed and the slack and electrical checks failed, and the
 project's clock report failed as well. The views of release 1.0 are R22's
 and carry those misses.
 
-The block described here is R27's database, built from a clean checkout
-of commit a4a63f7. Its ``make signoff`` at commit d2f5552 reused every
-flow stage of that build, and its sign-off ended in SIGNOFF PASS, with 29
-checks passed and frozen, antenna, rebuilt, levels and faults not
-applicable. The commits after a4a63f7 changed only the testbench, the
-scan-flush model, records, ``runs/signoff.csv`` and ``signoff/pending``,
-none of them an input of a flow stage. The run ended with 9 passed and
-0 failed, the sign-off run and the own checks check-floorplan, xcheck,
-scan-flush (8 chains, 10,557 flops), slvt-share (3.01% SLVT),
-stall-slack, clock-report, views-check (6 of 6) and corner-power. A
-sign-off run with ``--release`` on the same inputs
-also ended in SIGNOFF PASS with 29 checks passed. Release 1.1 is tagged
-v1.1 on commit d2f5552.
+Release 1.1 is tagged v1.1 on commit d2f5552 and is R27's database, built
+from a clean checkout of commit a4a63f7. Its ``make signoff`` at d2f5552
+ended in SIGNOFF PASS, with 29 checks passed, and every own check passed.
+A sign-off run with ``--release`` on the same inputs also ended in
+SIGNOFF PASS.
 
-The four items that release 1.0 left open are closed on R27's database.
-They are listed in Table 12 with the changes in the flow that act on each.
-No single change was traced as the cause of a closure.
+The block described here is R33's database, the rebuild for release 1.2.
+It holds the SAD array's E3 registers once for each group of three lanes
+and gates the clocks of registers that were clocked in every cycle and
+rarely change (commits 445f651, d23f19d and cc96ec8). The flow changes are
+a fresh reading of every group in the global-route balance (aaa091a), scan
+enable leaves found anywhere in the hierarchy (69ebfc0), and the ECO
+stage's hold round fixed in cb8eab1. The ECO stage's margins were raised
+to 12 ps for setup and 8 ps for hold, so that neither slack falls below
+release 1.1's. R33 ran ``make signoff`` on 8 threads from a clean checkout
+of cc96ec8 with ``build/`` empty. Its ECO stage stopped on a signal 11,
+because the hold round read timing paths that an earlier search or swap
+had freed. Commit cb8eab1 lists the cells of every path before the first
+swap. The ECO stage and every stage after it then ran again at cb8eab1 on
+the same build, and the earlier stages were taken from it by their content
+hash.
 
-Table 12. Items of release 1.0 closed in R27
+That run's sign-off passed 28 checks, with frozen, antenna, rebuilt,
+levels and faults not applicable, and failed only record. The record check
+compared R33's figures with ``runs/signoff.csv``, which still held R27's,
+and found cell area, power, synthesized cells, timed endpoints and wire
+length outside their tolerances. The own checks passed 8 of 9:
+check-floorplan, xcheck, scan-flush (8 chains, 9,069 flops), slvt-share
+(2.81% SLVT), stall-slack, clock-report, views-check (6 of 6) and
+corner-power. The one that failed is the sign-off run itself, on record.
+R33's figures are recorded in ``runs/signoff.csv``, and sign-off's final
+verdict on R33's database is given in the README, which carries the
+release table.
 
-=============  ============================  ============================  ================================
-Item           Release 1.0 (R22)             R27                           Changes acting on it
-=============  ============================  ============================  ================================
-Hold at FF     -1.4 ps on one scan path,     +4.1 ps in both modes, on     The ECO stage, whose clock
-               in both modes                 ``wd_in[56]`` of the          balance and setup swaps took
-                                             co-located bank               hold from -1.7 ps to +4.1 ps
-                                                                           (its hold round swapped none)
-Slew           339 ps against 320 ps at SS   301.7 ps at SS at the worst   Repair on global routes with
-               on 4 pins of a scan hop       pin, none over 320 ps         a 10% slew margin, and the ECO
-                                                                           stage's threshold swaps of
-                                                                           slew drivers (5 in R27)
-Capacitance    23.26 fF against 23.04 fF     16.86 fF at the worst pin     Repair on global routes with
-               on ``u_cur_intake/_265_/Y``   (``u_project/_10313_/Y``),    a 20% capacitance margin (24
-                                             none over 23.04 fF            misses repaired in R27)
-Clock target   ``clk`` 310.5 ps insertion,   262.9 ps insertion, 19.4 ps   The reworked clock tree
-               36.8 ps skew at SS            skew at SS                    (section 2.1)
-=============  ============================  ============================  ================================
+The four items that release 1.0 left open were closed in R27 and stay
+closed in R33. They are listed in Table 12 with the changes in the flow
+that act on each. No single change was traced as the cause of a closure.
 
-The rebuild itself (the first ``make signoff``, at a4a63f7) ended in
-SIGNOFF FAIL, with 27 checks passed. Its electrical check failed only on
-the pending row for capacitance, under which nothing failed any more, and
-its record check on ``runs/signoff.csv``, which still held R22's figures.
-The run ended with 7 passed and 2 failed, the sign-off run and scan-flush,
-which stopped in the Verilator build because the flush's model lacked the
-L and R flavours of the clock gates. The pending list is
-now empty, the figures are recorded from R27's database, and the model
-holds every flavour, which gives the result above. No item is open on
-R27's database.
+Table 12. Items of release 1.0, closed in R27 and in R33
 
-The die is the frozen 194.508 x 121.500 um, with every goal met (R27).
-``runs/signoff.csv`` holds R27's figures, written by ``signoff run
---record`` at commit 49e9496 on a copy of R27's build. The static drop
-passes for the block alone, and leaves the chip 1.14% (VDD) and 1.66%
-(VSS) of the 3% (section 4.3). The SRAM timing, power and drop figures
-rest on typical-only models and are estimates throughout.
+=============  ==========================  ==========================  ==========================  ================================
+Item           Release 1.0 (R22)           Release 1.1 (R27)           Release 1.2 (R33)           Changes acting on it
+=============  ==========================  ==========================  ==========================  ================================
+Hold at FF     -1.4 ps on one scan path,   +4.1 ps in both modes, on   +8.1 ps in both modes, on   The ECO stage, whose clock
+               in both modes               ``wd_in[56]`` of the        ``u_seq/desc_cx[53]``       balance and setup swaps took
+                                           co-located bank                                         hold from -1.7 ps to +4.1 ps in
+                                                                                                   R27 (its hold round swapped
+                                                                                                   none), and whose hold round
+                                                                                                   swapped 37 cells in R33 at its
+                                                                                                   8 ps margin
+Slew           339 ps against 320 ps at    301.7 ps at SS at the       295.5 ps at SS at the       Repair on global routes with
+               SS on 4 pins of a scan      worst pin, none over        worst pin, none over        a 10% slew margin, and the ECO
+               hop                         320 ps                      320 ps                      stage's threshold swaps of
+                                                                                                   slew drivers (5 in R27, none
+                                                                                                   in R33)
+Capacitance    23.26 fF against 23.04 fF   16.86 fF at the worst pin   15.96 fF at the worst pin   Repair on global routes with
+               on                          (``u_project/_10313_/Y``),  (``u_project/_09970_/Y``),  a 20% capacitance margin (24
+               ``u_cur_intake/_265_/Y``    none over 23.04 fF          none over 23.04 fF          misses repaired in R27, 17 in
+                                                                                                   R33)
+Clock target   ``clk`` 310.5 ps            262.9 ps insertion,         246.2 ps insertion,         The reworked clock tree
+               insertion, 36.8 ps skew     19.4 ps skew at SS          18.8 ps skew at SS          (section 2.1)
+               at SS
+=============  ==========================  ==========================  ==========================  ================================
+
+None of the four is open on R33's database, and ``signoff/pending`` is
+empty. The die is the frozen 194.508 x
+121.500 um, with every goal met (R33). The static drop passes for the
+block alone, and leaves the chip 1.14% (VDD) and 1.66% (VSS) of the 3%
+(section 4.3). The SRAM timing, power and drop figures rest on
+typical-only models and are estimates throughout.
