@@ -95,15 +95,17 @@ every port of that clock. The chip must therefore clock the registers on the
 far side of each port with the same latency at each corner, within the skew
 that its own budget allows. Clocked from the pin instead, every port would
 lose the block's insertion delay from its budget. The arrivals of the routed
-block are given in Table 3.
+block are given in Table 3. Those of release 1.2 (run R33) are earlier
+than those of release 1.1 (run R27: ``clk`` 250.8 ps at SS and 153.4 ps at
+FF), since its clock tree is smaller (253 tree buffers against 365).
 
-Table 3. Mean clock arrival at the registers (run R27)
+Table 3. Mean clock arrival at the registers (run R33)
 
 ===========  ===========  ===========
 Clock        SS           FF
 ===========  ===========  ===========
-``clk``      250.8 ps     153.4 ps
-``clk_reg``  54.1 ps      33.8 ps
+``clk``      240.4 ps     148.1 ps
+``clk_reg``  54.2 ps      33.7 ps
 ===========  ===========  ===========
 
 2 Registers

@@ -27,6 +27,15 @@ sign-off and the project's own checks. Every check passed except
 cells 48,905 against 51,070). The own checks passed 8 of 9 steps; the
 failing step is the sign-off run itself.
 
+``signoff run --record`` on a copy of that build wrote R33's figures to
+``runs/signoff.csv`` (the recording run read SIGNOFF PASS with 28 checks
+passed), and commit a366d35 carries them. ``make signoff THREADS=8`` at
+a366d35 on the copied build found the inputs of all 20 flow stages
+unchanged and ran only sign-off and the own checks. It read **SIGNOFF
+PASS** with 29 checks passed (frozen, antenna, rebuilt, levels and faults
+not applicable), and the own checks passed 9 of 9. Release 1.2 is commit
+a366d35.
+
 Flow
 ====
 

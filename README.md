@@ -22,20 +22,40 @@ selection and the registers to the south.
 
 ## Status
 
-Release 1.1 (commit d2f5552, run R27) is the signed-off design. Releases
-are named by commit in the table below.
+Release 1.2 (commit a366d35, run R33) is the signed-off design. It
+recovers power at the same clock and outline: the cells take 22.84 mW at
+TT on the workload, against release 1.1's 30.34 mW. Releases are named by
+commit in the table below.
 
 | Release | Commit | Run | Sign-off | Cell power at TT (workload) |
 |---|---|---|---|---|
 | 1.0 | d1fdbc5 | R22 | SIGNOFF FAIL (slack, electrical; clock report among own checks) | 92.1 mW with the banks |
 | 1.1 | d2f5552 | R27 | SIGNOFF PASS, and with `--release`; own checks 9 of 9 | 30.34 mW (80.44 mW with the banks) |
+| 1.2 | a366d35 | R33 | SIGNOFF PASS; own checks 9 of 9 | 22.84 mW (72.95 mW with the banks) |
 
-Main carries, beyond release 1.1, a power recovery at the same clock and
-outline that has not yet been signed off: the SAD array's E3 registers
-held once for each group of three lanes, clock gates on the registers that
-were clocked in every cycle and rarely change, and the flow changes listed
-under RTL freeze below. Run R30 (`runs/r30_power_table.rst`) measured where
-release 1.1's power goes, and chose these changes from it.
+Run R30 (`runs/r30_power_table.rst`) measured where release 1.1's power
+goes, by unit, cell group and clock gate, and the changes of release 1.2
+were chosen from it: the SAD array's E3 registers held once for each
+group of three lanes, and clock gates on the registers that were clocked
+in every cycle and rarely change (RTL freeze, below). R31 took them
+through the tree and global route, and R32 tried placement plans for the
+lanes and kept none. R33 rebuilt the block from a clean checkout of
+cc96ec8 with `build/` empty. Its ECO stage stopped on a fault of its own
+hold round, fixed in cb8eab1, and `make signoff` at cb8eab1 then ran the
+ECO stage and everything after it on the same build, whose earlier stages'
+inputs had not changed. Commit a366d35 records R33's figures in
+`runs/signoff.csv`, and `make signoff` at a366d35 on R33's build ran no
+flow stage and read the verdict in the table. @@CLEAN@@
+
+The flow changes since release 1.1 are listed below.
+
+| Commit | Change | Reason |
+|---|---|---|
+| aaa091a | the global-route balance reads every group after a fresh estimate, before the first swap, undo or edit of a pass | groups that shared a net with a swapped cell read up to 2 ps early (R29) |
+| 69ebfc0 | the tree stage finds scan enable leaves at any level of the hierarchy | a leaf named inside a module stopped the stage (R31) |
+| d23f19d | ECO margins of 12 ps for setup and 8 ps for hold | release 1.2 must keep release 1.1's +7.9 ps and +4.1 ps |
+| cb8eab1 | the ECO stage's hold round lists each path's cells before its first search or swap | the round read freed paths and stopped on a signal 11 (R33) |
+| c55e232 | `make check-floorplan` holds the frozen die and fails above 57% starting utilization | the smaller netlist of release 1.2 fills the frozen outline to 53.79% (DR-21) |
 
 Release 1.1 was rebuilt from a clean checkout once more in R30 and repeated
 R27 exactly. The commits up to d2f5552 change no input of a flow stage
@@ -75,7 +95,7 @@ says otherwise. R33 is the rebuild of release 1.2 (`runs/r33_release.rst`).
 | Static IR drop | 3% per rail | 1.86% on the worse rail at 72.9 mW (workload, TT) | R33 |
 | DRC and LVS | no class of error beyond a stock block's | no judged marker (sign-off's deck ran on 52 of the die's 260 windows; 40,270 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | R33 |
 | Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over; worst slew 295.5 ps against 320 ps, worst capacitance 15.96 fF against 23.04 fF | R33 |
-| Full sign-off run | SIGNOFF PASS | @@VERDICT@@ | R33 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS at a366d35, 29 checks passed; own checks 9 of 9 | R33 |
 
 The margins are small: setup +12.0 ps at SS and hold +8.1 ps at FF. A top
 that times the block flat can read hold a few ps worse than the block
