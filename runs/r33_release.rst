@@ -33,8 +33,18 @@ passed), and commit a366d35 carries them. ``make signoff THREADS=8`` at
 a366d35 on the copied build found the inputs of all 20 flow stages
 unchanged and ran only sign-off and the own checks. It read **SIGNOFF
 PASS** with 29 checks passed (frozen, antenna, rebuilt, levels and faults
-not applicable), and the own checks passed 9 of 9. Release 1.2 is commit
-a366d35.
+not applicable), and the own checks passed 9 of 9. ``signoff run
+--release`` on the same build and commit also read SIGNOFF PASS. Release
+1.2 is commit a366d35.
+
+R34 ran ``make signoff THREADS=8`` from a clean checkout of cb8eab1 with
+``build/`` empty, started 16:00 UTC. During detailed routing its checkout
+was moved to a366d35, whose commits after cb8eab1 change only records and
+documents, so that sign-off compared the rebuild with R33's recorded
+figures. The router's passes went 14,319, 1,890, 1,320, 23 and 0, the ECO
+stage's closing report equalled R33's, and all 91 of sign-off's figures
+equalled R33's. It read **SIGNOFF PASS** with 29 checks passed, and the
+own checks passed 9 of 9.
 
 Flow
 ====

@@ -1,7 +1,7 @@
 # Kyanite-ME
 
 Kyanite-ME is the temporal-predictor motion search engine of a multi-stream
-video encoder: one flat ASAP7 block at 1.25 GHz with about 50,000 standard
+video encoder: one flat ASAP7 block at 1.25 GHz with about 49,000 standard
 cells (LANES 9) and eight SRAM macros. For each 16x16 luma block it projects
 previous-frame vectors, selects up to four search windows from eight seed
 candidates, fetches them over a 256-bit AXI4 read port, searches 72 integer
@@ -31,7 +31,7 @@ commit in the table below.
 |---|---|---|---|---|
 | 1.0 | d1fdbc5 | R22 | SIGNOFF FAIL (slack, electrical; clock report among own checks) | 92.1 mW with the banks |
 | 1.1 | d2f5552 | R27 | SIGNOFF PASS, and with `--release`; own checks 9 of 9 | 30.34 mW (80.44 mW with the banks) |
-| 1.2 | a366d35 | R33 | SIGNOFF PASS; own checks 9 of 9 | 22.84 mW (72.95 mW with the banks) |
+| 1.2 | a366d35 | R33, R34 | SIGNOFF PASS, and with `--release`; own checks 9 of 9 | 22.84 mW (72.95 mW with the banks) |
 
 Run R30 (`runs/r30_power_table.rst`) measured where release 1.1's power
 goes, by unit, cell group and clock gate, and the changes of release 1.2
@@ -45,7 +45,13 @@ hold round, fixed in cb8eab1, and `make signoff` at cb8eab1 then ran the
 ECO stage and everything after it on the same build, whose earlier stages'
 inputs had not changed. Commit a366d35 records R33's figures in
 `runs/signoff.csv`, and `make signoff` at a366d35 on R33's build ran no
-flow stage and read the verdict in the table. @@CLEAN@@
+flow stage and read the verdict in the table. R34 then ran `make signoff THREADS=8` from a
+clean checkout of cb8eab1 with `build/` empty. Its checkout was moved to
+a366d35 during detailed routing, which changes only records and documents
+after cb8eab1. It repeated R33's router passes and all 91 of sign-off's
+figures, and read SIGNOFF PASS with 29 checks passed and the own checks 9
+of 9. `signoff run --release` on R33's build at a366d35 also read SIGNOFF
+PASS.
 
 The flow changes since release 1.1 are listed below.
 
