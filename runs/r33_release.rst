@@ -38,7 +38,7 @@ not applicable), and the own checks passed 9 of 9. ``signoff run
 1.2 is commit a366d35.
 
 R34 ran ``make signoff THREADS=8`` from a clean checkout of cb8eab1 with
-``build/`` empty, started 16:00 UTC. During detailed routing its checkout
+``build/`` empty, started 15:57 UTC. During detailed routing its checkout
 was moved to a366d35, whose commits after cb8eab1 change only records and
 documents, so that sign-off compared the rebuild with R33's recorded
 figures. The router's passes went 14,319, 1,890, 1,320, 23 and 0, the ECO
