@@ -500,6 +500,123 @@ Static drop is held to 3% a rail (18.9 mV at 0.63 V) at the workload's power,
 counting 3 mW for each 256x64 macro and 2 mW for each 128x64, 22 mW for the
 eight. Cells are LVT, with SLVT used for repair on at most 32% of cells.
 
+6.5 Spare cells
+---------------
+
+Spare cells let a late fix of the control logic be made in metal alone,
+after the base layers are made. They are placed in clusters by a stage of
+their own after global placement (``flow/spares.tcl``), so that detailed
+placement legalizes them with the rest. Every cluster holds the kinds in
+Table 6.5.1, all LVT, the flavour that synthesis maps the logic to. A used
+spare keeps its flavour, since a threshold swap changes the implant layers.
+
+Table 6.5.1. Contents of a spare cluster
+
+=======================  =====  ===================================================
+Cell                     Count  Use in a fix
+=======================  =====  ===================================================
+NAND2x1, NOR2x1          2, 2   Inverting two-input gates
+AOI21x1, OAI21x1         1, 1   And-or and or-and terms of an enable or a select
+AOI22x1, OAI22x1         1, 1   Two-term selects and compares
+XOR2x1                   1      One bit of an equality or magnitude comparator
+AO22x1                   1      Two-input multiplexer, with an inverter on the select
+INVx2                    2      Polarity, a select's complement
+BUFx6f                   1      Driver of a long or heavily loaded net
+SDFHx1                   1      A new register bit
+TIEHIx1, TIELOx1         1, 1   Constants, and the tie of the cluster's inputs
+=======================  =====  ===================================================
+
+Every input of a cluster, the flop's clock, data, scan input and scan enable
+included, is tied to the cluster's own TIELO cell, so no gate floats and
+every output rests at a known level. The TIEHI output is left open for a fix
+that needs a constant one. The gates, ties and tie nets carry dont_touch, so
+no repair resizes or removes them, and the threshold swaps of the ECO stage
+pass over every cell whose name starts with ``spare_``. The flop carries no
+dont_touch, which stops the tree builder (ODB-0370), and is kept by the same
+name rule. An unused spare flop is off the clock tree, so it adds no sink and
+no clock power, and off the scan chains.
+
+A fix that uses the spare flop connects its CLK in metal to the leaf net of
+the clock gate (or of the ungated tree) that the new register's enable and
+domain call for, which adds one sink to that leaf. The fix also stitches it
+into the scan chain that passes nearest, between two neighbouring flops (the
+chain's scan input, QN and scan enable are rewired in metal), since the scan
+flush check allows only an unused spare flop outside the chains. SDFHx1 has
+only QN, so the chain's inversion count changes, which the flush reads from
+the netlist.
+
+Clusters sit on two grids of tiles over the core: 15 um for the control
+units (fetch, selection, sequencer, result, registers and register bridge)
+and 21 um for the datapath (SAD array, projection, current intake). A tile
+takes a cluster at the cell nearest to the centre of its class's cell area
+where that class fills at least 16% of the tile. A datapath cluster within
+8 um of a control cluster is dropped. Where a unit straddles tile edges and
+ten or more of its cells are still farther than 14 um (control) or 22 um
+(datapath) from any cluster, one more cluster goes at their centre. On
+release 1.2's placement this gives 59 clusters with 112 um2 of cells, 1.5% of
+the standard-cell area before repair. The SAD array gets clusters in both of
+its regions, north-west of the reference banks and in the strip south of
+them.
+
+The figure of 1 to 2% follows from the fixes that a block of this kind
+needs late. A changed enable, select or compare takes a few gates, and a fix
+rarely takes more than 40 gates in two or three places. Each cluster holds
+15 gates and a flop, so a fix of that size has two or three clusters within
+reach in each unit. More clusters cost placement room in the dense SAD array
+and leakage (given in run R35's record).
+
+The reach of Table 6.5.2 keeps a fix's new wire short against the 800 ps
+cycle. R27's worst path spent about 100 ps in 108 um of wire (0.93 ps/um).
+A fix's wire runs from the logic to the cluster and back, so a control cell
+at the 95th percentile adds about 26 ps of wire, and the farthest about
+37 ps. The datapath's fixes are expected in its lane control, whose paths
+have more slack than the array's adder trees.
+
+Table 6.5.2. Reach from a logic cell to the nearest complete cluster
+(Manhattan)
+
+==========  =============  =========================
+Class       Farthest cell  95th percentile of a unit
+==========  =============  =========================
+Control     20 um          14 um
+Datapath    30 um          20 um
+==========  =============  =========================
+
+``scripts/spare_reach.tcl`` (``make spare-reach``) measures the reach on the
+routed database. It counts only clusters whose cells are all present with
+their masters and all inputs on the tie net, and fails when a cluster lost
+or changed a cell or a limit is missed. The 95th percentile is judged for
+units of 100 cells or more. Repair buffers named under the banks and the
+reset synchronizers form one group.
+
+6.6 Decap
+---------
+
+The kit's DECAP cells (LVT, x2 to x10) are placed by a stage of their own
+after the clock tree's last detailed placement and before global routing
+(``flow/decap.tcl``), where the supply current switches hardest:
+
+* in gaps within 1.5 um of a clock tree buffer or gate, in its row or the
+  rows next to it,
+* in 5 um bins where SAD array cells are most of the cells,
+* in 5 um bins within 3 um of a bank's edge, beside its supply pins.
+
+Half of each such gap, from its middle, takes decap, and gaps narrower than
+two DECAPx2 are left alone. The other half stays free, so the repair at
+global route still finds room beside its endpoints, and the decap cells are
+placed, not fixed, so legalization can move them. The stage reports the
+distance from every flop to the nearest free span that holds a BUFx2 before
+and after the decap. The ECO stage swaps thresholds only and needs no room.
+
+The amount is an estimate, since no dynamic drop analysis is run. Each
+region's switched charge per cycle is taken from sign-off's per-instance
+power on release 1.2 (run R33) at TT, as Q = P / (VDD f). Against it stand
+the decap's capacitance, from an ngspice run of the kit's cell netlists
+(``scripts/decap_spice.py``), and the quiet cells' own capacitance. The kit
+gives no Liberty view of the DECAP cells, so sign-off's power leaves out
+their leakage, which the same ngspice run gives at TT and SS. The figures
+are given in run R35's record.
+
 7 Budgets
 =========
 
