@@ -63,7 +63,7 @@ endef
 # Flow
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan scan-swap macros pins pdn global-place scan-stitch place report-place
+.PHONY: all synth floorplan scan-swap macros pins pdn global-place scan-stitch spares place report-place
 
 all: report-place
 
@@ -99,8 +99,12 @@ scan-stitch: global-place
 	$(call stage,3_2_scan_stitch,$(RESULTS)/3_2_scan_stitch.odb,$(RESULTS)/3_1_global_place.odb flow/scan_stitch.tcl flow/load.tcl,\
 	  $(OPENROAD) flow/scan_stitch.tcl)
 
-place: scan-stitch
-	$(call stage,3_3_place,$(RESULTS)/3_3_place.odb,$(RESULTS)/3_2_scan_stitch.odb flow/place.tcl flow/load.tcl constraints/kyanite_me_func.sdc,\
+spares: scan-stitch
+	$(call stage,3_2_spares,$(RESULTS)/3_2_spares.odb,$(RESULTS)/3_2_scan_stitch.odb flow/spares.tcl flow/load.tcl,\
+	  $(OPENROAD) flow/spares.tcl)
+
+place: spares
+	$(call stage,3_3_place,$(RESULTS)/3_3_place.odb,$(RESULTS)/3_2_spares.odb flow/place.tcl flow/load.tcl constraints/kyanite_me_func.sdc,\
 	  $(OPENROAD) flow/place.tcl)
 
 report-place: place
@@ -115,7 +119,7 @@ report-place: place
 
 .PHONY: check-place check-floorplan early ci-flow ci
 
-CHECK_DB ?= $(RESULTS)/3_2_scan_stitch.odb
+CHECK_DB ?= $(RESULTS)/3_2_spares.odb
 
 check-place:
 	@mkdir -p $(LOGS)
@@ -130,8 +134,8 @@ early:
 
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory scan-stitch && \
-	$(MAKE) --no-print-directory check-place check-floorplan early; \
+	$(MAKE) --no-print-directory spares && \
+	$(MAKE) --no-print-directory check-place check-floorplan spare-reach early PLACED_DB=$(CHECK_DB); \
 	status=$$?; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
@@ -182,7 +186,7 @@ signoff-run:
 	signoff run signoff/kyanite_me.toml -j $(THREADS)
 
 SIGNOFF_STEPS = signoff-run check-floorplan xcheck \
-                scan-flush@$(FINAL_DB) slvt-share@$(FINAL_DB) stall-slack@$(FINAL_DB) clock-report@$(FINAL_DB) \
+                scan-flush@$(FINAL_DB) spare-reach@$(FINAL_DB) slvt-share@$(FINAL_DB) stall-slack@$(FINAL_DB) clock-report@$(FINAL_DB) \
                 views-check corner-power
 
 signoff: views

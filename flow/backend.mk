@@ -10,14 +10,18 @@ PYTHON_EXE ?= python3
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: cts grt droute route eco gds
+.PHONY: cts decap grt droute route eco gds
 
 cts: place
 	$(call stage,4_cts,$(RESULTS)/4_cts.odb,$(RESULTS)/3_3_place.odb flow/cts.tcl flow/clock_groups.tcl flow/scan_order.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
 	  $(OPENROAD) flow/cts.tcl)
 
-grt: cts
-	$(call stage,5_1_grt,$(RESULTS)/5_1_grt.odb,$(RESULTS)/4_cts.odb flow/grt.tcl flow/clock_groups.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
+decap: cts
+	$(call stage,4_2_decap,$(RESULTS)/4_2_decap.odb,$(RESULTS)/4_cts.odb flow/decap.tcl flow/load.tcl,\
+	  $(OPENROAD) flow/decap.tcl)
+
+grt: decap
+	$(call stage,5_1_grt,$(RESULTS)/5_1_grt.odb,$(RESULTS)/4_2_decap.odb flow/grt.tcl flow/clock_groups.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
 	  $(OPENROAD) flow/grt.tcl)
 
 droute: grt

@@ -116,10 +116,11 @@ report_balance $flop_groups $clock_target "flop groups after clock swaps"
 set db     [ord::get_db]
 set margin 12.0
 
+# Spare cells keep their masters.
 proc twin {inst from to} {
   global db
   set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_$from $name] || [string match {ICG*} $name]} {
+  if {![string match *_ASAP7_75t_$from $name] || [string match {ICG*} $name] || [string match spare_* [$inst getName]]} {
     return NULL
   }
   return [$db findMaster [string map [list _75t_$from _75t_$to] $name]]

@@ -8,7 +8,7 @@ source flow/corners.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-read_db $results/4_cts.odb
+read_db $results/4_2_decap.odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

@@ -7,7 +7,7 @@ source flow/load.tcl
 
 set results $::env(RESULTS_DIR)
 
-read_db $results/3_2_scan_stitch.odb
+read_db $results/3_2_spares.odb
 source $platform_dir/setRC.tcl
 read_sdc constraints/kyanite_me_func.sdc
 

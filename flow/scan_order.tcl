@@ -153,11 +153,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # ----------------------------------------------------------------------------
 
 # Buffers that only fed a scan input before the reorder drive nothing now.
+# Spare buffers drive nothing either, and keep their dont_touch.
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]

@@ -81,7 +81,17 @@ proc module_area {module} {
   return $area
 }
 
-set start_area  [module_area kyanite_me]
+# Spare cells are in the database only, and count with the netlist.
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+figure "spare cells (um2)" [format "%.2f" $spare_area]
+
+set start_area  [expr {[module_area kyanite_me] + $spare_area}]
 set utilization [expr {100.0 * $start_area / $core_area}]
 figure "starting utilization (%)" [format "%.2f" $utilization]
 
@@ -394,10 +404,27 @@ proc scan_loads {net} {
   return $found
 }
 
-set flop_total 0
+# An unused spare flop, every input still on its cluster's tie net, is
+# the only flop outside the chains.
+proc unused_spare {inst} {
+  if {![regexp {^(spare_[0-9]+)_flop$} [$inst getName] -> cluster]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${cluster}_lo")} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set flop_total  0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [unused_spare $inst]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     incr flop_total
     if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
       fail "[$inst getName] has no scan_en on SE"
@@ -444,6 +471,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   figure "scan chain $chain flops" $length
   incr stitched $length
 }
+figure "unused spare flops" $spare_flops
 if {$stitched != $flop_total} {
   fail "chains hold $stitched of $flop_total scan flops"
 }

@@ -6,13 +6,17 @@
 PLACED_DB     ?= $(RESULTS)/3_3_place.odb
 CHECK_THREADS ?= 2
 
-.PHONY: scan-flush xcheck slvt-share stall-slack
+.PHONY: scan-flush xcheck slvt-share stall-slack spare-reach
 
 scan-flush:
 	scripts/scan_flush $(PLACED_DB) build/checks/scan_flush
 
 xcheck:
 	scripts/xcheck . build/checks/xcheck
+
+# Distance of every logic cell to a complete, unused spare cluster, by unit.
+spare-reach:
+	env CHECK_DB=$(PLACED_DB) openroad -no_init -exit -threads 1 scripts/spare_reach.tcl
 
 slvt-share:
 	env CHECK_DB=$(PLACED_DB) openroad -no_init -exit -threads 1 scripts/slvt_share.tcl

@@ -12,6 +12,7 @@ import klayout.lay as lay
 
 # Fill colour and legend of each unit, in drawing order.
 UNITS = {
+    "decap":        (0xe0d8b0, "decap"),
     "u_sad_array":  (0x2e7d32, "SAD array"),
     "u_result":     (0x1565c0, "result"),
     "u_seq":        (0xf9a825, "sequencer and stall"),
@@ -23,6 +24,7 @@ UNITS = {
     "u_reg_bridge": (0xad1457, "register bridge"),
     "clock":        (0x90caf9, "clock tree"),
     "other":        (0xbdbdbd, "top level and repair buffers"),
+    "spare":        (0x000000, "spare cells"),
     "macro":        (0x37474f, "SRAM banks"),
 }
 TEXT_COLOUR = 0x000000

@@ -92,12 +92,22 @@ for {set chain 0} {$chain < 8} {incr chain} {
 close $chains
 
 # Registers outside the chains
+# An unused spare flop, its clock still on its cluster's tie net, is the
+# only register allowed outside them.
 set registers 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
-    incr registers
+  if {![regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    continue
   }
+  set clock [[$inst findITerm CLK] getNet]
+  if {[regexp {^(spare_[0-9]+)_flop$} [$inst getName] -> cluster] && $clock ne "NULL" && [$clock getName] eq "${cluster}_lo"} {
+    incr spare_flops
+    continue
+  }
+  incr registers
 }
+puts "unused spare flops off the chains: $spare_flops"
 if {$stitched != $registers} {
   error "chains hold $stitched of $registers registers"
 }

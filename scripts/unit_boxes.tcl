@@ -4,7 +4,7 @@
 # ============================================================================
 
 # One line a cell: unit, then its box in um. A bank also carries its
-# instance name. Taps, fill and decap cells are left out.
+# instance name. Taps and fill are left out.
 proc write_unit_boxes {path} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -17,11 +17,15 @@ proc write_unit_boxes {path} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name   [$inst getName]
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    if {[regexp {^(TAPCELL|FILLER)} $master]} {
       continue
     }
     set label ""
-    if {[[$inst getMaster] isBlock]} {
+    if {[string match DECAP* $master]} {
+      set unit decap
+    } elseif {[string match spare_* $name]} {
+      set unit spare
+    } elseif {[[$inst getMaster] isBlock]} {
       set unit  macro
       set label [lindex [split $name /] 0]
     } elseif {[regexp {^clk(buf|dly|load|inv)} $name]} {
