@@ -27,6 +27,11 @@ recovers power at the same clock and outline: the cells take 22.84 mW at
 TT on the workload, against release 1.1's 30.34 mW. Releases are named by
 commit in the table below.
 
+Main carries, beyond release 1.2, the spare cell clusters and the decap of
+release 1.3 (specification, sections 6.5 and 6.6), placed by two new flow
+stages, with no change of function. They are not signed off until the
+rebuild of release 1.3 passes.
+
 | Release | Commit | Run | Sign-off | Cell power at TT (workload) |
 |---|---|---|---|---|
 | 1.0 | d1fdbc5 | R22 | SIGNOFF FAIL (slack, electrical; clock report among own checks) | 92.1 mW with the banks |
@@ -166,6 +171,7 @@ and checks.
 | SLVT share | at most 32% of cells | `make slvt-share` | a database with 42% SLVT |
 | Clock insertion and skew at SS | 300 ps, 30 ps | `make clock-report` | the routed database of R11 (332.5 ps, 48.6 ps) |
 | Stall fanout slack (requirement 6) | setup at SS and hold at FF not negative, to registers, clock gates and banks | `make stall-slack` | hold uncertainty raised to 60 ps (R17) |
+| Spare reach | every cluster whole and unused; logic cells within 20 um (control) or 30 um (datapath) of a complete cluster, 95th percentile within 14 um or 20 um | `make spare-reach` | clusters removed by `SPARE_REMOVE` |
 | Outline, starting utilization, pins, chains, grid layers | the frozen 194.508 x 121.500 um at 1.6:1, the netlist within it at no more than 57% | `make check-floorplan` | a netlist with the SAD array counted twice (68.09%, R33) |
 | Views read back | LEF, models and netlist agree; netlist, SPEF and SDC give sign-off's slack within 2 ps; GDS matches the LEF | `make views-check` | a LEF without `res_valid` (R18) |
 
