@@ -532,16 +532,22 @@ every output rests at a known level. The TIEHI output is left open for a fix
 that needs a constant one. The gates, ties and tie nets carry dont_touch, so
 no repair resizes or removes them, and the threshold swaps of the ECO stage
 pass over every cell whose name starts with ``spare_``. The flop carries no
-dont_touch, which stops the tree builder (ODB-0370), and is kept by the same
-name rule. An unused spare flop is off the clock tree, so it adds no sink and
-no clock power, and off the scan chains.
+dont_touch, which stops the tree builder (ODB-0370). No stage acts on it
+before the ECO stage, since it has no timing path and repair never maps to
+scan flops, and the ECO stage passes over it by name. An unused spare flop is
+off the clock tree, so it adds no sink and no clock power, and off the scan
+chains. The placement check accepts its tied clock pin, and only that, as an
+unclocked register pin.
 
 A fix that uses the spare flop connects its CLK in metal to the leaf net of
 the clock gate (or of the ungated tree) that the new register's enable and
 domain call for, which adds one sink to that leaf. The fix also stitches it
-into the scan chain that passes nearest, between two neighbouring flops (the
-chain's scan input, QN and scan enable are rewired in metal), since the scan
-flush check allows only an unused spare flop outside the chains. SDFHx1 has
+into a scan chain next to a flop of the same leaf, or at a point where the
+chain passes from one leaf to another (its scan input, QN and scan enable are
+rewired in metal). Chains are ordered by clock leaf (section 5.3) because a
+link between leaves of different arrival needs a hold buffer, which a metal
+fix cannot add. The scan flush and floorplan checks allow only an unused
+spare flop, all of its inputs on its tie net, outside the chains. SDFHx1 has
 only QN, so the chain's inversion count changes, which the flush reads from
 the netlist.
 
@@ -583,9 +589,11 @@ Datapath    30 um          20 um
 ==========  =============  =========================
 
 ``scripts/spare_reach.tcl`` (``make spare-reach``) measures the reach on the
-routed database. It counts only clusters whose cells are all present with
-their masters and all inputs on the tie net, and fails when a cluster lost
-or changed a cell or a limit is missed. The 95th percentile is judged for
+routed database. It fails when a cluster lost or changed a cell or a limit
+is missed, and counts a cluster as complete while it holds an unused cell of
+every kind, with all inputs on its tie net. A fix that uses a kind of which
+a cluster holds one cell leaves the cells around it to the next cluster, so
+the reach is a figure of the unused plan. The 95th percentile is judged for
 units of 100 cells or more. Repair buffers named under the banks and the
 reset synchronizers form one group.
 
@@ -599,23 +607,29 @@ after the clock tree's last detailed placement and before global routing
 * in gaps within 1.5 um of a clock tree buffer or gate, in its row or the
   rows next to it,
 * in 5 um bins where SAD array cells are most of the cells,
-* in 5 um bins within 3 um of a bank's edge, beside its supply pins.
+* in 5 um bins within 3 um of a bank's outline, since its supply current
+  enters through the M4 pins over the whole macro.
 
-Half of each such gap, from its middle, takes decap, and gaps narrower than
-two DECAPx2 are left alone. The other half stays free, so the repair at
+Rows that a bank cuts are taken segment by segment. Half of each such gap,
+from its middle, takes decap, and gaps narrower than two DECAPx2 are left
+alone. Clock cells are the clock gates and every cell that drives a clock
+net or carries a tree buffer's name, at any level of the hierarchy. The other half stays free, so the repair at
 global route still finds room beside its endpoints, and the decap cells are
 placed, not fixed, so legalization can move them. The stage reports the
 distance from every flop to the nearest free span that holds a BUFx2 before
 and after the decap. The ECO stage swaps thresholds only and needs no room.
 
-The amount is an estimate, since no dynamic drop analysis is run. Each
-region's switched charge per cycle is taken from sign-off's per-instance
-power on release 1.2 (run R33) at TT, as Q = P / (VDD f). Against it stand
-the decap's capacitance, from an ngspice run of the kit's cell netlists
-(``scripts/decap_spice.py``), and the quiet cells' own capacitance. The kit
-gives no Liberty view of the DECAP cells, so sign-off's power leaves out
-their leakage, which the same ngspice run gives at TT and SS. The figures
-are given in run R35's record.
+The amount is set by room, and its effect is an estimate, since no dynamic
+drop analysis is run. Each region's switched charge per cycle is taken from
+sign-off's per-instance power on release 1.2 (run R33), as Q = P / (VDD f),
+at FF, where the cells draw the most (30.20 mW against 22.77 mW at TT).
+Against it stand the charge that the decap gives up within a droop of 5% of
+VDD, from its capacitance in an ngspice run of the kit's cell netlists
+(``scripts/decap_spice.py``), and the same for the quiet cells' own
+capacitance. The estimate sets no pass or fail and is given with the
+rebuild's record. The kit gives no Liberty view of the DECAP cells, so
+sign-off's power leaves out their leakage, which the same ngspice run gives
+at TT and SS.
 
 7 Budgets
 =========

@@ -37,10 +37,28 @@ estimate_parasitics -placement
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup [utl::redirectStringEnd]
+# An unused spare flop has its clock pin on its cluster's tie net, and is
+# the only register allowed without a clock.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    incr spare_flops
+  }
+}
+set spare_clocks 0
 set kept {}
 foreach line [split $setup \n] {
   set name [string trim $line]
   if {$name eq ""} {
+    continue
+  }
+  if {[regexp {^(spare_[0-9]+)_flop/CLK$} $name -> cluster] &&
+      [[[$block findInst ${cluster}_flop] findITerm CLK] getNet] ne "NULL" &&
+      [[[[$block findInst ${cluster}_flop] findITerm CLK] getNet] getName] eq "${cluster}_lo"} {
+    incr spare_clocks
+    continue
+  }
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $name]} {
     continue
   }
   if {[string match "  *" $line] && [llength [get_pins -quiet $name]] &&
@@ -52,6 +70,11 @@ foreach line [split $setup \n] {
 if {[llength [lsearch -all -inline -glob $kept "  *"]]} {
   lappend failures "check_setup in func:\n[join $kept \n]"
 }
+if {$spare_clocks != $spare_flops} {
+  lappend failures "$spare_clocks of $spare_flops spare flops have their clock tied"
+}
+puts "check_setup: $spare_clocks spare flop clocks tied, [llength [lsearch -all -inline -glob $kept "  *"]] other pins listed"
+
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -35,10 +35,19 @@ proc bin_of {x y} {
   return [list [expr {int($x / $bin)}] [expr {int($y / $bin)}]]
 }
 
+# Clock gates, tree buffers by name at any level of the hierarchy, and
+# every cell that drives a clock net.
 proc clock_cell {inst} {
-  set name   [$inst getName]
-  set master [[$inst getMaster] getName]
-  return [expr {[string match ICG* $master] || [regexp {^clk(buf|dly|load|inv)} $name]}]
+  if {[string match ICG* [[$inst getMaster] getName]] ||
+      [regexp {^clk(buf|dly|load|inv)} [lindex [split [$inst getName] /] end]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set hot  {}
@@ -114,23 +123,35 @@ foreach blockage [$block getBlockages] {
   lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-set rows {}
+# A row that a bank cuts is two segments at the same height, so rows are
+# kept by segment and each span is clipped to the segments it meets.
+set rows  {}
+set at_y  {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict set rows [$box yMin] [list $row [$box xMin] [$box xMax] {}]
+  set key "[$box yMin]:[$box xMin]"
+  dict set rows $key [list $row [$box yMin] [$box xMin] [$box xMax] {}]
+  dict lappend at_y [$box yMin] $key
 }
 set row_box    [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
-set row_base   [lindex [lsort -integer [dict keys $rows]] 0]
+set row_base   [lindex [lsort -integer [dict keys $at_y]] 0]
 foreach span $occupied {
   lassign $span x0 y0 x1 y1
   set first [expr {max(0, ($y0 - $row_base) / $row_height)}]
   set last  [expr {($y1 - $row_base - 1) / $row_height}]
   for {set index $first} {$index <= $last} {incr index} {
     set row_y [expr {$row_base + $index * $row_height}]
-    if {[dict exists $rows $row_y]} {
-      set entry [dict get $rows $row_y]
-      dict set rows $row_y [lreplace $entry 3 3 [concat [lindex $entry 3] [list [list $x0 $x1]]]]
+    if {![dict exists $at_y $row_y]} {
+      continue
+    }
+    foreach key [dict get $at_y $row_y] {
+      set entry [dict get $rows $key]
+      lassign $entry row y segment_x0 segment_x1 spans
+      if {$x0 < $segment_x1 && $x1 > $segment_x0} {
+        lappend spans [list [expr {max($x0, $segment_x0)}] [expr {min($x1, $segment_x1)}]]
+        dict set rows $key [lreplace $entry 4 4 $spans]
+      }
     }
   }
 }
@@ -160,9 +181,9 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set min_gap    [expr {2 * [lindex $sizes end 1]}]
 set share      0.5
 
-proc row_gaps {row_y} {
+proc row_gaps {key} {
   global rows
-  lassign [dict get $rows $row_y] row row_x0 row_x1 spans
+  lassign [dict get $rows $key] row row_y row_x0 row_x1 spans
   set cursor $row_x0
   set gaps   {}
   foreach span [lsort -integer -index 0 $spans] {
@@ -185,8 +206,9 @@ proc buffer_room {} {
   set width [[[ord::get_db] findMaster BUFx2_ASAP7_75t_L] getWidth]
   set step  [expr {2 * $dbu}]
   set free  {}
-  foreach row_y [dict keys $rows] {
-    foreach gap [row_gaps $row_y] {
+  foreach key [dict keys $rows] {
+    set row_y [lindex [dict get $rows $key] 1]
+    foreach gap [row_gaps $key] {
       lassign $gap x0 x1
       if {$x1 - $x0 >= $width} {
         for {set x $x0} {$x < $x1} {incr x $step} {
@@ -227,10 +249,12 @@ set placed     0
 set decap_area 0.0
 set by_kind    {clock 0 array 0 bank 0}
 set by_size    {}
-foreach row_y [lsort -integer [dict keys $rows]] {
-  set row    [lindex [dict get $rows $row_y] 0]
+set segments 0
+foreach key [lsort -dictionary [dict keys $rows]] {
+  lassign [dict get $rows $key] row row_y
   set orient [$row getOrient]
-  foreach gap [row_gaps $row_y] {
+  incr segments
+  foreach gap [row_gaps $key] {
     lassign $gap x0 x1
     if {$x1 - $x0 < $min_gap} {
       continue
@@ -244,9 +268,9 @@ foreach row_y [lsort -integer [dict keys $rows]] {
         }
       }
     }
-    set key [bin_of [um [expr {($x0 + $x1) / 2}]] [um [expr {$row_y + $row_height / 2}]]]
-    if {$kind eq "" && [dict exists $hot $key]} {
-      set kind [dict get $hot $key]
+    set bin_key [bin_of [um [expr {($x0 + $x1) / 2}]] [um [expr {$row_y + $row_height / 2}]]]
+    if {$kind eq "" && [dict exists $hot $bin_key]} {
+      set kind [dict get $hot $bin_key]
     }
     if {$kind eq ""} {
       continue
@@ -270,8 +294,8 @@ foreach row_y [lsort -integer [dict keys $rows]] {
       }
     }
     if {$x > $start} {
-      set entry [dict get $rows $row_y]
-      dict set rows $row_y [lreplace $entry 3 3 [concat [lindex $entry 3] [list [list $start $x]]]]
+      set entry [dict get $rows $key]
+      dict set rows $key [lreplace $entry 4 4 [concat [lindex $entry 4] [list [list $start $x]]]]
     }
   }
 }
@@ -283,7 +307,7 @@ check_placement -verbose
 
 set report [open $reports/4_2_decap.txt w]
 puts $report [format "decap cells %d, area %.2f um2" $placed $decap_area]
-puts $report [format "hot bins %d of %.0f um, clock cells %d" [dict size $hot] $bin [llength $clock_boxes]]
+puts $report [format "row segments %d, hot bins %d of %.0f um, clock cells %d" $segments [dict size $hot] $bin [llength $clock_boxes]]
 dict for {kind count} $by_kind {
   puts $report [format "  %-6s %6d cells" $kind $count]
 }

@@ -77,3 +77,36 @@ foreach corner $corners {
 
 puts [format "%-6s %12s %12s %12s" Corner "Cells (mW)" "Banks (mW)" "Total (mW)"]
 puts [join $summary "\n"]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Their inputs are tied, so they draw leakage only. The decap cells have no
+# Liberty view and are left out here.
+set spares [get_cells -quiet spare_*]
+if {![llength $spares]} {
+  puts "CORNER POWER FAIL: no spare cells"
+  exit 1
+}
+puts [format "\n%-6s %8s %14s %14s" Corner Spares "Leakage (uW)" "Total (uW)"]
+foreach corner $corners {
+  sta::redirect_string_begin
+  report_power -scene $corner -instances $spares -digits 6
+  set report [sta::redirect_string_end]
+  set leakage 0.0
+  set total   0.0
+  set rows    0
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+spare_\S+$} $line -> internal switching leak sum]} {
+      set leakage [expr {$leakage + $leak}]
+      set total   [expr {$total + $sum}]
+      incr rows
+    }
+  }
+  if {$rows != [llength $spares]} {
+    puts "CORNER POWER FAIL: $rows of [llength $spares] spare cells read at $corner"
+    exit 1
+  }
+  puts [format "%-6s %8d %14.3f %14.3f" $corner $rows [expr {$leakage * 1e6}] [expr {$total * 1e6}]]
+}

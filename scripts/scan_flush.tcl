@@ -92,16 +92,27 @@ for {set chain 0} {$chain < 8} {incr chain} {
 close $chains
 
 # Registers outside the chains
-# An unused spare flop, its clock still on its cluster's tie net, is the
+# An unused spare flop, every input still on its cluster's tie net, is the
 # only register allowed outside them.
+proc unused_spare {inst} {
+  if {![regexp {^(spare_[0-9]+)_flop$} [$inst getName] -> cluster]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${cluster}_lo")} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set registers 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [[$inst findITerm CLK] getNet]
-  if {[regexp {^(spare_[0-9]+)_flop$} [$inst getName] -> cluster] && $clock ne "NULL" && [$clock getName] eq "${cluster}_lo"} {
+  if {[unused_spare $inst]} {
     incr spare_flops
     continue
   }

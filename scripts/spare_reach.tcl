@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Fails when a cluster lost a cell or changed one, or when the farthest or
-# the 95th-percentile logic cell of a unit lies beyond the plan's reach.
+# the 95th-percentile logic cell of a unit lies beyond the plan's reach of
+# a complete cluster.
 # SPARE_REMOVE lists clusters to leave out, to see the check fail.
 
 read_db $::env(CHECK_DB)
@@ -52,41 +53,54 @@ if {![dict size $clusters]} {
   exit 1
 }
 
+# A cluster is intact while every cell of the plan is there with its
+# master, and complete while it still holds an unused cell of every kind,
+# one whose inputs are all on the cluster's tie net. A fix that uses one of
+# two inverters leaves its cluster complete.
 set complete {}
 set unused_inputs 0
 dict for {cluster members} $clusters {
-  set whole 1
+  set unused {}
   foreach {kind cell} $cluster_kinds {
     if {![dict exists $members $kind]} {
-      lappend failures "$cluster has no $kind"
-      set whole 0
+      lappend failures "$cluster has lost its $kind"
       continue
     }
     set inst   [dict get $members $kind]
     set master [[$inst getMaster] getName]
     if {$master ne "${cell}_ASAP7_75t_L"} {
       lappend failures "$cluster $kind is $master, not ${cell}_ASAP7_75t_L"
-      set whole 0
+      continue
     }
     if {$kind ne "flop" && ![$inst isDoNotTouch]} {
       lappend failures "$cluster $kind has lost its dont_touch"
     }
+    set tied 1
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getName] ne "${cluster}_lo"} {
-          set whole 0
+          set tied 0
         } else {
           incr unused_inputs
         }
       }
+    }
+    if {$tied} {
+      dict set unused $cell 1
+    }
+  }
+  set whole 1
+  foreach {kind cell} $cluster_kinds {
+    if {![dict exists $unused $cell]} {
+      set whole 0
     }
   }
   if {$whole && $cluster ni $removed} {
     lappend complete [list $cluster {*}[centre [dict get $members buf]]]
   }
 }
-puts [format "clusters %d, complete and unused %d, left out by SPARE_REMOVE %d, tied inputs %d" \
+puts [format "clusters %d, complete %d, left out by SPARE_REMOVE %d, tied inputs %d" \
   [dict size $clusters] [llength $complete] [llength $removed] $unused_inputs]
 
 # ----------------------------------------------------------------------------
