@@ -331,3 +331,91 @@ Table 4. Findings of the power change review
        before release 1.2 is named, and release 1.1 stays the signed-off
        design until then.
      - The rebuild's run record
+
+6 Review of the spare cell and decap plan
+=========================================
+
+The plan for release 1.3 (sections 6.5 and 6.6 of the specification) and
+the stages and checks that carry it out were reviewed by a reviewer who had
+no part in them and had the requirements, the specification and the
+scripts, before the rebuild. The reviewer ran the stages' trial outputs on
+release 1.2's databases through the placement, floorplan and reach checks.
+The findings are listed in Table 5, in the form of Table 1.
+
+Table 5. Findings of the spare cell and decap review
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 28 27
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - Each spare flop's clock is tied low, so ``check_setup`` lists 57
+       unclocked register pins, and the placement check of CI failed on
+       them.
+     - Serious
+     - The placement check accepts exactly the clock pins of spare flops
+       that are on their cluster's tie net, and fails unless every spare
+       flop is counted (commit d40542d). Section 6.5 says so.
+     - ``make check-place`` in CI; it prints the count of tied spare clocks
+   * - 26
+     - The reach check counted a cluster only while every input of every
+       cell was tied, so one used inverter took the whole cluster away.
+       Leaving out any one cluster failed the check in 22 of 57 cases
+       (u_project's farthest cell 43.1 um from the next cluster).
+     - Serious
+     - A cluster counts as complete while it holds an unused cell of every
+       kind, and as intact while no cell is lost or changed (d40542d). The
+       reach is stated as a figure of the unused plan. A fix that uses a
+       kind of which a cluster holds one cell still leaves its neighbours
+       farther from a complete cluster, which is listed.
+     - ``make spare-reach`` on the rebuild, and its failing case with
+       clusters left out
+   * - 27
+     - The decap stage kept one row segment for each row height, and the
+       banks cut 335 of 442 rows. The west segments, with 7,959 SAD array
+       cells and the west bank edges, got no decap, and the stage's figure
+       of room beside the flops was wrong (95th percentile 20 um, against
+       0 um measured over every segment).
+     - Medium
+     - Rows are taken segment by segment and spans clipped to each
+       (d40542d). The report gives the number of segments.
+     - The decap stage's report on the rebuild
+   * - 28
+     - The plan stitched a used spare flop between any two neighbours of the
+       nearest chain, but chains are ordered by clock leaf because a link
+       between leaves needs a hold buffer, which a metal fix cannot add.
+     - Medium
+     - The flop joins the chain next to a flop of its own leaf, or where the
+       chain passes from one leaf to another (section 6.5).
+     - Shift-mode hold at FF of the new links, in a fix's record
+   * - 29
+     - The decap stage matched tree buffers by the start of the full name,
+       and missed 246 of the 2,874 clock drivers, which are named inside
+       modules, 78 of them in the SAD array.
+     - Low
+     - Clock cells are the gates, the cells that drive clock nets and the
+       tree buffers by the last part of their name (d40542d).
+     - The decap stage's report (2,874 clock cells on release 1.2's tree)
+   * - 30
+     - The decap estimate gave no droop and no corner, so it could neither
+       pass nor fail, and it used TT although FF draws 33% more.
+     - Low
+     - The estimate is made at FF with a droop of 5% of VDD, and is stated
+       as an estimate that sets no pass or fail, since no dynamic analysis
+       backs a limit (section 6.6).
+     - The rebuild's record
+   * - 31
+     - The plan's wording differed from the scripts: the spare flop was said
+       to be kept by a name rule that only the ECO stage applies, the bank
+       rule named supply pins where the script takes the outline, and the
+       scan flush and floorplan checks took different definitions of an
+       unused spare flop.
+     - Low
+     - The wording follows the scripts, and both checks take a spare flop
+       as unused only while every input is on its tie net (d40542d).
+     - Review of the documents
