@@ -4,15 +4,20 @@ Kyanite-ME integration notes
 
 Kyanite-ME is delivered to the chip as one hardened block, ``kyanite_me``,
 194.508 x 121.500 um on ASAP7, which the chip places sixteen times, once
-for each stream. It holds 55,265 placed cells (R33) and eight SRAM
-macros, runs on ``clk`` at 1.25 GHz and on ``clk_reg`` at 200 MHz, and
+for each stream. It holds 56,252 placed cells (R35), decap aside, and
+eight SRAM macros, runs on ``clk`` at 1.25 GHz and on ``clk_reg`` at 200 MHz, and
 routes its signals on M2 to M7. Its supply grid reaches M9, where its
 supply pins are. The ports, registers and protocols are specified in the
 Kyanite-ME interface specification, and the function in the Kyanite-ME
 specification. This document gives what the chip needs to place, connect,
 clock, power, reset and test the block.
 
-Every figure names the run that made it. R33 is the rebuild for release
+Every figure names the run that made it. R35 is the rebuild for release
+1.3, which adds spare cells and decap (section 7) to release 1.2 with no
+change of function. Its clock arrival is given in section 2.2 and its
+spares and decap in section 7. Elsewhere R33's figures are given, which
+R35 repeats within 1.1 ps of slack at SS and FF, 0.01 mW of power and
+1.0 ps of insertion delay at SS. R33 is the rebuild for release
 1.2, which recovers power at the same clock and outline. It ran
 ``make signoff`` on 8 threads from a clean checkout of commit cc96ec8,
 with ``build/`` empty, through detailed routing. Its ECO stage stopped on
@@ -138,42 +143,40 @@ All        356    228    37     621
 
 Every port budget counts from the mean arrival of the port's clock at the
 block's registers, at each corner, and not from the clock pin. The mean
-arrivals, from ``make clock-arrival`` on R33's routed database, are given
-in Table 4 with those of release 1.1 (R27) and the change between them.
-R33's agree with sign-off's own means to 0.1 ps.
+arrivals, from ``make clock-arrival`` on the routed databases of R35
+(release 1.3) and R33 (release 1.2), are given in Table 4 with release
+1.1's (R27). R35's agree with sign-off's own means to 0.1 ps.
 
 Table 4. Mean clock arrival at the registers
 
-===========  ======  ============  ============  ==========
-Clock        Corner  Release 1.2   Release 1.1   Change
-                     (R33)         (R27)
-===========  ======  ============  ============  ==========
-``clk``      SS      240.4 ps      250.8 ps      -10.4 ps
-``clk``      TT      180.4 ps      187.6 ps      -7.2 ps
-``clk``      FF      148.1 ps      153.4 ps      -5.3 ps
-``clk_reg``  SS      54.2 ps       54.1 ps       +0.1 ps
-``clk_reg``  TT      40.9 ps       40.9 ps       0.0 ps
-``clk_reg``  FF      33.7 ps       33.8 ps       -0.1 ps
-===========  ======  ============  ============  ==========
+===========  ======  ============  ============  ============  ==========
+Clock        Corner  Release 1.3   Release 1.2   Release 1.1   Change
+                     (R35)         (R33)         (R27)         from 1.2
+===========  ======  ============  ============  ============  ==========
+``clk``      SS      241.0 ps      240.4 ps      250.8 ps      +0.6 ps
+``clk``      TT      180.9 ps      180.4 ps      187.6 ps      +0.5 ps
+``clk``      FF      148.5 ps      148.1 ps      153.4 ps      +0.4 ps
+``clk_reg``  SS      54.1 ps       54.2 ps       54.1 ps       -0.1 ps
+``clk_reg``  TT      40.8 ps       40.9 ps       40.9 ps       -0.1 ps
+``clk_reg``  FF      33.6 ps       33.7 ps       33.8 ps       -0.1 ps
+===========  ======  ============  ============  ============  ==========
 
 The chip's clock tree must clock the registers on the far side of every
 port at the block's pin arrival plus these figures, at each corner, within
 the skew that the chip's own budget allows. A tree balanced to the clock
 pins instead takes the block's insertion delay from every input budget.
 Sign-off's port skew items place the block's registers on port paths
-within 5.8 ps of the mean at SS, 6.1 ps at TT and 7.8 ps at FF for
-``clk`` (598 registers), and within 1.05 ps at SS, 1.01 ps at TT and
-1.03 ps at FF for ``clk_reg`` (35 registers) (R33, sign-off's figures).
-Against R27 (12.0, 9.6 and 13.4 ps for ``clk``, 0.75, 0.73 and 0.74 ps
-for ``clk_reg``), the spread of ``clk`` is 6.2 ps narrower at SS, 3.5 ps
-at TT and 5.6 ps at FF, and that of ``clk_reg`` 0.30, 0.28 and 0.29 ps
-wider.
+within 6.0 ps of the mean at SS, 7.7 ps at TT and 10.9 ps at FF for
+``clk`` (598 registers), and within 1.18 ps at SS, 1.13 ps at TT and
+1.14 ps at FF for ``clk_reg`` (35 registers) (R35, sign-off's figures).
+In R33 the spread of ``clk`` was 5.8, 6.1 and 7.8 ps, and in R27 12.0,
+9.6 and 13.4 ps.
 
-The mean arrival of ``clk`` is 5.3 to 10.4 ps earlier than in release 1.1
-(Table 4), so a chip clock tree planned from release 1.1's figures must be
-planned again from R33's. The same holds for one planned from release
-1.0's (290.2 ps at SS in R22). The arrivals of ``clk_reg`` moved by at
-most 0.1 ps.
+The mean arrival of ``clk`` in release 1.3 is within 0.6 ps of release
+1.2's, and 4.9 to 9.8 ps earlier than release 1.1's, so a chip clock tree
+planned from release 1.1's figures must be planned again. The same holds
+for one planned from release 1.0's (290.2 ps at SS in R22). The arrivals
+of ``clk_reg`` moved by at most 0.1 ps.
 
 3 Ports
 =======
@@ -444,7 +447,80 @@ same path as in the functional mode, from ``u_select/blk_cx[53]`` to
 ``u_seq/desc_cx[53]`` (R33). Chains 0 to 6 shift on ``clk`` and chain 7
 on ``clk_reg``, so no chain crosses between the clocks.
 
-7 Release state and open items
+7 Spare cells and decap
+=======================
+
+7.1 Spare cells
+---------------
+
+The block carries 59 clusters of spare cells in its base layers, so that a
+late fix of its control logic can be made in metal alone (section 6.5 of
+the specification). Every cluster holds the same 16 cells, all LVT, listed
+in Table 12, named ``spare_NN_KIND`` at the top level of the netlist
+(``spare_07_aoi21``, for example).
+
+Table 12. Cells of a spare cluster
+
+===========  ============  =====  ==================================
+Kind         Cell          Count  Inputs
+===========  ============  =====  ==================================
+nand2_0, 1   NAND2x1       2      A, B
+nor2_0, 1    NOR2x1        2      A, B
+aoi21        AOI21x1       1      A1, A2, B
+oai21        OAI21x1       1      A1, A2, B
+aoi22        AOI22x1       1      A1, A2, B1, B2
+oai22        OAI22x1       1      A1, A2, B1, B2
+xor2         XOR2x1        1      A, B
+ao22         AO22x1        1      A1, A2, B1, B2
+inv_0, 1     INVx2         2      A
+buf          BUFx6f        1      A
+flop         SDFHx1        1      D, SE, SI, CLK (output QN only)
+tiehi        TIEHIx1       1      none, output H left open
+tielo        TIELOx1       1      none, output L drives ``spare_NN_lo``
+===========  ============  =====  ==================================
+
+Every input of a cluster, the flop's included, is on its tie net
+``spare_NN_lo``. The flop is off the clock tree and the scan chains. The
+clusters' places are given in Table 13, generated from R35's routed
+database. Every logic cell of the control units lies within 19.0 um
+(Manhattan) of a complete cluster, and every cell of the datapath within
+22.5 um (R35, ``make spare-reach``).
+
+Table 13. Spare clusters (R35)
+
+.. include:: spare_clusters.rst
+
+The 944 spare cells take 111.8 um2 and draw only leakage: 1.03 uW at TT
+and 8.79 uW at SS (R35, ``make corner-power``).
+
+7.2 Decap
+---------
+
+The block holds 6,546 DECAP cells (LVT), 1,012.7 um2 and 15.6 pF at TT by
+an ngspice run of the kit's netlists, beside the clock tree's buffers and
+gates, among the SAD array's cells and around the banks (section 6.6 of
+the specification, R35). They have no Liberty view, so the block's timing
+models and the power in section 4.2 leave them out. Their leakage is
+56 nW at TT and 70 nW at SS (ngspice). They bring no static current, so
+the drop in section 4.3 is unchanged. No dynamic drop analysis was run.
+
+7.3 A metal-only fix
+--------------------
+
+A fix is written as a patch of the RTL in ``eco/`` and is made on the
+released routed database by a scripted stage that uses the spares alone:
+the patched copy of the RTL is synthesized, its changed cones are mapped
+onto the spare kinds, each mapped gate takes the nearest unused spare of
+its kind, the spares' inputs and outputs are moved from their tie nets to
+the new nets, and only the nets whose pins changed are routed again. No
+cell is added, removed or moved, so the base layers stay as released. A
+used spare flop takes its clock from the leaf net of the clock gate that
+its register's enable calls for, and joins a scan chain next to a flop of
+the same leaf. The fix is judged by a sign-off configuration of its own
+with a ``[frozen]`` table that keeps the base layers, pins and outline of
+the released database.
+
+8 Release state and open items
 ==============================
 
 Release 1.0 is tagged v1.0 on commit d1fdbc5, the commit that R22 built,
@@ -488,10 +564,10 @@ verdict on R33's database is given in the README, which carries the
 release table.
 
 The four items that release 1.0 left open were closed in R27 and stay
-closed in R33. They are listed in Table 12 with the changes in the flow
+closed in R33. They are listed in Table 14 with the changes in the flow
 that act on each. No single change was traced as the cause of a closure.
 
-Table 12. Items of release 1.0, closed in R27 and in R33
+Table 14. Items of release 1.0, closed in R27 and in R33
 
 =============  ==========================  ==========================  ==========================  ================================
 Item           Release 1.0 (R22)           Release 1.1 (R27)           Release 1.2 (R33)           Changes acting on it

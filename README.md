@@ -11,8 +11,9 @@ and its cost. One engine keeps up with one 2160p60 stream at one block every
 
 ![Layout by unit](runs/kyanite_me_layout.png)
 
-The picture shows the cells of the routed block of run R33
-(`runs/r33_release.rst`) coloured by unit, drawn by `make layout-image`.
+The picture shows the cells of the routed block of run R35
+(`runs/r35_release.rst`) coloured by unit, with the spare clusters in
+black and the decap in pale yellow, drawn by `make layout-image`.
 The four reference banks stand in the upper middle of the block, the two
 current banks on the west edge, and the co-located and projected field
 banks in the south-west corner. The SAD array fills the north-west and
@@ -58,7 +59,7 @@ figures, and read SIGNOFF PASS with 29 checks passed and the own checks 9
 of 9. `signoff run --release` on R33's build at a366d35 also read SIGNOFF
 PASS.
 
-The flow changes since release 1.1 are listed below.
+The flow changes since release 1.1 are listed below, those of release 1.3 last.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -67,6 +68,8 @@ The flow changes since release 1.1 are listed below.
 | d23f19d | ECO margins of 12 ps for setup and 8 ps for hold | release 1.2 must keep release 1.1's +7.9 ps and +4.1 ps |
 | cb8eab1 | the ECO stage's hold round lists each path's cells before its first search or swap | the round read freed paths and stopped on a signal 11 (R33) |
 | c55e232 | `make check-floorplan` holds the frozen die and fails above 57% starting utilization | the smaller netlist of release 1.2 fills the frozen outline to 53.79% (DR-21) |
+| fed98c0, d40542d | a stage places 59 clusters of 16 spare cells after scan stitching (`flow/spares.tcl`), and a stage places decap beside the clock cells, in the SAD array and around the banks after the tree (`flow/decap.tcl`); the tree's sweep of unloaded buffers and the ECO stage's swaps pass over the spares | release 1.3: a late fix in metal alone, and decoupling where the supply current switches hardest (specification 6.5 and 6.6, DR-25 to DR-31) |
+| fed98c0, d40542d | the placement, floorplan and scan flush checks accept exactly the unused spare flops, clock tied and off the chains; `make spare-reach` holds every cluster whole and the logic within reach | the spare flops are registers without a clock (DR-25, DR-31) |
 
 Release 1.1 was rebuilt from a clean checkout once more in R30 and repeated
 R27 exactly. The commits up to d2f5552 change no input of a flow stage
@@ -83,35 +86,40 @@ levels that the tree builder hung below them and the flop groups are
 balanced again on global routes and in the ECO stage, and by a 20%
 capacitance margin at global-route repair.
 
-The table gives the requirements' targets, and the targets of the power
-recovery against release 1.1, with R33's measured results unless the run
-says otherwise. R33 is the rebuild of release 1.2 (`runs/r33_release.rst`).
+The table gives the requirements' targets, the power target of release
+1.2 and the targets of release 1.3, with R35's measured results unless the
+run says otherwise. R35 is the rebuild of release 1.3
+(`runs/r35_release.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the reference model | every bench run passes | 16 of 16 bench items pass on the RTL, and 24 of 24 on the synthesized and final netlists (gatesim) | R33 |
-| Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R33, and R14 for `test=no_temporal` |
-| Cell power at TT on the workload (`power_mw` less `macro_power_mw`) | at most 25.8 mW, 15% below release 1.1's 30.34 mW, at 800 ps and the frozen outline | 22.84 mW (24.7% below), 72.95 mW with the banks | R33 against R27 |
-| Workload energy (`workload_energy_nj`) | falls with the power, same workload time | 1,293.6 nJ against 1,426.4 nJ, over 17,733.6 ns in both | R33 against R27 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 90%; the three survivors are proved equivalent | R33, R16, `scripts/mutant_proof_102.sh` |
-| Coverage, lines / branches | 90% / 90% | 100% / 96.87% | R33 |
-| Cells | about 48,000, LANES 6 to 10 | 48,905 synthesized at LANES 9, 55,265 placed | R33 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps, and no worse than release 1.1's +7.9 ps | +12.0 ps after the ECO, no endpoint within 10 ps | R33 |
-| Hold at FF, 8 ps | met, and no worse than release 1.1's +4.1 ps | +8.1 ps after the ECO, 79 endpoints within 10 ps | R33 |
-| Outline | 1.6:1, fixed at RTL freeze at 56% starting utilization, 194.508 x 121.500 um | 194.508 x 121.500 um; the netlist of release 1.2 fills it to 53.79% | R33, R10 for the freeze |
-| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +171.9 ps, +199.3 ps to the clock gates, +95.6 ps to the banks; hold +50.3 ps | R33 |
-| SLVT share | at most 32% of cells | 2.81% | R33 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | no signal net above M7 | R33 |
-| Clock insertion / skew at SS | 300 ps / 30 ps | 246.2 ps latest, 18.8 ps skew | R33 |
-| Static IR drop | 3% per rail | 1.86% on the worse rail at 72.9 mW (workload, TT) | R33 |
-| DRC and LVS | no class of error beyond a stock block's | no judged marker (sign-off's deck ran on 52 of the die's 260 windows; 40,270 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | R33 |
-| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over; worst slew 295.5 ps against 320 ps, worst capacitance 15.96 fF against 23.04 fF | R33 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS at a366d35, 29 checks passed; own checks 9 of 9 | R33 |
+| Function, bit-exact against the reference model | every bench run passes | 16 of 16 bench items pass on the RTL, and 24 of 24 on the synthesized and final netlists (gatesim) | R35 |
+| Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R35, and R14 for `test=no_temporal` |
+| Cell power at TT on the workload (`power_mw` less `macro_power_mw`) | at most 25.8 mW, release 1.2's target, with the spares' and decap's share stated | 22.84 mW (72.94 mW with the banks); spares 1.03 uW of leakage, decap 56 nW (ngspice, no Liberty view) | R35 |
+| Workload energy (`workload_energy_nj`) | no target | 1,293.5 nJ over 17,733.6 ns (R33: 1,293.6 nJ) | R35 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 90%; the three survivors are proved equivalent | R35, R16, `scripts/mutant_proof_102.sh` |
+| Coverage, lines / branches | 90% / 90% | 100% / 96.87% | R35 |
+| Cells | about 48,000, LANES 6 to 10 | 48,905 synthesized at LANES 9, 56,252 placed, 944 of them spares, decap aside | R35 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps, and at least +12 ps (release 1.2's ECO margin) | +13.0 ps after the ECO | R35 |
+| Hold at FF, 8 ps | met, and at least +8 ps (release 1.2's ECO margin) | +8.0 ps after the ECO (+8.025 ps, 91 endpoints within 10 ps) | R35 |
+| Outline | 1.6:1, fixed at RTL freeze at 56% starting utilization, 194.508 x 121.500 um | 194.508 x 121.500 um; the netlist of release 1.3 and its spares fill it to 54.28% | R35, R10 for the freeze |
+| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +182.2 ps, +184.3 ps to the clock gates, +103.7 ps to the banks; hold +50.4 ps | R35 |
+| SLVT share | at most 32% of cells | 2.76% | R35 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | no signal net above M7 | R35 |
+| Clock insertion / skew at SS | 300 ps / 30 ps | 247.2 ps latest, 18.9 ps skew | R35 |
+| Static IR drop | 3% per rail | 1.86% on the worse rail at 72.9 mW (workload, TT) | R35 |
+| DRC and LVS | no class of error beyond a stock block's | no judged marker (40,282 markers in rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | R35 |
+| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over | R35 |
+| Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster | 59 clusters, 111.8 um2 (1.50%), all whole and unused; farthest control cell 19.0 um, datapath 22.5 um | R35 |
+| Decap | beside the tree, in the SAD array and at the banks, room kept for repair | 6,546 cells, 1,012.7 um2, 15.6 pF at TT (ngspice); room for a BUFx2 within 2 um of 95% of the flops before and after | R35 |
+| Scan flush, views-check, frozen die | pass | 8 chains of 9,069 flops flush; views-check 6 of 6; die as frozen | R35 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock not applicable outside the project's folder); own checks 10 of 10 | R35 |
 
-The margins are small: setup +12.0 ps at SS and hold +8.1 ps at FF. A top
-that times the block flat can read hold a few ps worse than the block
-alone. The records of R22 to R33 give the paths and nets, and
-`runs/r33_signoff_timing.txt` the worst setup and hold paths.
+The margins are small: setup +13.0 ps at SS and hold +8.0 ps at FF, the
+latter 0.025 ps above release 1.3's target. A top that times the block flat
+can read hold a few ps worse than the block alone. The records of R22 to
+R35 give the paths and nets, and `runs/r35_signoff_timing.txt` the worst
+setup and hold paths of release 1.3.
 
 ## RTL freeze
 
