@@ -1,15 +1,15 @@
 name,figure,value
 kyanite_me,bench_cycles_per_block,525
-kyanite_me,cell_area_um2,8117.44
+kyanite_me,cell_area_um2,8233.09
 kyanite_me,core_area_um2,22954.8
 kyanite_me,die_area_um2,23632.7
 kyanite_me,excepted_endpoints,312
 kyanite_me,exceptions,26
-kyanite_me,hold_slack_ns,0.008139
+kyanite_me,hold_slack_ns,0.008025
 kyanite_me,max_delays_ns,9.9
 kyanite_me,period_ns,0.8
-kyanite_me,power_mw,72.9461
-kyanite_me,setup_slack_ns,0.011962
+kyanite_me,power_mw,72.9409
+kyanite_me,setup_slack_ns,0.013023
 kyanite_me,synth_cells,48905
 kyanite_me,timed_endpoints,38962
-kyanite_me,wire_length_um,346028
+kyanite_me,wire_length_um,347158
