@@ -22,9 +22,13 @@ stands outside the project's folder, where the lock is not found). The
 checks passed 10 of 10, the spare reach among them.
 
 ``signoff run --record`` on a copy of that build wrote R35's figures to
-``runs/signoff.csv``. The release commit carries them, and ``make
-signoff`` at that commit on the copied build ran no flow stage. Its
-verdict is given in the README.
+``runs/signoff.csv`` (the recording run read SIGNOFF PASS with 28 checks
+passed), and commit df4cb6d carries them. ``make signoff THREADS=8`` at
+df4cb6d on the copied build found the inputs of all 22 flow stages
+unchanged and ran only sign-off and the own checks. It read **SIGNOFF
+PASS** with 29 checks passed (frozen, antenna, rebuilt, levels and faults
+not applicable), and the own checks passed 10 of 10. Release 1.3 is
+commit df4cb6d.
 
 Flow
 ====

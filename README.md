@@ -23,21 +23,20 @@ selection and the registers to the south.
 
 ## Status
 
-Release 1.2 (commit a366d35, run R33) is the signed-off design. It
-recovers power at the same clock and outline: the cells take 22.84 mW at
-TT on the workload, against release 1.1's 30.34 mW. Releases are named by
-commit in the table below.
-
-Main carries, beyond release 1.2, the spare cell clusters and the decap of
-release 1.3 (specification, sections 6.5 and 6.6), placed by two new flow
-stages, with no change of function. They are not signed off until the
-rebuild of release 1.3 passes.
+Release 1.3 (commit df4cb6d, run R35) is the signed-off design. It adds
+59 clusters of spare cells and 6,546 decap cells to the base layers of
+release 1.2, with no change of function, so that a late fix can be made
+in metal alone (specification, sections 6.5 and 6.6). Its figures equal
+release 1.2's within 1.1 ps of slack and 0.01 mW of power: the cells take
+22.84 mW at TT on the workload. Releases are named by commit in the table
+below.
 
 | Release | Commit | Run | Sign-off | Cell power at TT (workload) |
 |---|---|---|---|---|
 | 1.0 | d1fdbc5 | R22 | SIGNOFF FAIL (slack, electrical; clock report among own checks) | 92.1 mW with the banks |
 | 1.1 | d2f5552 | R27 | SIGNOFF PASS, and with `--release`; own checks 9 of 9 | 30.34 mW (80.44 mW with the banks) |
 | 1.2 | a366d35 | R33, R34 | SIGNOFF PASS, and with `--release`; own checks 9 of 9 | 22.84 mW (72.95 mW with the banks) |
+| 1.3 | df4cb6d | R35 | SIGNOFF PASS; own checks 10 of 10 | 22.84 mW (72.94 mW with the banks) |
 
 Run R30 (`runs/r30_power_table.rst`) measured where release 1.1's power
 goes, by unit, cell group and clock gate, and the changes of release 1.2
@@ -58,6 +57,15 @@ after cb8eab1. It repeated R33's router passes and all 91 of sign-off's
 figures, and read SIGNOFF PASS with 29 checks passed and the own checks 9
 of 9. `signoff run --release` on R33's build at a366d35 also read SIGNOFF
 PASS.
+
+R35 rebuilt release 1.3 with `make signoff THREADS=8` from a clean
+checkout of d40542d with `build/` empty (`runs/r35_release.rst`). It read
+SIGNOFF PASS with 28 checks passed, since the lock is not found from a
+checkout outside the project's folder, and the own checks passed 10 of
+10. `signoff run --record` on a copy of its build wrote its figures to
+`runs/signoff.csv` (commit df4cb6d), and `make signoff` at df4cb6d on that
+copy found the inputs of all 22 flow stages unchanged and read SIGNOFF
+PASS with 29 checks passed and the own checks 10 of 10.
 
 The flow changes since release 1.1 are listed below, those of release 1.3 last.
 
