@@ -27,7 +27,10 @@ passed), and commit df4cb6d carries them. ``make signoff THREADS=8`` at
 df4cb6d on the copied build found the inputs of all 22 flow stages
 unchanged and ran only sign-off and the own checks. It read **SIGNOFF
 PASS** with 29 checks passed (frozen, antenna, rebuilt, levels and faults
-not applicable), and the own checks passed 10 of 10. Release 1.3 is
+not applicable), and the own checks passed 10 of 10. ``signoff run
+--release``, started on the same build at df4cb6d, also read SIGNOFF PASS
+with 29 checks (commit 89a5483, which changes only documents, landed
+while it ran). Release 1.3 is
 commit df4cb6d.
 
 Flow

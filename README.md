@@ -36,7 +36,7 @@ below.
 | 1.0 | d1fdbc5 | R22 | SIGNOFF FAIL (slack, electrical; clock report among own checks) | 92.1 mW with the banks |
 | 1.1 | d2f5552 | R27 | SIGNOFF PASS, and with `--release`; own checks 9 of 9 | 30.34 mW (80.44 mW with the banks) |
 | 1.2 | a366d35 | R33, R34 | SIGNOFF PASS, and with `--release`; own checks 9 of 9 | 22.84 mW (72.95 mW with the banks) |
-| 1.3 | df4cb6d | R35 | SIGNOFF PASS; own checks 10 of 10 | 22.84 mW (72.94 mW with the banks) |
+| 1.3 | df4cb6d | R35 | SIGNOFF PASS, and with `--release`; own checks 10 of 10 | 22.84 mW (72.94 mW with the banks) |
 
 Run R30 (`runs/r30_power_table.rst`) measured where release 1.1's power
 goes, by unit, cell group and clock gate, and the changes of release 1.2
@@ -65,7 +65,8 @@ checkout outside the project's folder, and the own checks passed 10 of
 10. `signoff run --record` on a copy of its build wrote its figures to
 `runs/signoff.csv` (commit df4cb6d), and `make signoff` at df4cb6d on that
 copy found the inputs of all 22 flow stages unchanged and read SIGNOFF
-PASS with 29 checks passed and the own checks 10 of 10.
+PASS with 29 checks passed and the own checks 10 of 10. `signoff run
+--release` on the same build at df4cb6d also read SIGNOFF PASS.
 
 The flow changes since release 1.1 are listed below, those of release 1.3 last.
 
