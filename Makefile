@@ -207,3 +207,5 @@ signoff: views
 
 include flow/backend.mk
 include scripts/checks.mk
+
+include eco/trial.mk

@@ -518,7 +518,12 @@ used spare flop takes its clock from the leaf net of the clock gate that
 its register's enable calls for, and joins a scan chain next to a flop of
 the same leaf. The fix is judged by a sign-off configuration of its own
 with a ``[frozen]`` table that keeps the base layers, pins and outline of
-the released database.
+the released database. The project's stage is run by ``make eco-trial``
+and judged by ``signoff run signoff/kyanite_me_eco_trial.toml``, on a
+trial patch that is not released (R36). That trial kept the base layers,
+proved equal to the patched netlist and met setup and hold, but one of
+its 48 reconnected nets was routed with two shorts, so a fix made with
+this stage needs its routing checked before it is taken.
 
 8 Release state and open items
 ==============================

@@ -33,6 +33,13 @@ with 29 checks (commit 89a5483, which changes only documents, landed
 while it ran). Release 1.3 is
 commit df4cb6d.
 
+R37 ran ``make signoff THREADS=8`` from a clean checkout of 89a5483,
+which changes only documents after df4cb6d, with ``build/`` empty, in a
+folder where the lock is found, started 21:33 UTC. The router's passes
+went as in R35, and all 91 of sign-off's figures equalled R35's but the
+RTL simulation's run time. It read **SIGNOFF PASS** with 29 checks passed,
+and the own checks passed 10 of 10.
+
 Flow
 ====
 

@@ -60,6 +60,8 @@ R33     cb8eab1     ECO, sign-off        +12.0       0          +8.1    0       
 R34     cb8eab1     sign-off, rebuild    +12.0       0          +8.1    0         0       8,117
 R35     fed98c0     global route         --          --         --      --        --      --
 R35     d40542d     sign-off, rebuild    +13.0       0          +8.0    0         0       8,233
+R36     b7f21df     metal ECO, trial     +13.2       0          +8.0    0         133     8,233
+R37     89a5483     sign-off, rebuild    +13.0       0          +8.0    0         0       8,233
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -81,7 +83,9 @@ none. R33 rebuilt the block with the power changes from a clean checkout
 for release 1.2, and R34 repeated it from a clean checkout of the fixed ECO
 stage. R35 rebuilt the block with spare cells and decap for release 1.3
 from a clean checkout of d40542d; its first start, at fed98c0, was stopped
-in global routing to take the design review's fixes. R21 caught
+in global routing to take the design review's fixes. R36 tried the
+metal-only ECO stage with a trial patch on a copy of R35's database, and
+R37 repeated R35 from a clean checkout with every sign-off figure equal. R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
 that it needed.

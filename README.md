@@ -130,6 +130,26 @@ can read hold a few ps worse than the block alone. The records of R22 to
 R35 give the paths and nets, and `runs/r35_signoff_timing.txt` the worst
 setup and hold paths of release 1.3.
 
+Release 1.3 leaves these items open:
+
+- The metal-only ECO trial (R36) routed one net of its patch (the D net of
+  the spare flop of `drop_error_set`) with two shorts to SAD array nets
+  and spacing markers, and one more spacing marker on its read data net,
+  so its routing, DRC and LVS checks failed. Its frozen, equiv and rtl
+  checks passed, and its setup (+13.2 ps) and hold (+8.0 ps) met. The
+  stage starts no full global route before its incremental one, and the
+  reroute round took the same guides. The trial's two new flops are on no
+  scan chain, against the rule of specification section 6.5, which the
+  stage does not yet carry out, and the stage does not yet take tie cells
+  from the spare pool.
+- The spare reach is a figure of the unused plan: a fix that takes the
+  only cell of a kind in a cluster leaves the cells around it to the next
+  cluster (DR-26).
+- The decap's effect is an estimate: no dynamic drop analysis was run.
+  Within a 5% droop it holds about 3% of the clock network's charge in a
+  cycle (R35).
+- Hold at FF is +8.0 ps (+8.025 ps), 0.025 ps above release 1.3's target.
+
 ## RTL freeze
 
 The RTL is frozen as of commit 4916742 (its last change is a37714e). Four
@@ -192,6 +212,24 @@ and checks.
 | Outline, starting utilization, pins, chains, grid layers | the frozen 194.508 x 121.500 um at 1.6:1, the netlist within it at no more than 57% | `make check-floorplan` | a netlist with the SAD array counted twice (68.09%, R33) |
 | Views read back | LEF, models and netlist agree; netlist, SPEF and SDC give sign-off's slack within 2 ps; GDS matches the LEF | `make views-check` | a LEF without `res_valid` (R18) |
 
+A late fix is made in metal alone on the spare cells by a patch of the
+RTL in `eco/` and a scripted stage on the released routed database
+(specification, section 6.5, and integration notes, section 7.3):
+
+    make eco-trial
+    signoff run signoff/kyanite_me_eco_trial.toml --out build/signoff/eco_trial -j 4
+
+`make eco-trial` applies `eco/trial.patch` to a copy of the RTL,
+synthesizes it, maps the delta of `eco/trial_delta.v` onto the spare
+kinds (`flow/spare_map.tcl`, `flow/spare_gates.py`), and reconnects and
+routes the spares on a copy of `build/flow`'s routed database
+(`flow/metal_eco.tcl`) into `build/eco/trial/`. The sign-off configuration
+holds the base layers, pins and outline to the released database
+(`[frozen]`). The trial patch is never released: R36
+(`runs/r36_metal_eco_trial.rst`) made it with 23 spares, kept the base
+layers and met setup and hold, and failed routing, DRC and LVS on one
+rerouted net, which is listed below.
+
 `make corner-power` gives the power at SS, TT and FF at the workload's
 toggle rates. `make clock-arrival` gives the mean clock arrival at the
 registers of each clock at SS, TT and FF, from which the port budgets
@@ -228,6 +266,7 @@ not apply to it.
 | `tests/cases/` | generated test cases (made by `model/gen_cases.py`) |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
+| `eco/` | trial patch of the RTL, its delta on the released netlist, and its make targets |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification and design review |
