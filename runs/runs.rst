@@ -60,7 +60,7 @@ R33     cb8eab1     ECO, sign-off        +12.0       0          +8.1    0       
 R34     cb8eab1     sign-off, rebuild    +12.0       0          +8.1    0         0       8,117
 R35     fed98c0     global route         --          --         --      --        --      --
 R35     d40542d     sign-off, rebuild    +13.0       0          +8.0    0         0       8,233
-R36     b7f21df     metal ECO, trial     +13.2       0          +8.0    0         133     8,233
+R36     cdf780d     metal ECO, trial     +13.2       0          +8.0    0         133     8,233
 R37     89a5483     sign-off, rebuild    +13.0       0          +8.0    0         0       8,233
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
