@@ -217,13 +217,14 @@ report and the others) was run on the trial.
   ``u_sad_array/_14276_`` on M4 at (115.7, 50.6) um and to
   ``u_sad_array/_14983_`` on M5 at (127.7, 50.7) um, and breaks cut
   spacing, end-of-line and metal spacing rules beside them. The routing,
-  lvs and drc checks (V4.S.1-2-3 at (127.69, 50.72) um) fail on it. The router's
-  first two passes keep the released wires fixed, and the reroute round
-  took the same guides. The ECO session runs no full global route before
-  its incremental one, so its guides probably ignore how full the
-  released wires leave each region. A fix can start the session with a
-  full ``global_route``, or take spares whose nets avoid the crowded SAD
-  array rows near y = 51 um.
+  lvs and drc checks (V4.S.1-2-3 at (127.69, 50.72) um) fail on it. The
+  router's first two passes keep the released wires fixed, and the
+  reroute round took the same guides. A route that began with a full ``global_route``
+  at the flow's layer adjustments, run on the same start outside the
+  stage, read the same 268 and 133 markers and left the same two nets
+  marked, so that is no fix either. Spares whose nets avoid the crowded
+  SAD array rows near y = 51 um, or router passes that may rip up the
+  released wires around the markers, remain to be tried.
 * ``eco_read_data_new`` breaks metal spacing to VSS on M4 at (106.7, 6.5)
   um, on which the routing check fails too.
 * The two new flops are on no scan chain, since the spare flops are off

@@ -137,8 +137,9 @@ Release 1.3 leaves these items open:
   and spacing markers, and one more spacing marker on its read data net,
   so its routing, DRC and LVS checks failed. Its frozen, equiv and rtl
   checks passed, and its setup (+13.2 ps) and hold (+8.0 ps) met. The
-  stage starts no full global route before its incremental one, and the
-  reroute round took the same guides. The trial's two new flops are on no
+  reroute round took the same guides, and a scratch route that began with
+  a full global route left the same markers; spares whose nets avoid the
+  SAD array rows near y = 51 um were not tried. The trial's two new flops are on no
   scan chain, against the rule of specification section 6.5, which the
   stage does not yet carry out, and the stage does not yet take tie cells
   from the spare pool.
