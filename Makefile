@@ -67,11 +67,9 @@ endef
 
 all: report-place
 
-# The base layers are release 1.3's, so synthesis reads its RTL from the
-# copy that eco/eco.mk makes.
-synth: base-rtl
-	$(call stage,1_2_yosys,$(RESULTS)/1_2_yosys.v,$(BASE_RTL) $(BASE)/flow/cells/kme_clock_gate.v $(BASE)/flow/config.mk $(BASE)/constraints/kyanite_me_func.sdc,\
-	  rm -f $(RESULTS)/1_* && (cd $(BASE) && $(BASE_ORFS) $(CURDIR)/$(RESULTS)/1_2_yosys.v))
+synth:
+	$(call stage,1_2_yosys,$(RESULTS)/1_2_yosys.v,$(RTL) flow/cells/kme_clock_gate.v flow/config.mk constraints/kyanite_me_func.sdc,\
+	  rm -f $(RESULTS)/1_* && $(ORFS) $(CURDIR)/$(RESULTS)/1_2_yosys.v)
 
 floorplan: synth
 	$(call stage,2_1_floorplan,$(RESULTS)/2_1_floorplan.odb,$(RESULTS)/1_2_yosys.v flow/floorplan.tcl flow/load.tcl,\
@@ -161,7 +159,7 @@ bench:
 
 # Each step runs even when an earlier one fails, and the last line counts
 # them in the form that CI reads.
-CI_STEPS = model cases bench xcheck ci-flow
+CI_STEPS = model cases bench xcheck eco-ci ci-flow
 
 ci:
 	@passed=0; failed=0; \
@@ -177,35 +175,61 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-frozen signoff-eco
 
-# The sign-off command, then the project's own checks on the final
-# database and the views. Each step runs even when an earlier one fails.
-FINAL_DB   = $(RESULTS)/6_3_metal_eco.odb
-FINAL_SPEF = $(RESULTS)/6_3_metal_eco.spef
+# The sign-off command, then the project's own checks, first on the frozen
+# design (release 1.3) and its views, then on the metal-only ECO (release
+# 1.4.1, eco/eco.mk) and its views. Each step runs even when an earlier
+# one fails. A step@frozen or step@eco is a check run on that database.
+FINAL_DB   = $(RESULTS)/6_2_eco.odb
+FINAL_SPEF = $(RESULTS)/6_final.spef
 
 signoff-run:
 	signoff run signoff/kyanite_me.toml -j $(THREADS)
 
-SIGNOFF_STEPS = signoff-run check-floorplan xcheck drop-error-mutants \
-                scan-flush@$(FINAL_DB) spare-reach@$(FINAL_DB) slvt-share@$(FINAL_DB) stall-slack@$(FINAL_DB) clock-report@$(FINAL_DB) \
+SIGNOFF_STEPS = signoff-run check-floorplan xcheck \
+                scan-flush@frozen spare-reach@frozen slvt-share@frozen stall-slack@frozen clock-report@frozen \
                 views-check corner-power
 
-signoff: views base-digest eco-synth
+ECO_SIGNOFF_STEPS = eco-signoff-run xcheck@eco drop-error-mutants \
+                    scan-flush@eco spare-reach@eco slvt-share@eco stall-slack@eco clock-report@eco \
+                    views-check@eco corner-power@eco
+
+FROZEN_CHECK_ARGS = PLACED_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF)
+
+# $(call checks,STEPS) runs each step and counts them; the counts are
+# written to build/signoff_steps.txt.
+define checks
 	@passed=0; failed=0; \
-	for entry in $(SIGNOFF_STEPS); do \
+	for entry in $(1); do \
 	  step=$${entry%@*}; db=$${entry#*@}; \
-	  echo "=== $$step"; \
-	  if [ "$$db" != "$$entry" ]; then \
-	    args="PLACED_DB=$$db CLOCK_DB=$$db CHECK_SPEF=$(FINAL_SPEF)"; \
-	  else \
-	    args=""; \
-	  fi; \
+	  echo "=== $$entry"; \
+	  case "$$db" in \
+	    frozen) args="$(FROZEN_CHECK_ARGS)" ;; \
+	    eco)    args="$(ECO_CHECK_ARGS)" ;; \
+	    *)      args="" ;; \
+	  esac; \
 	  if $(MAKE) --no-print-directory $$step $$args; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	  else failed=$$((failed + 1)); echo "=== $$entry FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	echo "$@: $$passed passed, $$failed failed" >> build/signoff_steps.txt
+endef
+
+signoff-frozen: views
+	$(call checks,$(SIGNOFF_STEPS))
+
+signoff-eco: eco-build
+	$(call checks,$(ECO_SIGNOFF_STEPS))
+
+# Both parts run even when the first fails; the target fails unless every
+# step of both passed.
+signoff:
+	@mkdir -p build && rm -f build/signoff_steps.txt
+	-$(MAKE) --no-print-directory signoff-frozen
+	-$(MAKE) --no-print-directory signoff-eco
+	@cat build/signoff_steps.txt
+	@test "$$(grep -c ' 0 failed$$' build/signoff_steps.txt)" -eq 2
 
 include flow/backend.mk
 include scripts/checks.mk

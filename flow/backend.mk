@@ -32,9 +32,9 @@ route: droute
 	$(call stage,6_final,$(RESULTS)/6_final.odb,$(RESULTS)/5_2_route.odb flow/final.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
 	  $(OPENROAD) flow/final.tcl)
 
-gds: metal-eco
-	$(call stage,6_3_metal_eco_gds,$(RESULTS)/6_3_metal_eco.gds,$(RESULTS)/6_3_metal_eco.odb flow/gds.tcl,\
-	  env GDS_STAGE=6_3_metal_eco OBJECTS_DIR=$(OBJECTS) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/gds.tcl)
+gds: eco
+	$(call stage,6_2_eco_gds,$(RESULTS)/6_2_eco.gds,$(RESULTS)/6_2_eco.odb flow/gds.tcl,\
+	  env OBJECTS_DIR=$(OBJECTS) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/gds.tcl)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -42,13 +42,14 @@ gds: metal-eco
 
 .PHONY: clock-report routed-image layout-image
 
-# Insertion and skew at SS, on the final database unless CLOCK_DB names
+# Insertion and skew at SS, on the routed database unless CLOCK_DB names
 # another. Fails when a target is missed.
-CLOCK_DB ?= $(FINAL_DB)
+CLOCK_DB      ?= $(RESULTS)/6_2_eco.odb
+CLOCK_REPORTS ?= $(REPORTS)
 
 clock-report:
-	@mkdir -p $(REPORTS)
-	env CHECK_DB=$(CLOCK_DB) CLOCK_REPORT=$(REPORTS)/$(basename $(notdir $(CLOCK_DB))).clock.txt \
+	@mkdir -p $(CLOCK_REPORTS)
+	env CHECK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CLOCK_REPORTS)/$(basename $(notdir $(CLOCK_DB))).clock.txt \
 	  $(OPENROAD) scripts/clock_report.tcl
 
 # Mean clock arrival at the registers at SS, TT and FF, from which the port
@@ -56,31 +57,31 @@ clock-report:
 # register from the mean. Each corner is timed in a session of its own, as
 # sign-off does, on the flow's SPEF unless CHECK_SPEF names another.
 ARRIVAL_SPEF   = $(or $(CHECK_SPEF),$(FINAL_SPEF))
-ARRIVAL_REPORT = $(REPORTS)/$(basename $(notdir $(CLOCK_DB))).arrival.txt
+ARRIVAL_REPORT = $(CLOCK_REPORTS)/$(basename $(notdir $(CLOCK_DB))).arrival.txt
 
 .PHONY: clock-arrival
 
 clock-arrival:
-	@mkdir -p $(REPORTS) build/checks/clock_arrival
+	@mkdir -p $(CLOCK_REPORTS) $(CHECKS)/clock_arrival
 	@rm -f $(ARRIVAL_REPORT)
 	@for corner in ss tt ff; do \
-	  log=build/checks/clock_arrival/$$corner.log; \
+	  log=$(CHECKS)/clock_arrival/$$corner.log; \
 	  env CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(ARRIVAL_SPEF) CLOCK_CORNER=$$corner ARRIVAL_REPORT=$(ARRIVAL_REPORT) \
-	    CHECK_DIR=build/checks/clock_arrival PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CHECK_DIR=$(CHECKS)/clock_arrival PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -no_init -exit -threads $(CHECK_THREADS) scripts/clock_arrival.tcl >$$log 2>&1 \
 	    || { grep -v '^\[WARNING STA-1' $$log; exit 1; }; \
 	done
 	@cat $(ARRIVAL_REPORT)
 
 routed-image: gds
-	$(PYTHON_EXE) scripts/routed_image.py $(RESULTS)/6_3_metal_eco.gds $(PLATFORM_DIR)/KLayout/asap7.lyp runs/r11_routed.png
+	$(PYTHON_EXE) scripts/routed_image.py $(RESULTS)/6_2_eco.gds $(PLATFORM_DIR)/KLayout/asap7.lyp runs/r11_routed.png
 
 # Cells of the routed database coloured by unit, with the banks named.
 LAYOUT_IMAGE ?= runs/kyanite_me_layout.png
 
-layout-image: metal-eco
-	env BOXES_DB=$(FINAL_DB) BOXES=$(REPORTS)/6_3_metal_eco.boxes.txt openroad -no_init -exit scripts/unit_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_image.py $(REPORTS)/6_3_metal_eco.boxes.txt $(LAYOUT_IMAGE) $(FINAL_DB)
+layout-image: eco
+	env BOXES_DB=$(RESULTS)/6_2_eco.odb BOXES=$(REPORTS)/6_2_eco.boxes.txt openroad -no_init -exit scripts/unit_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(REPORTS)/6_2_eco.boxes.txt $(LAYOUT_IMAGE) $(RESULTS)/6_2_eco.odb
 
 # Power at SS, TT and FF on the routed database, with the toggle rates
 # that sign-off simulated for the workload.
@@ -89,9 +90,9 @@ ACTIVITY ?= build/signoff/kyanite_me/activity/activity.tcl
 .PHONY: corner-power
 
 corner-power:
-	@mkdir -p build/checks/power
-	env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) ACTIVITY=$(ACTIVITY) CHECK_DIR=build/checks/power PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_init -exit -threads $(CHECK_THREADS) scripts/corner_power.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee build/checks/corner_power.txt
+	@mkdir -p $(CHECKS)/power
+	env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) ACTIVITY=$(ACTIVITY) CHECK_DIR=$(CHECKS)/power PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -exit -threads $(CHECK_THREADS) scripts/corner_power.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee $(CHECKS)/corner_power.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -100,15 +101,15 @@ corner-power:
 # One Liberty model for each sign-off corner, each from a session of its
 # own. GDS, LEF, netlist and SPEF come with the slow corner's session, and
 # the constraints of each mode from a session with all three corners.
-VIEWS      = build/views
-VIEW_INPUT = $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl flow/seq_liberty.tcl
-VIEW_RUN   = env VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_STAGE=$(RESULTS)/6_3_metal_eco THREADS=$(FLOW_THREADS) \
+VIEWS     ?= build/views
+VIEW_INPUT = $(RESULTS)/6_2_eco.odb $(RESULTS)/6_final.spef flow/views.tcl flow/seq_liberty.tcl
+VIEW_RUN   = env VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) THREADS=$(FLOW_THREADS) \
              openroad -no_init -exit flow/views.tcl
 
 .PHONY: views views-check
 
 views: gds
-	$(call stage,7_views_ss,$(VIEWS)/kyanite_me_ss.lib,$(VIEW_INPUT) $(RESULTS)/6_3_metal_eco.gds constraints/kyanite_me_func.sdc,\
+	$(call stage,7_views_ss,$(VIEWS)/kyanite_me_ss.lib,$(VIEW_INPUT) $(RESULTS)/6_2_eco.gds constraints/kyanite_me_func.sdc,\
 	  env VIEW=ss $(VIEW_RUN))
 	$(call stage,7_views_tt,$(VIEWS)/kyanite_me_tt.lib,$(VIEW_INPUT) constraints/kyanite_me_func.sdc,\
 	  env VIEW=tt $(VIEW_RUN))
@@ -126,7 +127,7 @@ views: gds
 # 0.3 ps of setup apart from it on the routed block (R11), so the slack
 # may differ by the tolerance.
 SIGNOFF_REPORT     ?= build/signoff/kyanite_me/report.json
-VIEWS_CHECK         = build/checks/views
+VIEWS_CHECK         = $(CHECKS)/views
 VIEWS_TOLERANCE_PS ?= 2
 VIEWS_NOISE         = grep -v -e '^\[WARNING STA-1' -e '^Warning'
 

@@ -1,13 +1,15 @@
 # ============================================================================
 # gds.tcl
-# GDS stream of a routed database
+# GDS stream of the database after the ECO
 # ============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
 set flow_home    $::env(FLOW_HOME)
 set results      $::env(RESULTS_DIR)
 set objects      $::env(OBJECTS_DIR)
-set stage        $::env(GDS_STAGE)
+
+# GDS_STAGE names another database of the folder, such as the ECO's.
+set stage [expr {[info exists ::env(GDS_STAGE)] ? $::env(GDS_STAGE) : "6_2_eco"}]
 
 file mkdir $objects
 

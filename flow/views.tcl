@@ -5,9 +5,18 @@
 
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir      $platform_dir/lib/NLDM
-set stage        $::env(VIEW_STAGE)
+set results      $::env(RESULTS_DIR)
 set views        $::env(VIEWS_DIR)
 set view         $::env(VIEW)
+
+# VIEW_ODB, VIEW_SPEF and VIEW_GDS name another database, such as the
+# ECO's, and its parasitics and stream.
+proc view_input {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set view_odb  [view_input VIEW_ODB  $results/6_2_eco.odb]
+set view_spef [view_input VIEW_SPEF $results/6_final.spef]
+set view_gds  [view_input VIEW_GDS  $results/6_2_eco.gds]
 
 set_thread_count $::env(THREADS)
 file mkdir $views $views/work
@@ -46,10 +55,10 @@ foreach corner $corners {
   read_liberty {*}$scope $lib_dir/fakeram7_128x64.lib
 }
 
-read_db $stage.odb
+read_db $view_odb
 foreach corner $corners {
   set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-  read_spef {*}$scope $stage.spef
+  read_spef {*}$scope $view_spef
 }
 set ::clock_tree_built 1
 
@@ -97,8 +106,8 @@ if {$view ne "ss"} {
 # ----------------------------------------------------------------------------
 
 write_verilog $views/kyanite_me.v
-file copy -force $stage.spef $views/kyanite_me.spef
-file copy -force $stage.gds  $views/kyanite_me.gds
+file copy -force $view_spef $views/kyanite_me.spef
+file copy -force $view_gds  $views/kyanite_me.gds
 
 # The abstract obstructs every layer that the block uses. On M9 the block
 # holds only its supply straps, which are pins, so the M9 obstruction is

@@ -8,8 +8,22 @@ kyanite_me,exceptions,26
 kyanite_me,hold_slack_ns,0.008025
 kyanite_me,max_delays_ns,9.9
 kyanite_me,period_ns,0.8
-kyanite_me,power_mw,72.9466
-kyanite_me,setup_slack_ns,0.013059
-kyanite_me,synth_cells,48933
-kyanite_me,timed_endpoints,38970
-kyanite_me,wire_length_um,347708
+kyanite_me,power_mw,72.9409
+kyanite_me,setup_slack_ns,0.013023
+kyanite_me,synth_cells,48905
+kyanite_me,timed_endpoints,38962
+kyanite_me,wire_length_um,347158
+kyanite_me_drop_error,bench_cycles_per_block,525
+kyanite_me_drop_error,cell_area_um2,8233.09
+kyanite_me_drop_error,core_area_um2,22954.8
+kyanite_me_drop_error,die_area_um2,23632.7
+kyanite_me_drop_error,excepted_endpoints,312
+kyanite_me_drop_error,exceptions,26
+kyanite_me_drop_error,hold_slack_ns,0.008025
+kyanite_me_drop_error,max_delays_ns,9.9
+kyanite_me_drop_error,period_ns,0.8
+kyanite_me_drop_error,power_mw,72.9466
+kyanite_me_drop_error,setup_slack_ns,0.013059
+kyanite_me_drop_error,synth_cells,48933
+kyanite_me_drop_error,timed_endpoints,38970
+kyanite_me_drop_error,wire_length_um,347708

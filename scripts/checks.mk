@@ -6,18 +6,18 @@
 PLACED_DB     ?= $(RESULTS)/3_3_place.odb
 CHECK_THREADS ?= 2
 
-.PHONY: scan-flush xcheck slvt-share stall-slack spare-reach drop-error-mutants
+# Folder of the checks' outputs, and the project whose RTL xcheck reads.
+# The ECO's checks give their own (eco/eco.mk).
+CHECKS       ?= build/checks
+CHECK_SOURCE ?= .
+
+.PHONY: scan-flush xcheck slvt-share stall-slack spare-reach
 
 scan-flush:
-	scripts/scan_flush $(PLACED_DB) build/checks/scan_flush
+	scripts/scan_flush $(PLACED_DB) $(CHECKS)/scan_flush
 
 xcheck:
-	scripts/xcheck . build/checks/xcheck
-
-# Mutants of the DROP_ERROR logic against the bench, and its clear-wins
-# mutant against the set-over-clear proof.
-drop-error-mutants:
-	tb/formal/drop_error_mutants.sh
+	scripts/xcheck $(CHECK_SOURCE) $(CHECKS)/xcheck
 
 # Distance of every logic cell to a complete, unused spare cluster, by unit.
 spare-reach:
@@ -29,6 +29,6 @@ slvt-share:
 # Setup at SS and hold at FF from the stall flags, by kind of endpoint.
 # The report is kept for the run record.
 stall-slack:
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS)
 	env CHECK_DB=$(PLACED_DB) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) \
-	  openroad -no_init -exit scripts/stall_slack.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee build/checks/stall_slack.txt
+	  openroad -no_init -exit scripts/stall_slack.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee $(CHECKS)/stall_slack.txt

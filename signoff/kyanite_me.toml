@@ -6,34 +6,10 @@
 include = "signoff/kyanite_me.limits.toml"
 design  = "design.json"
 
-# The layout is release 1.3's base layers with the metal-only ECO, and
-# equivalence is proved against the RTL of record's own synthesis.
 [files]
-synth = "build/eco/flow/results/asap7/kyanite_me/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/kyanite_me/base/6_3_metal_eco.odb"
-gds   = "build/flow/results/asap7/kyanite_me/base/6_3_metal_eco.gds"
-
-# ----------------------------------------------------------------------------
-# Base layers of release 1.3
-# ----------------------------------------------------------------------------
-
-# The base database is rebuilt from the RTL with the ECO patch reversed,
-# and its digest must equal release 1.3's, taken from run R35's database.
-[[rebuilt]]
-committed = "eco/release_1_3_base.digest"
-built     = "build/base/base_layers.digest"
-
-# Only metal and via may differ from the rebuilt base.
-[frozen]
-start = "build/flow/results/asap7/kyanite_me/base/6_2_eco.odb"
-keep  = ["base_layers", "pins", "outline"]
-
-# A base with one cell moved by one site must fail the comparison.
-[[fault]]
-name  = "base_cell_moved"
-build = "env CHECK_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb MOVED_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb openroad -no_init -exit scripts/move_cell.tcl && env CHECK_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb DIGEST=build/base/base_layers.digest openroad -no_init -exit -threads 1 scripts/base_digest.tcl"
-needs = ["build/flow/results/asap7/kyanite_me/base/6_2_eco.odb"]
-fails = "rebuilt"
+synth = "build/flow/results/asap7/kyanite_me/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/kyanite_me/base/6_2_eco.odb"
+gds   = "build/flow/results/asap7/kyanite_me/base/6_2_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
