@@ -458,16 +458,22 @@ Table 6. Findings of the DROP_ERROR and metal ECO review
        configuration. Release 1.3 can no longer be signed off from the
        checkout.
      - Serious
-     - Not taken. The release plan of 1.4 makes DROP_ERROR part of the RTL
-       of record, its bench, its reference model and its interface
-       specification, and signs the layout off with
-       signoff/kyanite_me.toml and a [frozen] table against the base.
-       Release 1.3's RTL is kept as the reversed patch, from which make
-       rebuilds release 1.3's base database, proved equal to R35's by the
-       rebuilt check. Release 1.3 stays signed off at df4cb6d. The
-       arrangement differs from the requirements' rule for an ECO, and the
-       README says so.
-     - The rebuilt and frozen checks of R40
+     - Not taken for release 1.4, whose plan made DROP_ERROR part of the
+       RTL of record and signed the layout off with
+       signoff/kyanite_me.toml and a [frozen] table against a base rebuilt
+       from the reversed patch; the README listed it. Done for release
+       1.4.1 in 8c081f5: rtl, tb, model, tests, sim, constraints,
+       design.json and signoff/kyanite_me.toml equal df4cb6d's, and make
+       builds and signs off release 1.3's database as R35 did. Every
+       DROP_ERROR change is eco/drop_error/drop_error.patch, which make
+       applies to a copy in build/eco/drop_error; the metal-only stage and
+       its scripts are in eco/; signoff/kyanite_me_drop_error.toml holds
+       the [frozen] table on the frozen database, the release margins as
+       goals, and rebuilt checks against release 1.3's base digest and
+       release 1.4's all-layer digest, each with a fault.
+     - The rebuilt and frozen checks of R40 (release 1.4); make signoff
+       from a clean checkout of one commit, both configurations (R42,
+       release 1.4.1)
    * - 33
      - The configuration takes its synthesized netlist from ``build/eco``,
        which only ``make eco-synth`` writes, and neither ``make signoff``

@@ -15,7 +15,10 @@ clock, power, reset and test the block.
 Every figure names the run that made it. R40 is the rebuild for release
 1.4, which is release 1.3's base layers with STATUS.DROP_ERROR made in
 metal alone on its spare cells (section 7.3). Its figures are given in
-section 7 and Table 11, and the hand-off views are R40's. R35 is the
+section 7 and Table 11, and the hand-off views are R40's. Release 1.4.1
+is the same fix in the requirements' arrangement for an ECO, with
+release 1.3 as the frozen design (section 8); its layout equals release
+1.4's. R35 is the
 rebuild for release 1.3, which adds spare cells and decap (section 7) to
 release 1.2 with no change of function. Its clock arrival is given in section 2.2 and its
 spares and decap in section 7. Elsewhere R33's figures are given, which
@@ -513,8 +516,11 @@ the drop in section 4.3 is unchanged. No dynamic drop analysis was run.
 7.3 A metal-only fix
 --------------------
 
-Release 1.4 adds one status bit, given in Table 12a, in metal alone on the
-spare cells of release 1.3. Its function is specified in the interface
+Releases 1.4 and 1.4.1 add one status bit, given in Table 12a, in metal
+alone on the spare cells of release 1.3. Releases 1.3 and earlier do not
+carry it: on a part built from release 1.3's masks without the fix,
+STATUS[2] is an unused bit, reads 0 and ignores writes, so software that
+reads DROP_ERROR there sees no dropped error beat. Its function is specified in the interface
 specification (sections 2.1, 5.3 and 7.1). Software that resets the core
 alone (section 5.3 above) reads STATUS once more after IDLE reads 1, since
 the error bits of the last beats follow IDLE by up to three edges.
@@ -529,9 +535,10 @@ Addr  Name    Bits   Access  Reset  Description
                                     discarded
 ====  ======  =====  ======  =====  ==============================================
 
-The fix is written as a patch of the RTL (``eco/drop_error.patch``) and as
-a delta on the released netlist (``eco/drop_error_delta.v``), mapped onto
-the spare kinds, and made on release 1.3's routed database by
+The fix is written as a patch (``eco/drop_error/drop_error.patch``),
+which make applies to a copy of the project, and as a delta on the
+released netlist (``eco/drop_error/drop_error_delta.v``), mapped onto the
+spare kinds, and made on release 1.3's routed database by
 ``make metal-eco``. The stage takes the spares listed in Table 12b. No cell
 is added, removed, moved, resized or swapped to another threshold
 flavour, and only metal and vias change (sign-off's frozen check, R40).

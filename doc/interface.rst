@@ -126,7 +126,7 @@ Addr  Name         Bits     Access    Reset        Description
 0x00  CTRL         [0]      rw        0            HALT: start no new AXI read, drop held beats
 0x04  STATUS       [0]      ro        1            IDLE: no AXI read outstanding
 0x04  STATUS       [1]      rw1c      0            READ_ERROR: an error beat was written
-0x04  STATUS       [2]      rw1c      0            DROP_ERROR: an error beat was discarded
+0x04  STATUS       [2]      rw1c      0            DROP_ERROR: an error beat was discarded (1)
 0x08  GEOMETRY     [8:0]    rw        240          WIDTH, blocks a band (2 to 256)
 0x08  GEOMETRY     [24:16]  rw        135          HEIGHT, bands a frame (2 to 256)
 0x0C  REF_BASE     [31:5]   rw        0            Byte address of reference pixel (0, 0)
@@ -138,6 +138,10 @@ Addr  Name         Bits     Access    Reset        Description
 0x24  BLOCK_COUNT  [31:0]   ro        0            Results transferred since core reset
 0x28  BAND         [7:0]    ro        0            Band row of the next band to start
 ====  ===========  =======  ========  ===========  =============================================
+
+(1) STATUS[2] is carried by releases 1.4 and 1.4.1, made in metal alone on
+release 1.3's spare cells. On a part built from release 1.3's masks without
+that fix it is an unused bit: it reads 0 and ignores writes.
 
 REF_BASE bits [4:0] and REF_STRIDE bits [4:0] read 0, so reference rows start
 on 32-byte words. GMV0 and GMV1 are quarter-pel vectors, and an x of 0x8000

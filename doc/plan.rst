@@ -598,11 +598,14 @@ units of 100 cells or more. Repair buffers named under the banks and the
 reset synchronizers form one group.
 
 A fix in metal alone is made by a stage of its own on the released routed
-database (``flow/metal_eco.tcl``, ``make metal-eco``), which reads that
-database and never writes it. The fix is written twice. A patch of the RTL
-of record (``eco/drop_error.patch`` for release 1.4) gives the function
-that sign-off proves, and reversing it gives the RTL of the base layers. A
-delta on the released netlist (``eco/drop_error_delta.v``) gives the same
+database (``eco/metal_eco.tcl``, ``make metal-eco``), which reads that
+database and never writes it. The RTL of record stays the released
+design's, and make rebuilds its database. The fix is written twice. A
+patch (``eco/drop_error/drop_error.patch`` for releases 1.4 and 1.4.1)
+carries the RTL, model, case, bench and proof changes; make applies it to
+a copy of the project, whose synthesized netlist gives the function that
+sign-off proves. A
+delta on the released netlist (``eco/drop_error/drop_error_delta.v``) gives the same
 function as the smallest set of new gates, each of its ports bound to a
 net, a pin, a buffered copy of a net, a net whose loads it takes over, or
 a clock leaf of the database. Yosys and ABC map the delta for area onto
@@ -646,13 +649,15 @@ the clock trunks run. The stage stops with an error when the router ends with an
 marker, when a clock net that it did not rewire changes its wire, when a
 rerouted shape stands within the double spacing of a clock net with the
 rule, or when any instance, master or place differs from the released
-database. Sign-off's frozen check then
-compares base layers, pins and outline with the base database, which
-``make`` rebuilds from the reversed RTL and proves equal to the released
-one by a digest of its cells, places, rows, pins and supply grid
-(``scripts/base_digest.tcl``, sign-off's rebuilt check). Equivalence is
-proved against the synthesized RTL of record, and the scan flush counts
-the used spare flops on their chains.
+database. The fix has a sign-off configuration of its own
+(``signoff/kyanite_me_drop_error.toml``) with the same locked limits.
+Its frozen check compares base layers, pins and outline with the frozen
+database, which ``make`` rebuilds from the RTL of record and proves equal
+to the released one by a digest of its cells, places, rows, pins and
+supply grid (``eco/layout_digest.tcl``, sign-off's rebuilt check); a
+second digest, of every layer, holds the fix's database to the released
+fix's. Equivalence is proved against the patched copy's synthesized
+netlist, and the scan flush counts the used spare flops on their chains.
 
 6.6 Decap
 ---------

@@ -65,6 +65,7 @@ R37     89a5483     sign-off, rebuild    +13.0       0          +8.0    0       
 R38     05040fa     router markers       --          --         --      --        121     8,233
 R39     f8e919a     metal ECO, 4 trials  +13.1       0          +8.0    --        0       8,233
 R40     f8e919a     sign-off, rebuild    +13.1       0          +8.0    0         0       8,233
+R41     8c081f5     metal ECO, probe     +13.0       0          +8.0    --        0       8,233
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -93,6 +94,8 @@ R38 traced the router's 121 markers on release 1.3's database to its own
 double-spacing rule read back on tapered pin accesses, R39 made release
 1.4's STATUS.DROP_ERROR in metal alone on a copy of R35's build in four
 trials of the stage, and R40 rebuilt release 1.4 from a clean checkout.
+R41 routed a probe delta of a constant one and a constant zero on a copy
+of the frozen database, outside any release.
 R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change

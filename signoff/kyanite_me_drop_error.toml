@@ -13,7 +13,9 @@ design  = "build/eco/drop_error/design.signoff.json"
 
 # The ECO's folder. eco/eco.mk applies eco/drop_error/drop_error.patch to
 # a copy of the project there, synthesizes it and writes the metal-only
-# ECO of the frozen database there. A probe of the stage sets another.
+# ECO of the frozen database there. The probe of the stage's constants
+# (make eco-constant-probe) sets another for [files] alone; the checks
+# below name this folder in full.
 [vars]
 eco = "build/eco/drop_error"
 
@@ -36,27 +38,27 @@ keep  = ["base_layers", "pins", "outline"]
 # taken from run R35's database.
 [[rebuilt]]
 committed = "eco/release_1_3_base.digest"
-built     = "$eco/base_layers.digest"
+built     = "build/eco/drop_error/base_layers.digest"
 
 # Every layer of the ECO's database equals release 1.4's, whose digest was
 # taken from run R40's database.
 [[rebuilt]]
 committed = "eco/drop_error/release_1_4_layout.digest"
-built     = "$eco/layout.digest"
+built     = "build/eco/drop_error/layout.digest"
 
 # A frozen database with one cell moved by one site must fail the first
 # comparison.
 [[fault]]
 name  = "base_cell_moved"
-build = "env CHECK_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb MOVED_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb openroad -no_init -exit eco/move_cell.tcl && env CHECK_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb DIGEST=$eco/base_layers.digest openroad -no_init -exit -threads 1 eco/layout_digest.tcl"
+build = "env CHECK_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb MOVED_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb openroad -no_init -exit eco/move_cell.tcl && env CHECK_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb DIGEST=build/eco/drop_error/base_layers.digest openroad -no_init -exit -threads 1 eco/layout_digest.tcl"
 needs = ["build/flow/results/asap7/kyanite_me/base/6_2_eco.odb"]
 fails = "rebuilt"
 
 # An ECO database with one wire moved by one track must fail the second.
 [[fault]]
 name  = "eco_wire_moved"
-build = "env CHECK_DB=$eco/flow/results/asap7/kyanite_me/base/6_3_metal_eco.odb MOVED_DB=$eco/flow/results/asap7/kyanite_me/base/6_3_metal_eco.odb openroad -no_init -exit eco/move_wire.tcl && env LAYERS=all CHECK_DB=$eco/flow/results/asap7/kyanite_me/base/6_3_metal_eco.odb DIGEST=$eco/layout.digest openroad -no_init -exit -threads 1 eco/layout_digest.tcl"
-needs = ["$eco/flow/results/asap7/kyanite_me/base/6_3_metal_eco.odb"]
+build = "env CHECK_DB=build/eco/drop_error/flow/results/asap7/kyanite_me/base/6_3_metal_eco.odb MOVED_DB=build/eco/drop_error/flow/results/asap7/kyanite_me/base/6_3_metal_eco.odb openroad -no_init -exit eco/move_wire.tcl && env LAYERS=all CHECK_DB=build/eco/drop_error/flow/results/asap7/kyanite_me/base/6_3_metal_eco.odb DIGEST=build/eco/drop_error/layout.digest openroad -no_init -exit -threads 1 eco/layout_digest.tcl"
+needs = ["build/eco/drop_error/flow/results/asap7/kyanite_me/base/6_3_metal_eco.odb"]
 fails = "rebuilt"
 
 # ----------------------------------------------------------------------------

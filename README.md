@@ -14,7 +14,8 @@ and its cost. One engine keeps up with one 2160p60 stream at one block every
 The picture shows the cells of the routed block of run R40
 (`runs/r40_release.rst`), release 1.4, coloured by unit, with the spare
 clusters in black, the 23 spare cells that the metal-only fix uses ringed
-in magenta, and the decap in pale yellow, drawn by `make layout-image`.
+in magenta, and the decap in pale yellow, drawn by `make eco-layout-image`
+(`make layout-image` draws the frozen design's database).
 The four reference banks stand in the upper middle of the block, the two
 current banks on the west edge, and the co-located and projected field
 banks in the south-west corner. The SAD array fills the north-west and
@@ -37,6 +38,24 @@ own checks 11 of 11. Commit ece810b records R40's figures in
 also read SIGNOFF PASS with 32 checks passed. Its figures equal release
 1.3's within 0.04 ps of slack: the cells take 22.84 mW at TT on the
 workload.
+
+Main carries release 1.4's ECO in the requirements' arrangement, as
+release 1.4.1, which no run has yet signed off. The frozen design is
+release 1.3 again: `rtl/`, `tb/`, `model/`, `tests/`, `sim/`,
+`constraints/`, `design.json` and `signoff/kyanite_me.toml` equal
+df4cb6d's, and `make signoff` builds release 1.3's routed database as R35
+did and signs it off. Every DROP_ERROR change of the RTL, testbench,
+model, case generator, proof and mutant script is one patch,
+`eco/drop_error/drop_error.patch`, which make applies to a copy of the
+project in `build/eco/drop_error`. The metal-only stage then makes the
+same fix on the frozen database, and `signoff/kyanite_me_drop_error.toml`
+signs it off with a `[frozen]` table, the release margins as goals, and
+rebuilt checks that hold the frozen database to release 1.3's base
+digest (R35) and the ECO's database to release 1.4's layout, every layer
+(R40). `runs/signoff.csv` holds R35's figures under `kyanite_me` and
+R40's under `kyanite_me_drop_error` until the release run records both.
+The metal-only stage's constant handling (f81d6e2) was routed once by
+the probe R41 (below).
 
 Release 1.3 (commit df4cb6d, run R35) adds
 59 clusters of spare cells and 6,546 decap cells to the base layers of
@@ -156,7 +175,9 @@ Release 1.4 leaves these items open:
   the frozen design's RTL stays as it is and the patch is applied to a
   copy under a sign-off configuration of its own. Here the RTL of record
   carries STATUS.DROP_ERROR, release 1.3's RTL is the reversed patch,
-  and `signoff/kyanite_me.toml` holds the `[frozen]` table (DR-32).
+  and `signoff/kyanite_me.toml` holds the `[frozen]` table (DR-32). Main
+  carries the requirements' arrangement (release 1.4.1), not yet signed
+  off by a release run.
 - Hold at FF is +8.0 ps (+8.025 ps), 0.025 ps above the target, as in
   release 1.3.
 - One outcome of the interface specification's section 5.3 is not run by
@@ -183,9 +204,9 @@ Release 1.4 leaves these items open:
 - Main carries one change of the metal-only stage beyond release 1.4: a
   constant zero that drives a replaced net now joins its loads to the
   nearest cluster's tie net, where it stopped on ODB-0373 before. Release
-  1.4's delta has no constant, and the change was tried only by a probe in
-  plan-only mode (R39), not routed. `make signoff` on main therefore runs
-  the stage again, which no run has done since.
+  1.4's delta has no constant. The probe R41 (`make eco-constant-probe`)
+  routed a delta of a constant one and a constant zero on a copy of the
+  frozen database (`runs/r41_constant_probe.rst`).
 
 Release 1.3 left these items open, of which the first two are closed by
 release 1.4 (R39, R40):
@@ -211,9 +232,9 @@ release 1.4 (R39, R40):
 
 ## RTL freeze
 
-The RTL is frozen as of commit 4916742 (its last change is a37714e). Five
-changes have been made since, each for a failing test, a report or a
-release plan:
+The RTL is frozen as of commit 4916742 (its last change is a37714e). Four
+changes have been made since, each for a failing test or a report; the
+RTL of record is release 1.3's:
 
 | Commits | Change | Reason |
 |---|---|---|
@@ -221,7 +242,14 @@ release plan:
 | ac5bbbf | no register holds a constant one in the result and selection units | sign-off's rtl check failed on 348 registers, which synthesis had removed as constants (R12, R15) |
 | 445f651, cc96ec8 | the SAD array's E3 registers are held once for each group of three lanes, not once a lane | the E3 copies were 2,304 of 10,557 flops, clocked in two thirds of the cycles, and cost 5.52 mW of release 1.1's 30.34 mW (R30); design review DR-20 and DR-22 |
 | d23f19d | clock gates on 1,015 flops of the projection, selection, result, register and fetch units and the sequencer, whose registers were clocked in every cycle and change in under 5% of them | 1,212 such flops cost 1.83 mW in release 1.1 (R30) |
-| 47e1fe6 | STATUS[2] DROP_ERROR, rw1c: set when an error beat of a window that the final set or HALT drops is accepted and discarded (interface specification, sections 2.1 and 5.3) | such a beat set no flag, so a bad REF_BASE or a failing interconnect showed only once a kept window met it; made in metal alone on release 1.3's spares (release 1.4) |
+
+Changes made as an ECO on release 1.3 are not in the RTL of record. Each
+is a patch in `eco/` that make applies to a copy of the project, and a
+metal-only stage on the frozen database:
+
+| Commits | Patch | Change | Reason |
+|---|---|---|---|
+| 47e1fe6 (RTL), 8c081f5 (patch) | `eco/drop_error/drop_error.patch` | STATUS[2] DROP_ERROR, rw1c: set when an error beat of a window that the final set or HALT drops is accepted and discarded (interface specification, sections 2.1 and 5.3), with its model, case, bench item, proof and mutant script | such a beat set no flag, so a bad REF_BASE or a failing interconnect showed only once a kept window met it; made in metal alone on release 1.3's spares (releases 1.4 and 1.4.1) |
 
 The outline is fixed with the RTL at 1.6:1 and 56% starting utilization:
 the die is 194.508 x 121.500 um and the core 192.348 x 119.340 um (22,955
@@ -248,54 +276,72 @@ The test command, which CI runs, is
 It runs the reference model's tests, checks that the generated cases are up
 to date, runs `signoff run signoff/kyanite_me.toml --only
 lock,design,bench,mutants,coverage` (coverage must reach 90% of lines and
-branches), runs the four-state reset check, and takes the flow through
-global placement and scan stitching with its checks (unconstrained
-endpoints, SDC names that match nothing, macro legality, supplies, the
-floorplan and scan targets) and `signoff run --early` on the placed
-database.
+branches), runs the four-state reset check, applies the ECO's patch to a
+copy (`make eco-ci`: the copy's model tests and `signoff run
+signoff/kyanite_me_drop_error.toml --only design,bench,mutants,coverage`,
+so that a landing that breaks the patch fails), and takes the flow
+through global placement and scan stitching with its checks
+(unconstrained endpoints, SDC names that match nothing, macro legality,
+supplies, the floorplan and scan targets) and `signoff run --early` on
+the placed database.
 
-`make signoff` rebuilds everything from a clean checkout to the routed
-database, the metal-only ECO, GDS and hand-off views, runs `signoff run
-signoff/kyanite_me.toml`, and then the project's own checks, listed below,
-on the ECO's database.
-It took about two hours on 8 threads in R33: about 80 minutes to the
-views, 40 of them in detailed routing, and about 35 minutes of sign-off
-and checks.
-`build/` holds every result and is never committed.
+`make signoff` builds the frozen design, release 1.3, from a clean
+checkout to the routed database, GDS and hand-off views, runs `signoff run
+signoff/kyanite_me.toml` and the own checks on it, then applies the ECO's
+patch to a copy, makes the metal-only ECO of release 1.4.1, its GDS and
+views, and runs `signoff run signoff/kyanite_me_drop_error.toml` and the
+own checks on the ECO's database. Each step runs even when an earlier one
+fails, and the target fails unless every step of both parts passed
+(`build/signoff_steps.txt` counts them). R40's single configuration took
+136 minutes on 8 threads, 92 of them to the views and 37 in detailed
+routing. `build/` holds every result and is never committed.
 
-| Own check | Target | Command | Seen to fail on |
-|---|---|---|---|
-| Scan shift through every chain | each chain flushes its pattern | `make scan-flush` | a chain with one scan input cut |
-| Four-state reset | no unknown control output after reset | `make xcheck` | `res_valid` without its reset |
-| SLVT share | at most 32% of cells | `make slvt-share` | a database with 42% SLVT |
-| Clock insertion and skew at SS | 300 ps, 30 ps | `make clock-report` | the routed database of R11 (332.5 ps, 48.6 ps) |
-| Stall fanout slack (requirement 6) | setup at SS and hold at FF not negative, to registers, clock gates and banks | `make stall-slack` | hold uncertainty raised to 60 ps (R17) |
-| Spare reach | every cluster whole; logic cells within 20 um (control) or 30 um (datapath) of a complete cluster, 95th percentile within 14 um or 20 um, with the spares that a fix uses gone | `make spare-reach` | clusters removed by `SPARE_REMOVE` |
-| Outline, starting utilization, pins, chains, grid layers | the frozen 194.508 x 121.500 um at 1.6:1, the netlist within it at no more than 57% | `make check-floorplan` | a netlist with the SAD array counted twice (68.09%, R33) |
-| Views read back | LEF, models and netlist agree; netlist, SPEF and SDC give sign-off's slack within 2 ps; GDS matches the LEF | `make views-check` | a LEF without `res_valid` (R18) |
-| Mutants of the DROP_ERROR logic | 14 of 14 caught by `test=read_error +then=drop_error`, the clear-wins mutant by `tb/formal/drop_error_proof.sh` | `make drop-error-mutants` | a comment-only patch, which survives |
+| Own check | Target | Command | Seen to fail on | Frozen design (release 1.3) | ECO (release 1.4.1) |
+|---|---|---|---|---|---|
+| Scan shift through every chain | each chain flushes its pattern | `make scan-flush` | a chain with one scan input cut | 9,069 flops | 9,071 flops |
+| Four-state reset | no unknown control output after reset | `make xcheck` | `res_valid` without its reset | RTL of record | the patched copy's RTL |
+| SLVT share | at most 32% of cells | `make slvt-share` | a database with 42% SLVT | yes | yes |
+| Clock insertion and skew at SS | 300 ps, 30 ps | `make clock-report` | the routed database of R11 (332.5 ps, 48.6 ps) | yes | yes |
+| Stall fanout slack (requirement 6) | setup at SS and hold at FF not negative, to registers, clock gates and banks | `make stall-slack` | hold uncertainty raised to 60 ps (R17) | yes | yes |
+| Spare reach | every cluster whole; logic cells within 20 um (control) or 30 um (datapath) of a complete cluster, 95th percentile within 14 um or 20 um, with the spares that a fix uses gone | `make spare-reach` | clusters removed by `SPARE_REMOVE` | every cluster unused | the used spares gone |
+| Outline, starting utilization, pins, chains, grid layers | the frozen 194.508 x 121.500 um at 1.6:1, the netlist within it at no more than 57% | `make check-floorplan` | a netlist with the SAD array counted twice (68.09%, R33) | yes | no: placement and netlist are the frozen design's |
+| Views read back | LEF, models and netlist agree; netlist, SPEF and SDC give sign-off's slack within 2 ps; GDS matches the LEF | `make views-check` | a LEF without `res_valid` (R18) | `build/views` | `build/eco/drop_error/views` |
+| Power at SS, TT and FF | reported, no target | `make corner-power` | none | yes | yes |
+| Mutants of the DROP_ERROR logic | 14 of 14 caught by `test=read_error +then=drop_error`, the clear-wins mutant by the copy's `tb/formal/drop_error_proof.sh` | `make drop-error-mutants` | a comment-only patch, which survives | no: not in release 1.3 | yes |
 
-Release 1.4 is release 1.3's base layers with STATUS.DROP_ERROR made in
+The own checks of the ECO run with its database, parasitics, views and
+sign-off report given to the same targets (`ECO_CHECK_ARGS` in
+`eco/eco.mk`); `make signoff` names each step with `@frozen` or `@eco`.
+
+Release 1.4.1 is release 1.3's base layers with STATUS.DROP_ERROR made in
 metal alone on the spare cells (specification, section 6.5, and
-integration notes, section 7.3). `make signoff` builds it in this order:
+integration notes, section 7.3). `make signoff` builds it in this order,
+after the frozen design:
 
-    make eco            # release 1.3's base database, from the RTL with eco/drop_error.patch reversed
-    make base-digest    # its digest, which sign-off's rebuilt check compares with eco/release_1_3_base.digest
-    make eco-synth      # synthesis of the RTL of record, for sign-off's equiv check
-    make metal-eco      # the metal-only ECO on the base database, 6_3_metal_eco.odb
-    make views          # GDS and views of 6_3_metal_eco
+    make eco            # release 1.3's routed database, from the RTL of record (the frozen design)
+    make eco-copy       # the project copied to build/eco/drop_error, eco/drop_error/drop_error.patch applied, its case generated
+    make eco-synth      # synthesis of the patched copy, for the ECO configuration's equiv check
+    make metal-eco      # the metal-only ECO on the frozen database, build/eco/drop_error/flow/results/.../6_3_metal_eco.odb
+    make eco-views      # GDS and views of the ECO's database, build/eco/drop_error/views
+    make eco-digests    # the frozen database's base-layer digest and the ECO's all-layer digest, for the rebuilt checks
 
-`make metal-eco` maps the delta of `eco/drop_error_delta.v` onto the spare
-kinds (`flow/spare_map.tcl`, `flow/spare_gates.py`) and reconnects,
-stitches and routes the spares on the base database
-(`flow/metal_eco.tcl`). The sign-off configuration holds its base layers,
-pins and outline to the rebuilt base (`[frozen]`), proves it against the
-synthesized RTL of record, and plants a base with one cell moved, which
-its rebuilt check must fail (`[[fault]]`). The ECO departs from the
-requirements' arrangement, in which the frozen RTL stays as it is and
-the ECO's patch is applied to a copy under a configuration of its own:
-the RTL of record carries the new bit, and release 1.3's RTL is the
-reversed patch (DR-32). Release 1.3 stays signed off at df4cb6d.
+`make metal-eco` maps the delta of `eco/drop_error/drop_error_delta.v`
+onto the spare kinds (`eco/spare_map.tcl`, `eco/spare_gates.py`) and
+reconnects, stitches and routes the spares on the frozen database
+(`eco/metal_eco.tcl`), which it reads and never writes. The ECO's
+configuration holds the base layers, pins and outline to the frozen
+database (`[frozen]`), proves the layout against the patched copy's
+synthesized netlist, and runs the bench, mutants and coverage on the
+patched copy. Its rebuilt checks compare the frozen database's base
+layers with `eco/release_1_3_base.digest` (taken from R35's database)
+and every layer of the ECO's database with
+`eco/drop_error/release_1_4_layout.digest` (taken from R40's database),
+both written by `eco/layout_digest.tcl`; two faults, a frozen database
+with one cell moved by a site (`eco/move_cell.tcl`) and an ECO database
+with one net's wire moved by a track (`eco/move_wire.tcl`), must fail
+them. `make eco-constant-probe` routes a probe delta of two constants on
+a copy of the frozen database, outside any release, and `make
+router-markers` counts the router's first-pass markers on a database.
 
 `make corner-power` gives the power at SS, TT and FF at the workload's
 toggle rates. `make clock-arrival` gives the mean clock arrival at the
@@ -305,9 +351,13 @@ bench cannot show equivalent to the design (R16).
 
 ## Hand-off
 
-`make views` writes the views of the routed block to `build/views/`, each
-from an OpenROAD session of its own, and `make views-check` reads each back
-in the tool that consumes it. How the chip clocks, connects, powers, resets
+The hand-off views are the ECO's: `make eco-views` writes those of the
+ECO's database (release 1.4.1) to `build/eco/drop_error/views/`, and
+`make views` those of the frozen design (release 1.3) to `build/views/`,
+each from an OpenROAD session of its own (one corner a session for the
+timing models), and `make views-check` reads each back in the tool that
+consumes it. A part built from release 1.3's masks without the ECO reads
+STATUS[2] as 0, as an unused bit (integration notes, section 7.3). How the chip clocks, connects, powers, resets
 and tests the block is given in `doc/integration.rst`.
 
 | File | Content |
@@ -333,8 +383,8 @@ not apply to it.
 | `tests/cases/` | generated test cases (made by `model/gen_cases.py`) |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `eco/` | the ECO patch of release 1.4 (reversed for the base RTL), its delta on the released netlist, the digest of release 1.3's base layers, and the make targets of the base and the ECO |
+| `eco/` | the metal-only stage and its scripts, the digest of release 1.3's base layers, the constant probe's delta, and the make targets of the ECO; `eco/drop_error/` holds the DROP_ERROR patch, its delta on the released netlist and the digest of release 1.4's layout |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of the frozen design and of the ECO, locked limits and open items |
 | `doc/` | specification, interface specification and design review |
 | `runs/` | table of runs and their records |
