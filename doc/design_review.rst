@@ -472,8 +472,8 @@ Table 6. Findings of the DROP_ERROR and metal ECO review
        goals, and rebuilt checks against release 1.3's base digest and
        release 1.4's all-layer digest, each with a fault.
      - The rebuilt and frozen checks of R40 (release 1.4); make signoff
-       from a clean checkout of one commit, both configurations (R42,
-       release 1.4.1)
+       from a clean checkout of one commit, both configurations (R43,
+       release 1.4.1, with --release on both)
    * - 33
      - The configuration takes its synthesized netlist from ``build/eco``,
        which only ``make eco-synth`` writes, and neither ``make signoff``

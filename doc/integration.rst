@@ -15,10 +15,11 @@ clock, power, reset and test the block.
 Every figure names the run that made it. R40 is the rebuild for release
 1.4, which is release 1.3's base layers with STATUS.DROP_ERROR made in
 metal alone on its spare cells (section 7.3). Its figures are given in
-section 7 and Table 11, and the hand-off views are R40's. Release 1.4.1
+section 7 and Table 11. Release 1.4.1
 is the same fix in the requirements' arrangement for an ECO, with
 release 1.3 as the frozen design (section 8); its layout equals release
-1.4's. R35 is the
+1.4's, its recorded figures equal R40's (R43), and the hand-off views
+are R43's views of it. R35 is the
 rebuild for release 1.3, which adds spare cells and decap (section 7) to
 release 1.2 with no change of function. Its clock arrival is given in section 2.2 and its
 spares and decap in section 7. Elsewhere R33's figures are given, which
@@ -592,6 +593,18 @@ Register            Spare          Setup     Hold     Hold, own SI   Hold, next 
 
 8 Release state and open items
 ==============================
+
+Release 1.4.1 is R43's ECO database, built with release 1.3 from one
+clean checkout of commit ee65361 with ``build/`` empty. The frozen design
+is release 1.3, whose RTL and scripts are kept as they were; the fix is
+``eco/drop_error/drop_error.patch``, applied by make to a copy of the
+project, and the metal-only stage on the frozen database. Both sign-off
+configurations, ``signoff/kyanite_me.toml`` for release 1.3 and
+``signoff/kyanite_me_drop_error.toml`` for the fix, ended in SIGNOFF
+PASS, and every own check passed on its database. The fix's layout
+equals release 1.4's in every layer (digest), and its recorded figures
+equal R40's. ``signoff run --release`` passed on both configurations at
+ee65361. The hand-off views are the fix's (``build/eco/drop_error/views``).
 
 Release 1.4 is R40's database, the rebuild of commit f8e919a from a clean
 checkout of bccfb4e with ``build/`` empty (the checkout was moved during

@@ -66,6 +66,8 @@ R38     05040fa     router markers       --          --         --      --      
 R39     f8e919a     metal ECO, 4 trials  +13.1       0          +8.0    --        0       8,233
 R40     f8e919a     sign-off, rebuild    +13.1       0          +8.0    0         0       8,233
 R41     8c081f5     metal ECO, probe     +13.0       0          +8.0    --        0       8,233
+R42     ee65361     sign-off, cut off    +13.1       0          +8.0    0         0       8,233
+R43     ee65361     sign-off, both       +13.1       0          +8.0    0         0       8,233
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -95,7 +97,10 @@ double-spacing rule read back on tapered pin accesses, R39 made release
 1.4's STATUS.DROP_ERROR in metal alone on a copy of R35's build in four
 trials of the stage, and R40 rebuilt release 1.4 from a clean checkout.
 R41 routed a probe delta of a constant one and a constant zero on a copy
-of the frozen database, outside any release.
+of the frozen database, outside any release. R42 rebuilt release 1.3
+and its metal-only ECO from one clean checkout and passed both, but the
+machine was shut down during its record runs and its build was lost;
+R43 repeated it from the same commit and is release 1.4.1.
 R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change

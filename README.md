@@ -11,8 +11,8 @@ and its cost. One engine keeps up with one 2160p60 stream at one block every
 
 ![Layout by unit](runs/kyanite_me_layout.png)
 
-The picture shows the cells of the routed block of run R40
-(`runs/r40_release.rst`), release 1.4, coloured by unit, with the spare
+The picture shows the cells of the ECO's routed database of run R43
+(`runs/r43_release.rst`), release 1.4.1, coloured by unit, with the spare
 clusters in black, the 23 spare cells that the metal-only fix uses ringed
 in magenta, and the decap in pale yellow, drawn by `make eco-layout-image`
 (`make layout-image` draws the frozen design's database).
@@ -25,37 +25,44 @@ selection and the registers to the south.
 
 ## Status
 
-Release 1.4 (commit ece810b, run R40) is the signed-off design. It is
-release 1.3's base layers with new metal and vias only, and adds
-STATUS[2] DROP_ERROR, which flags an error beat of a window that the
-final set or HALT drops (interface specification, section 5.3). The bit
-is made of 23 of release 1.3's spare cells (integration notes, section
-7.3). R40 rebuilt release 1.3's base layers from a clean checkout with
-`build/` empty, proved them equal to R35's, made the metal-only ECO with
-no router marker, and read SIGNOFF PASS with 32 checks passed and the
-own checks 11 of 11. Commit ece810b records R40's figures in
-`runs/signoff.csv`, and `signoff run --release` on R40's build at ece810b
-also read SIGNOFF PASS with 32 checks passed. Its figures equal release
-1.3's within 0.04 ps of slack: the cells take 22.84 mW at TT on the
-workload.
+Release 1.4.1 (commit ee65361, run R43) is the signed-off design. It is
+release 1.4's metal-only ECO in the requirements' arrangement for an ECO,
+with an equal layout. The frozen design is release 1.3: `rtl/`, `tb/`,
+`model/`, `tests/`, `sim/`, `constraints/`, `design.json` and
+`signoff/kyanite_me.toml` equal df4cb6d's, and `make signoff` builds
+release 1.3's routed database as R35 did and signs it off. Every
+DROP_ERROR change of the RTL, testbench, model, case generator, proof and
+mutant script is one patch, `eco/drop_error/drop_error.patch`, which make
+applies to a copy of the project in `build/eco/drop_error`. The
+metal-only stage then makes STATUS[2] DROP_ERROR, which flags an error
+beat of a window that the final set or HALT drops (interface
+specification, section 5.3), on the frozen database from 23 of release
+1.3's spare cells (integration notes, section 7.3), and
+`signoff/kyanite_me_drop_error.toml` signs it off with a `[frozen]`
+table, the release margins as goals, and rebuilt checks that hold the
+frozen database to release 1.3's base digest (R35) and the ECO's
+database to release 1.4's layout, every layer (R40).
 
-Main carries release 1.4's ECO in the requirements' arrangement, as
-release 1.4.1, which no run has yet signed off. The frozen design is
-release 1.3 again: `rtl/`, `tb/`, `model/`, `tests/`, `sim/`,
-`constraints/`, `design.json` and `signoff/kyanite_me.toml` equal
-df4cb6d's, and `make signoff` builds release 1.3's routed database as R35
-did and signs it off. Every DROP_ERROR change of the RTL, testbench,
-model, case generator, proof and mutant script is one patch,
-`eco/drop_error/drop_error.patch`, which make applies to a copy of the
-project in `build/eco/drop_error`. The metal-only stage then makes the
-same fix on the frozen database, and `signoff/kyanite_me_drop_error.toml`
-signs it off with a `[frozen]` table, the release margins as goals, and
-rebuilt checks that hold the frozen database to release 1.3's base
-digest (R35) and the ECO's database to release 1.4's layout, every layer
-(R40). `runs/signoff.csv` holds R35's figures under `kyanite_me` and
-R40's under `kyanite_me_drop_error` until the release run records both.
-The metal-only stage's constant handling (f81d6e2) was routed once by
-the probe R41 (below).
+R43 ran `make signoff THREADS=8` once from a clean checkout of ee65361
+with `build/` empty (`runs/r43_release.rst`): SIGNOFF PASS for
+`signoff/kyanite_me.toml` (29 checks; frozen, rebuilt and faults not
+applicable) with the own checks 10 of 10 on release 1.3's database, and
+SIGNOFF PASS for `signoff/kyanite_me_drop_error.toml` (32 checks) with
+the own checks 10 of 10 on the ECO's. Both digests equal their committed
+ones, so the ECO's layout is release 1.4's, and the recorded sign-off
+figures of either configuration equal R35's and R40's respectively.
+`signoff run --record` for each configuration on R43's build wrote
+`runs/signoff.csv` again with the same content as commit ee65361 holds,
+so ee65361 is the release commit, and `signoff run --release` on R43's
+build at ee65361 read SIGNOFF PASS for both (29 and 32 checks passed, the record check
+16 of 16 on each). R42 had made the same run from
+ee65361 and passed both configurations, but the machine was shut down
+during its record runs and its build was lost (`runs/r42_release.rst`).
+
+Release 1.4 (commit ece810b, run R40) has the same layout, signed off in
+an arrangement that the requirements do not allow for an ECO (DR-32): the
+RTL of record carried DROP_ERROR and release 1.3's RTL was the reversed
+patch.
 
 Release 1.3 (commit df4cb6d, run R35) adds
 59 clusters of spare cells and 6,546 decap cells to the base layers of
@@ -72,6 +79,7 @@ below.
 | 1.2 | a366d35 | R33, R34 | SIGNOFF PASS, and with `--release`; own checks 9 of 9 | 22.84 mW (72.95 mW with the banks) |
 | 1.3 | df4cb6d | R35 | SIGNOFF PASS, and with `--release`; own checks 10 of 10 | 22.84 mW (72.94 mW with the banks) |
 | 1.4 | ece810b | R40 | SIGNOFF PASS, and with `--release`; own checks 11 of 11 | 22.84 mW (72.95 mW with the banks) |
+| 1.4.1 | ee65361 | R43 | release 1.3's base from `signoff/kyanite_me.toml` and the drop_error ECO from `signoff/kyanite_me_drop_error.toml`, both SIGNOFF PASS and with `--release`; own checks 10 of 10 on each database; release 1.4's layout | 22.84 mW (72.95 mW with the banks) |
 
 Run R30 (`runs/r30_power_table.rst`) measured where release 1.1's power
 goes, by unit, cell group and clock gate, and the changes of release 1.2
@@ -133,35 +141,37 @@ balanced again on global routes and in the ECO stage, and by a 20%
 capacitance margin at global-route repair.
 
 The table gives the requirements' targets, the power target of release
-1.2 and the targets of releases 1.3 and 1.4, with R40's measured results
-unless the run says otherwise. R40 is the rebuild of release 1.4
-(`runs/r40_release.rst`), R35 that of release 1.3
-(`runs/r35_release.rst`).
+1.2 and the targets of releases 1.3 and 1.4, with R43's measured results
+on the ECO's database (release 1.4.1) unless the row says otherwise. R43
+is the rebuild of releases 1.3 and 1.4.1 from one commit
+(`runs/r43_release.rst`); its recorded figures, and every figure of this
+table that it measured, equal R40's (release 1.4) on the ECO and R35's
+(release 1.3) on the frozen design.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact against the reference model | every bench run passes, the DROP_ERROR item among them | 16 of 16 bench items pass on the RTL, and 24 of 24 on the synthesized and final netlists (gatesim); `test=read_error +then=drop_error` runs both items | R40 |
-| Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R40, and R14 for `test=no_temporal` |
-| Cell power at TT on the workload (`power_mw` less `macro_power_mw`) | at most 25.8 mW, release 1.2's target, with the spares' and decap's share stated | 22.84 mW (72.95 mW with the banks); unused spares 1.03 uW of leakage (R35), decap 56 nW (ngspice, no Liberty view) | R40 |
-| Workload energy (`workload_energy_nj`) | no target | 1,293.6 nJ over 17,733.6 ns | R40 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 90%; the three survivors are proved equivalent; 14 of 14 mutants of the DROP_ERROR logic caught (`make drop-error-mutants`) | R40, R16, `scripts/mutant_proof_102.sh` |
-| Coverage, lines / branches | 90% / 90% | 100% / 96.91% | R40 |
-| Cells | about 48,000, LANES 6 to 10 | 48,933 synthesized at LANES 9 (release 1.3's base: 48,905), 56,252 placed, 944 of them spares, decap aside | R40 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps, and at least +12 ps (release 1.2's ECO margin) | +13.1 ps after the metal-only ECO (R35: +13.0 ps) | R40 |
-| Hold at FF, 8 ps | met, and at least +8 ps (release 1.2's ECO margin) | +8.0 ps (+8.025 ps, as R35) | R40 |
-| Metal-only ECO | base layers, pins and outline of release 1.3, no router marker, routing, DRC and LVS clean on every net | frozen and rebuilt pass (the base's digest equals R35's), `cells_added` 0, 23 spares used, 54 nets rewired and rerouted in 3 router passes (21.8 min), router ends with 0 markers, 85 nets counted rerouted by sign-off (31 of them clock nets written back shape for shape) | R40 |
-| Outline | 1.6:1, fixed at RTL freeze at 56% starting utilization, 194.508 x 121.500 um | 194.508 x 121.500 um; release 1.3's netlist and its spares fill it to 54.28% | R40, R10 for the freeze |
-| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +182.3 ps, +184.3 ps to the clock gates, +103.9 ps to the banks; hold +50.4 ps | R40 |
-| SLVT share | at most 32% of cells | 2.76% | R40 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | no signal net above M7 | R40 |
-| Clock insertion / skew at SS | 300 ps / 30 ps | 247.2 ps latest, 18.9 ps skew | R40 |
-| Static IR drop | 3% per rail | 1.86% on the worse rail at 72.9 mW (workload, TT) | R40 |
-| DRC and LVS | no class of error beyond a stock block's | no judged marker (40,303 markers in rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | R40 |
-| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over | R40 |
-| Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster, after a fix as before | 59 clusters, 111.8 um2 (1.50%); after release 1.4's fix 57 complete, farthest control cell 19.7 um, datapath 22.5 um, 95th percentiles within 13.1 um and 17.4 um | R40 |
+| Function, bit-exact against the reference model | every bench run passes, the DROP_ERROR item among them | ECO: 16 of 16 bench items pass on the patched copy's RTL, and 24 of 24 on its synthesized and final netlists (gatesim); `test=read_error +then=drop_error` runs both items. Frozen design: 16 of 16 and 24 of 24 without the DROP_ERROR item | R43 |
+| Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R43, and R14 for `test=no_temporal` |
+| Cell power at TT on the workload (`power_mw` less `macro_power_mw`) | at most 25.8 mW, release 1.2's target, with the spares' and decap's share stated | 22.84 mW (72.95 mW with the banks); unused spares 1.03 uW of leakage (R35), decap 56 nW (ngspice, no Liberty view) | R43 |
+| Workload energy (`workload_energy_nj`) | no target | 1,293.6 nJ over 17,733.6 ns | R43 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 90%; the three survivors are proved equivalent; 14 of 14 mutants of the DROP_ERROR logic caught (`make drop-error-mutants`) | R43, R16, `scripts/mutant_proof_102.sh` |
+| Coverage, lines / branches | 90% / 90% | 100% / 96.91% | R43 |
+| Cells | about 48,000, LANES 6 to 10 | 48,933 synthesized at LANES 9 (release 1.3's base: 48,905), 56,252 placed, 944 of them spares, decap aside | R43 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps, and at least +12 ps (release 1.2's ECO margin) | +13.1 ps after the metal-only ECO (R35: +13.0 ps) | R43 |
+| Hold at FF, 8 ps | met, and at least +8 ps (release 1.2's ECO margin) | +8.0 ps (+8.025 ps, as R35) | R43 |
+| Metal-only ECO | base layers, pins and outline of release 1.3, no router marker, routing, DRC and LVS clean on every net | frozen and rebuilt pass (the frozen database's base digest equals R35's, and the ECO's all-layer digest equals R40's), faults `base_cell_moved` and `eco_wire_moved` caught, `cells_added` 0, 23 spares used, 54 nets rewired and rerouted in 3 router passes (290, 5 and 0 markers; the stage took 25.4 min), router ends with 0 markers, 85 nets counted rerouted by sign-off (31 of them clock nets written back shape for shape) | R43 |
+| Outline | 1.6:1, fixed at RTL freeze at 56% starting utilization, 194.508 x 121.500 um | 194.508 x 121.500 um; release 1.3's netlist and its spares fill it to 54.28% | R43, R10 for the freeze |
+| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +182.3 ps, +184.3 ps to the clock gates, +103.9 ps to the banks; hold +50.4 ps | R43 |
+| SLVT share | at most 32% of cells | 2.76% | R43 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | no signal net above M7 | R43 |
+| Clock insertion / skew at SS | 300 ps / 30 ps | 247.2 ps latest, 18.9 ps skew | R43 |
+| Static IR drop | 3% per rail | 1.86% on the worse rail at 72.9 mW (workload, TT) | R43 |
+| DRC and LVS | no class of error beyond a stock block's | no judged marker (40,303 markers in rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | R43 |
+| Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over | R43 |
+| Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster, after a fix as before | 59 clusters, 111.8 um2 (1.50%); after release 1.4's fix 57 complete, farthest control cell 19.7 um, datapath 22.5 um, 95th percentiles within 13.1 um and 17.4 um | R43 |
 | Decap | beside the tree, in the SAD array and at the banks, room kept for repair | 6,546 cells, 1,012.7 um2, 15.6 pF at TT (ngspice); room for a BUFx2 within 2 um of 95% of the flops before and after | R35 |
-| Scan flush, views-check, frozen die | pass | 8 chains of 9,071 flops flush; views-check 6 of 6; die as frozen | R40 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed; own checks 11 of 11 | R40 |
+| Scan flush, views-check, frozen die | pass | 8 chains of 9,071 flops flush (9,069 on the frozen design); views-check 6 of 6 on each database's views; die as frozen | R43 |
+| Full sign-off run | SIGNOFF PASS | frozen design: SIGNOFF PASS, 29 checks passed, own checks 10 of 10; ECO: SIGNOFF PASS, 32 checks passed, own checks 10 of 10 | R43 |
 
 The margins are small: setup +13.0 ps at SS and hold +8.0 ps at FF, the
 latter 0.025 ps above release 1.3's target. A top that times the block flat
@@ -169,17 +179,10 @@ can read hold a few ps worse than the block alone. The records of R22 to
 R35 give the paths and nets, and `runs/r35_signoff_timing.txt` the worst
 setup and hold paths of release 1.3.
 
-Release 1.4 leaves these items open:
+Release 1.4.1 leaves these items open:
 
-- The ECO departs from the requirements' arrangement for an ECO, in which
-  the frozen design's RTL stays as it is and the patch is applied to a
-  copy under a sign-off configuration of its own. Here the RTL of record
-  carries STATUS.DROP_ERROR, release 1.3's RTL is the reversed patch,
-  and `signoff/kyanite_me.toml` holds the `[frozen]` table (DR-32). Main
-  carries the requirements' arrangement (release 1.4.1), not yet signed
-  off by a release run.
 - Hold at FF is +8.0 ps (+8.025 ps), 0.025 ps above the target, as in
-  release 1.3.
+  releases 1.3 and 1.4.
 - One outcome of the interface specification's section 5.3 is not run by
   any bench item: an open set's written window that the final set drops
   (READ_ERROR without bit 62), because every word of such a window in the
@@ -188,28 +191,32 @@ Release 1.4 leaves these items open:
   a simulation starts from all ones, before the bridge's reset has acted.
   Sign-off's mutant builds leave assertions out and its gate simulations
   have none, so it does not judge this. Found by the DROP_ERROR mutant
-  script's trial runs, and not changed, since the base RTL must stay
-  release 1.3's.
+  script's trial runs, and not changed: the frozen RTL is release 1.3's,
+  and the ECO's patch leaves the assertion as it was.
 - The metal-only stage carries out only ungated leaves of `clk` for a new
   flop, and stops on any other. It lifts the clock nets' double-spacing
   rule for its route and gives the rewired nets double spacing on M4 to
   M7 alone; its own check holds every rerouted shape to the double
-  spacing of those clock nets on every layer (0 closer in R40).
+  spacing of those clock nets on every layer (0 closer in R43).
 - The router's 121 markers on a routed base are its own rule read back
   (R38). The flow change that would end them, lifting the rule after
   detailed routing, is proposed for the next base-layer build and not
-  made, since release 1.4's base layers must equal release 1.3's.
-- R40's checkout was moved from bccfb4e to f8e919a during detailed
-  routing, before the ECO stage, which took the script of f8e919a.
-- Main carries one change of the metal-only stage beyond release 1.4: a
-  constant zero that drives a replaced net now joins its loads to the
-  nearest cluster's tie net, where it stopped on ODB-0373 before. Release
-  1.4's delta has no constant. The probe R41 (`make eco-constant-probe`)
-  routed a delta of a constant one and a constant zero on a copy of the
-  frozen database (`runs/r41_constant_probe.rst`).
+  made, since the frozen design's scripts stay release 1.3's.
+- The stage's constant handling (f81d6e2) was routed by one probe (R41):
+  a constant one on a spare TIEHI and a constant zero with one load
+  joined to a cluster's tie net, 0 router markers, equiv and frozen
+  passing. A constant zero with loads in several places, and the probe's
+  GDS, DRC and LVS, were not run.
+- The ECO's configuration reads the patched copy's design file,
+  `build/eco/drop_error/design.signoff.json`, which `make eco-copy`
+  writes; without it the configuration's design check fails.
+
+Release 1.4 left these items open, closed by release 1.4.1 (R41, R43):
+the ECO's arrangement (DR-32), its checkout moved during detailed routing
+(R40), and the stage's constant handling not routed (f81d6e2).
 
 Release 1.3 left these items open, of which the first two are closed by
-release 1.4 (R39, R40):
+releases 1.4 and 1.4.1 (R39, R40, R43):
 
 - The metal-only ECO trial (R36) routed one net of its patch (the D net of
   the spare flop of `drop_error_set`) with two shorts to SAD array nets
