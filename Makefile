@@ -34,8 +34,10 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL TMPDIR=/tmp \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
        NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
+# FLOW_ARGS passes a build's own settings to every OpenROAD stage; the
+# 750 ps grade gives its period and grid there (flow/grade_1333.mk).
 OPENROAD = env PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
-           THREADS=$(FLOW_THREADS) openroad -no_init -exit
+           $(FLOW_ARGS:%=% )THREADS=$(FLOW_THREADS) openroad -no_init -exit
 
 # ----------------------------------------------------------------------------
 # Stage reuse
@@ -67,9 +69,12 @@ endef
 
 all: report-place
 
+# The 750 ps grade copies this netlist in place of a synthesis of its own.
+SYNTH_RUN = rm -f $(RESULTS)/1_* && $(ORFS) $(CURDIR)/$(RESULTS)/1_2_yosys.v
+
 synth:
 	$(call stage,1_2_yosys,$(RESULTS)/1_2_yosys.v,$(RTL) flow/cells/kme_clock_gate.v flow/config.mk constraints/kyanite_me_func.sdc,\
-	  rm -f $(RESULTS)/1_* && $(ORFS) $(CURDIR)/$(RESULTS)/1_2_yosys.v)
+	  $(SYNTH_RUN))
 
 floorplan: synth
 	$(call stage,2_1_floorplan,$(RESULTS)/2_1_floorplan.odb,$(RESULTS)/1_2_yosys.v flow/floorplan.tcl flow/load.tcl,\
@@ -129,8 +134,11 @@ check-floorplan:
 	@mkdir -p $(LOGS)
 	env CHECK_DB=$(CHECK_DB) NETLIST=$(RESULTS)/1_2_yosys.v $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
+SIGNOFF_CONFIG ?= signoff/kyanite_me.toml
+EARLY_OUT      ?= build/signoff/early
+
 early:
-	signoff run signoff/kyanite_me.toml --early $(CHECK_DB) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DB) --out $(EARLY_OUT)
 
 ci-flow:
 	@start=$$(date +%s); \
@@ -159,7 +167,7 @@ bench:
 
 # Each step runs even when an earlier one fails, and the last line counts
 # them in the form that CI reads.
-CI_STEPS = model cases bench xcheck eco-ci ci-flow
+CI_STEPS = model cases bench xcheck eco-ci ci-flow grade-ci-flow
 
 ci:
 	@passed=0; failed=0; \
@@ -185,7 +193,7 @@ FINAL_DB   = $(RESULTS)/6_2_eco.odb
 FINAL_SPEF = $(RESULTS)/6_final.spef
 
 signoff-run:
-	signoff run signoff/kyanite_me.toml -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 SIGNOFF_STEPS = signoff-run check-floorplan xcheck \
                 scan-flush@frozen spare-reach@frozen slvt-share@frozen stall-slack@frozen clock-report@frozen \
@@ -222,16 +230,18 @@ signoff-frozen: views
 signoff-eco: eco-build
 	$(call checks,$(ECO_SIGNOFF_STEPS))
 
-# Both parts run even when the first fails; the target fails unless every
-# step of both passed.
+# Every part runs even when another fails; the target fails unless every
+# step of all three passed. The ECO and the 750 ps grade (flow/grade_1333.mk)
+# both start from the frozen design's results and run side by side.
 signoff:
 	@mkdir -p build && rm -f build/signoff_steps.txt
 	-$(MAKE) --no-print-directory signoff-frozen
-	-$(MAKE) --no-print-directory signoff-eco
+	-$(MAKE) --no-print-directory -k -j2 --output-sync=recurse signoff-eco signoff-grade
 	@cat build/signoff_steps.txt
-	@test "$$(grep -c ' 0 failed$$' build/signoff_steps.txt)" -eq 2
+	@test "$$(grep -c ' 0 failed$$' build/signoff_steps.txt)" -eq 3
 
 include flow/backend.mk
 include scripts/checks.mk
 
 include eco/eco.mk
+include flow/grade_1333.mk

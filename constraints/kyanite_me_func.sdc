@@ -9,7 +9,14 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk     -period 800  [get_ports clk]
+# The 750 ps grade reads these constraints with its own core period,
+# which its flow and sign-off configuration give in KME_CLK_PERIOD_PS.
+set core_period 800
+if {[info exists ::env(KME_CLK_PERIOD_PS)]} {
+  set core_period $::env(KME_CLK_PERIOD_PS)
+}
+
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name clk_reg -period 5000 [get_ports clk_reg]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -71,9 +78,9 @@ set_output_delay {*}$core_edge -min 0   $stream_outputs
 # a functional flop.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core_edge -max 400 $core_scan_in
+set_input_delay  {*}$core_edge -max [expr {$core_period / 2}] $core_scan_in
 set_input_delay  {*}$core_edge -min 0   $core_scan_in
-set_output_delay {*}$core_edge -max 400 $core_scan_out
+set_output_delay {*}$core_edge -max [expr {$core_period / 2}] $core_scan_out
 set_output_delay {*}$core_edge -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------------
@@ -100,15 +107,15 @@ set_output_delay {*}$port_edge -min 0    [get_ports {scan_out[7]}]
 # ----------------------------------------------------------------------------
 
 # rst_n is an asynchronous level sampled only by the two-flop core reset
-# synchronizer. The bound of 800 ps (one functional core period) keeps its
-# wire short, and hold has no meaning for an asynchronous input.
-set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
+# synchronizer. The bound of one functional core period keeps its wire
+# short, and hold has no meaning for an asynchronous input.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n reaches only the first synchronizer stage, which tolerates any arrival.
 set_false_path -hold -from [get_ports rst_n]
 
 # rst_reg_n is an asynchronous level sampled by two-flop synchronizers in
 # both domains, the register port's own and the core half of the handshake.
-set_max_delay 800 -ignore_clock_latency -from [get_ports rst_reg_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_reg_n]
 # rst_reg_n reaches only first synchronizer stages, which tolerate any arrival.
 set_false_path -hold -from [get_ports rst_reg_n]
 
@@ -117,12 +124,12 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # ----------------------------------------------------------------------------
 
 # The clk_reg clock has no phase relation to clk. Each crossing is bounded
-# by 800 ps (one functional core period) beyond its launch, and its hold
-# check is cut.
+# by one functional core period beyond its launch, and its hold check is
+# cut.
 
 # reg_req is a level that enters clk through a two-flop synchronizer. Its
 # bound adds the port's input delay, since the path starts at the port.
-set_max_delay 3300 -ignore_clock_latency -from [get_ports reg_req] -to [get_clocks clk]
+set_max_delay [expr {2500 + $core_period}] -ignore_clock_latency -from [get_ports reg_req] -to [get_clocks clk]
 # The synchronizer's first stage may capture reg_req on either side of an edge.
 set_false_path -hold -from [get_ports reg_req] -to [get_clocks clk]
 
@@ -130,18 +137,18 @@ set_false_path -hold -from [get_ports reg_req] -to [get_clocks clk]
 # reg_req rises until reg_ack, and are sampled in clk only after the
 # synchronized request is seen, at least one core period after they settle.
 set reg_held [get_ports {reg_we reg_addr* reg_wdata*}]
-set_max_delay 3300 -ignore_clock_latency -from $reg_held -to [get_clocks clk]
+set_max_delay [expr {2500 + $core_period}] -ignore_clock_latency -from $reg_held -to [get_clocks clk]
 # Held data is stable around every edge that captures it.
 set_false_path -hold -from $reg_held -to [get_clocks clk]
 
 # The core acknowledge is a level that returns through a two-flop
 # synchronizer in clk_reg.
-set_max_delay 800 -ignore_clock_latency -from [get_cells u_reg_bridge/ack_core*] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_reg_bridge/ack_core*] -to [get_clocks clk_reg]
 # The synchronizer's first stage may capture the acknowledge on either side of an edge.
 set_false_path -hold -from [get_cells u_reg_bridge/ack_core*] -to [get_clocks clk_reg]
 
 # Read data is held in a clk register from before the acknowledge rises and
 # is sampled in clk_reg after the synchronized acknowledge is seen.
-set_max_delay 800 -ignore_clock_latency -from [get_cells u_reg_bridge/read_data_core*] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_reg_bridge/read_data_core*] -to [get_clocks clk_reg]
 # Held read data is stable around every edge that captures it.
 set_false_path -hold -from [get_cells u_reg_bridge/read_data_core*] -to [get_clocks clk_reg]

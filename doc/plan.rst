@@ -958,3 +958,96 @@ cannot aim for from the register port, and checks that a read of STATUS
 returns the bit. The script also runs the proof on a copy of ``kme_regs``
 in which the clear wins over the set, and fails unless that copy is
 rejected.
+
+9 Speed grade at 750 ps
+=======================
+
+9.1 Reason
+----------
+
+The grade ``kyanite_me_1333`` runs ``clk`` at 750 ps (1.333 GHz), so that
+one engine serves one DCI 4K stream (4096x2160 at 60 frames per second).
+Such a frame has 256 x 135 = 34,560 blocks, so a stream needs 2,073,600
+blocks a second, and at 640 cycles a block the clock must be at least
+1.327 GHz. The grade gives 2,083,333 blocks a second at 640 cycles a block,
+and the workload's 525 cycles a block leave the same margin as at
+1.25 GHz.
+
+The grade is a second implementation of release 1.3's frozen RTL and
+netlist, with the same LANES, testbench, cases, outline, signal and supply
+pins, macro places, layers, spares and decap, so that it takes the same
+place on the chip. Its function is release 1.3's, and STATUS[2] reads 0
+on it (interface specification, section 2.1). It is built by
+``flow/grade_1333.mk`` in ``build/grade_1333`` from release 1.3's scripts,
+each of which takes the grade's settings as arguments whose defaults give
+release 1.3's, and it is signed off by ``signoff/kyanite_me_1333.toml``.
+
+9.2 Clocks and budgets
+----------------------
+
+The grade's modes are those of Table 5 with ``clk`` at 750 ps in func.
+Corners, derates, uncertainty and the external delays of every port are
+release 1.3's, so the AXI inputs keep 310 ps inside the block and the
+streams 390 ps. The crossing bounds of the functional constraints are one
+core period, 750 ps. The effective period at SS is about 680 ps against
+730 ps. The release margins are release 1.3's: setup at SS at least
++12 ps and hold at FF at least +8 ps in both modes.
+
+Table 13 gives the stage budgets at 750 ps against those of Table 8.
+
+Table 13. Stage budgets at SS, 750 ps grade
+
+=============================================================  =========  =========
+Path                                                           800 ps     750 ps
+=============================================================  =========  =========
+SRAM clock to output (218 ps, 10% typical-only derate) to E1   300 ps     300 ps
+E1 to E2, byte alignment                                       350 ps     350 ps
+E2 to E3, broadcast across the array                           450 ps     450 ps
+E3 to E4, absolute difference                                  300 ps     300 ps
+Stall flags to every clock gate                                450 ps     400 ps
+Projection multiply, from registered operands                  450 ps     450 ps
+AXI input to its first register (after 440 ps outside)         270 ps     220 ps
+=============================================================  =========  =========
+
+Release 1.3 closed with about 400 endpoints within +62 ps of setup at
+800 ps, so every one of them needs work at 750 ps. Their count by unit
+and register group on release 1.3's routed database is kept in run R44.
+The largest groups are the selection unit's overlap test and final-set
+decode, the projection unit's two multiply stages and its landing, the
+lanes' E4 to E6 adder tree, and the AXI read inputs.
+
+9.3 Threshold, placement and clock plan
+---------------------------------------
+
+Cells are LVT as in release 1.3. SLVT is planned on under 15% of cells
+and allowed on 32% at most. The flow's repairs use SLVT as before, and
+the threshold stage on the routed database takes every cell of a path
+within 12 ps of setup at SS to SLVT, flops of such paths included, and
+then takes cells of paths within 8 ps of hold at FF one threshold slower.
+
+The AXI read inputs cannot meet 220 ps from the pins to the fetch unit's
+response counters in the middle of the block. The grade therefore places
+the logic from ``axi_rvalid`` to the registers that it reaches, the read
+data registers aside, under the north pins above the reference banks.
+Those registers reach the rest of the fetch unit in a whole period.
+
+The clock tree is release 1.3's, so that the mean arrival of ``clk`` at
+the registers stays within 5 ps of release 1.3's at each corner and a
+chip tree built for release 1.3 serves the grade. A tree with less
+insertion below its last common point would take 5% of the uncommon
+latency off the register paths. It would not help the port paths, whose
+reference clock parts from the capture clock at the root, and the delay
+taken from the branches would have to go into the trunk to hold the
+mean arrival. It was not built.
+
+9.4 Power grid
+--------------
+
+The grade takes about 11% more current than release 1.3 through the same
+M9 supply pins. The chip's grid was given what release 1.3's own drop
+leaves of 3%, and its own drop grows with the block's current, so the
+grade's own static drop must stay within about 12.1 mV on VDD and 8.1 mV
+on VSS at its workload power. The grade's grid has three M8 straps for
+each of release 1.3's (every 7.2 um) and bank straps every 2.7 um,
+with the M9 supply pins unchanged. The integration notes give the
+measured split.

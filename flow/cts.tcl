@@ -616,7 +616,13 @@ report_corners $reports/4_cts.before_repair.txt
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# The placement's estimate reads the grade about 30 ps better than the
+# global routes do (R45: -15.8 ps here, -47.9 ps there, on the projection
+# multiplier), and setup repair on global routes stops the router there
+# (grt.tcl). The grade therefore repairs setup here with a margin of 30 ps.
+set setup_margin [expr {[info exists ::env(KME_GRADE)] ? 30 : 0}]
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin  10 -verbose
 
 global_connect

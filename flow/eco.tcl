@@ -141,7 +141,14 @@ proc swap {inst from to} {
 
 set_max_transition 304 [current_design]
 
-for {set round 1} {$round <= 4} {incr round} {
+# The 750 ps grade also takes the flops of such paths to SLVT, for their
+# shorter clock to output and setup, and runs more rounds. Its AXI
+# response counters are held by their own flops' delay once the logic is
+# SLVT (R45).
+set swap_flops   [info exists ::env(KME_GRADE)]
+set setup_rounds [expr {[info exists ::env(KME_GRADE)] ? 8 : 4}]
+
+for {set round 1} {$round <= $setup_rounds} {incr round} {
   set cells   [dict create]
   set drivers [dict create]
 
@@ -174,7 +181,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set swapped 0
   dict for {name cell} $cells {
     set inst [sta::sta_to_db_inst $cell]
-    if {![is_flop $inst]} {
+    if {$swap_flops || ![is_flop $inst]} {
       incr swapped [swap $inst L SL]
     }
   }

@@ -37,6 +37,14 @@ set_global_routing_layer_adjustment M3    0.50
 set_global_routing_layer_adjustment M4    0.30
 set_global_routing_layer_adjustment M5-M7 0.15
 
+# The grade's first delay buffer of the balance below stopped the stage
+# with a floating point exception in the legalizer's macro test, which had
+# not yet been set up in the session (R45). Legalizing once first sets it
+# up. Release 1.3's build never met it and keeps its stage as it ran.
+if {[info exists ::env(KME_GRADE)]} {
+  detailed_placement
+}
+
 pin_access
 global_route -verbose -congestion_report_file $reports/5_1_grt.congestion.rpt
 
@@ -82,7 +90,16 @@ report_corners $reports/5_1_grt.before_repair.txt
 # capacitance and 10% on slew.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# The grade's setup repair here made no headway on the projection
+# multiplier after 400 moves, and the incremental router's edge usage then
+# wrapped below zero, past 560 moves (GRT-0228, R45), and again when the
+# setup repair's changes of 400 moves were routed (GRT-0229, R46, R47).
+# The grade repairs setup with margin at the tree stage instead, and
+# leaves the rest to the threshold swaps on the routed database.
+if {![info exists ::env(KME_GRADE)]} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
 repair_timing -hold  -hold_margin  10 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.repair_congestion.rpt

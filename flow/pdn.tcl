@@ -43,12 +43,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 2.1% at 2.7 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# The 1.333 GHz grade draws about 11% more current through the same M9
+# pins, and its own drop must leave the chip release 1.3's share. Current
+# reaches M8 from M9 only where the straps cross, so the grade takes three
+# M8 straps for each of release 1.3's. Its bank straps stand twice as
+# close, since the worst drop of release 1.3 sat at a bank's supply pins.
+set m8_spacing 3.8
+set m8_pitch   21.6
+set bank_pitch 5.4
+if {[info exists ::env(KME_GRADE)]} {
+  set m8_spacing 2.0
+  set m8_pitch   7.2
+  set bank_pitch 2.7
+}
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing $m8_spacing -pitch $m8_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -72,7 +86,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # before a bank.
 define_pdn_grid -name banks -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram7_128x64} -halo {1.5 1.5 1.5 1.5}
-add_pdn_stripe  -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe  -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch $bank_pitch -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
