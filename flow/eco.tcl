@@ -102,6 +102,70 @@ for {set pass 1} {$pass <= 12} {incr pass} {
 report_balance $flop_groups $clock_target "flop groups after clock swaps"
 
 # ----------------------------------------------------------------------------
+# Mean clock arrival of the 750 ps grade
+# ----------------------------------------------------------------------------
+
+# A chip tree is built for release 1.3's mean arrival of clk at the
+# registers (241.0 ps at SS and 148.5 ps at FF, R35), from which every
+# port budget counts. The grade's tree, balanced to its own latest group,
+# came 7.8 ps earlier at SS (R48). The grade takes the buffers of the
+# tree's top levels, on every branch from the clk pin, one threshold
+# slower, a level at a time, which moves every register and bank alike,
+# until its mean at SS is within 2 ps of release 1.3's. A step that would
+# pass it by more is undone.
+if {[info exists ::env(KME_GRADE)]} {
+  set release_mean_ss 241.0
+
+  set levels {}
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  for {set depth 1} {$depth <= 3} {incr depth} {
+    set level {}
+    set next  {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend level $inst
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    lappend levels $level
+    set nets $next
+  }
+
+  set mean [mean_clock_arrival clk ss]
+  puts [format "mean arrival of clk at SS: %.1f ps, release 1.3 %.1f ps" $mean $release_mean_ss]
+  foreach rung {{SL L} {L R}} {
+    foreach level $levels {
+      if {$mean >= $release_mean_ss - 2.0} {
+        break
+      }
+      set swapped {}
+      foreach inst $level {
+        set master [[ord::get_db] findMaster [string map [list _75t_[lindex $rung 0] _75t_[lindex $rung 1]] [[$inst getMaster] getName]]]
+        if {[string match *_75t_[lindex $rung 0] [[$inst getMaster] getName]] && $master ne "NULL"} {
+          lappend swapped [list $inst [$inst getMaster]]
+          $inst swapMaster $master
+        }
+      }
+      set moved [mean_clock_arrival clk ss]
+      if {$moved > $release_mean_ss + 2.0} {
+        foreach entry $swapped {
+          lassign $entry inst master
+          $inst swapMaster $master
+        }
+        puts [format "%d top buffers to %s would give %.1f ps, undone" [llength $swapped] [lindex $rung 1] $moved]
+        continue
+      }
+      set mean $moved
+      puts [format "%d top buffers to %s: mean arrival of clk at SS %.1f ps" [llength $swapped] [lindex $rung 1] $mean]
+    }
+  }
+  puts [format "mean arrival of clk: %.1f ps at SS, %.1f ps at FF" [mean_clock_arrival clk ss] [mean_clock_arrival clk ff]]
+}
+
+# ----------------------------------------------------------------------------
 # Setup and slew
 # ----------------------------------------------------------------------------
 
