@@ -643,3 +643,83 @@ Table 6. Findings of the DROP_ERROR and metal ECO review
        R37's rebuild (R39's record). The release figures come from make at
        the flow's thread count (R40). The banner is corrected.
      - R39's record, the rebuilt check of R40
+
+8 Review of the 1.333 GHz grade
+===============================
+
+The plan of the grade ``kyanite_me_1333`` (specification, section 9) was
+reviewed against the budgets before it was built: the port budgets at
+750 ps against the paths of release 1.3's routed databases, the static
+drop against the chip's share, the slack of release 1.3's endpoints, and
+the clock tree against the port budgets. The findings are listed in
+Table 7, in the form of Table 1.
+
+Table 7. Findings of the grade review
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 28 27
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - The AXI read inputs do not fit in the 310 ps left inside at 750 ps.
+       ``axi_rvalid`` to the fetch unit's beat slot (R33's worst path)
+       arrives at 261.3 + 440 + 265.9 = 967.2 ps against 929.2 ps
+       required, -38 ps, while the plan named projection as the only
+       limit.
+     - Serious
+     - The AXI inputs are a group of their own. Every cell of the path
+       was SLVT already in the trial, where 40 ps went in the wire from
+       the pin to the response counters under the banks (R44), so the
+       grade moves the logic from ``axi_rvalid`` to the registers that it
+       reaches under the north pins (``flow/global_place.tcl``), and the
+       threshold stage takes the flops of such paths to SLVT.
+     - R44's trial record, R45 to R49. The group still misses by 25.5 ps
+       at SS (R49) and stands in signoff/pending; an input register on
+       axi_rvalid and axi_rresp in kme_fetch is left for a later
+       base-layer release
+   * - 44
+     - The static drop was compared with the whole 3% and not with the
+       block's share. At 81 mW the block's 13.0 mV and the chip's 8.0 mV
+       both scale by 1.11, and 14.4 + 8.9 = 23.3 mV is 3.33% on VDD; VSS
+       reads 10.4 + 12.9 = 23.3 mV.
+     - Serious
+     - The grade's own drop is held to about 12.1 mV (VDD) and 8.1 mV
+       (VSS) at its power, by M8 straps every 7.2 um and bank straps
+       every 2.7 um with the M9 supply pins unchanged
+       (``flow/pdn.tcl``). Where it misses, the integration notes give
+       the grade's split and the chip grid that it needs.
+     - The grade's ``ir`` check and figures (R49: 5.8 mV VDD, 5.1 mV VSS
+       at 75.5 mW) beside the split (integration notes, section 9.4), and
+       the grid estimates of R44
+   * - 45
+     - The plan rested on one path. Release 1.3's ECO lifted endpoints to
+       about +12 ps at 800 ps, the worst path moved between selection, a
+       lane, AXI and projection across runs, and R27's lane E4 to E5 path
+       would be -42 ps at 750 ps.
+     - Serious
+     - Every endpoint within +62 ps at 800 ps on release 1.3's routed
+       database is counted by unit and register group before the build
+       (``make slack-count``): 413 endpoints, of which selection 187 and
+       projection 129. Each group's means are written in the trial
+       record.
+     - R44's slack count (``runs/r44_slack_count.txt``) and trial record
+   * - 46
+     - Cutting the tree's uncommon insertion moves the ports' reference
+       edge. 100 ps less insertion on each side moves the mean arrival
+       from 241.0 to about 141 ps at SS, so a chip tree built for release
+       1.3 cuts the AXI window from 440 to 340 ps, and outputs change
+       about 60 ps early at FF.
+     - Serious
+     - The grade builds release 1.3's tree, and its threshold stage takes
+       the tree's top buffers one threshold slower until the mean arrival
+       at SS is within 2 ps of release 1.3's. ``make
+       clock-arrival-match`` fails where any clock's mean at SS, TT or FF
+       moves by more than 5 ps. The tree with less uncommon insertion was
+       not built (specification, section 9.3).
+     - ``make clock-arrival-match``: failed on R48 (-7.8 ps at SS),
+       passed on R49 (within 2.3 ps)

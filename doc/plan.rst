@@ -1029,11 +1029,22 @@ The AXI read inputs cannot meet 220 ps from the pins to the fetch unit's
 response counters in the middle of the block. The grade therefore places
 the logic from ``axi_rvalid`` to the registers that it reaches, the read
 data registers aside, under the north pins above the reference banks.
-Those registers reach the rest of the fetch unit in a whole period.
+Those registers reach the rest of the fetch unit in a whole period. The
+next state of the response counters still holds five levels of logic
+behind the port, and with every cell and flop of it SLVT it misses setup
+by about 25 ps (runs R48 and R49). Only an RTL change closes it: an input
+register on ``axi_rvalid`` and ``axi_rresp`` in ``kme_fetch``, ahead of
+the counters, at one cycle more of read latency. It is left for a later
+base-layer release, whose testbench and model must cover the later
+count.
 
-The clock tree is release 1.3's, so that the mean arrival of ``clk`` at
-the registers stays within 5 ps of release 1.3's at each corner and a
-chip tree built for release 1.3 serves the grade. A tree with less
+The clock tree is built as release 1.3's. The grade's latest group came
+earlier than release 1.3's, so the threshold stage takes the tree's top
+buffers on every branch from the ``clk`` pin one threshold slower until the
+mean arrival of ``clk`` at the registers at SS is within 2 ps of release
+1.3's. That moves every register and bank alike, keeps the mean within
+5 ps of release 1.3's at each corner, and lets a chip tree built for
+release 1.3 serve the grade. A tree with less
 insertion below its last common point would take 5% of the uncommon
 latency off the register paths. It would not help the port paths, whose
 reference clock parts from the capture clock at the root, and the delay

@@ -68,6 +68,11 @@ R40     f8e919a     sign-off, rebuild    +13.1       0          +8.0    0       
 R41     8c081f5     metal ECO, probe     +13.0       0          +8.0    --        0       8,233
 R42     ee65361     sign-off, cut off    +13.1       0          +8.0    0         0       8,233
 R43     ee65361     sign-off, both       +13.1       0          +8.0    0         0       8,233
+R44     ee65361     slack count, 750 ps  -37.0       --         --      --        --      --
+R44     --          global route, grade  -22.7       -151       +6.2    0         --      --
+R45     --          clock tree, grade    -15.8       -53        +8.0    --        --      7,751
+R48     ef5dfc4     sign-off, grade      -22.6       -129       +8.2    0         1       8,261
+R49     275aece     sign-off, grade      -25.5       -161       +8.0    0         1       8,261
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -101,6 +106,16 @@ of the frozen database, outside any release. R42 rebuilt release 1.3
 and its metal-only ECO from one clean checkout and passed both, but the
 machine was shut down during its record runs and its build was lost;
 R43 repeated it from the same commit and is release 1.4.1.
+R44 counted release 1.3's endpoints within +12 ps of setup at 750 ps on
+its rebuilt routed database and built the 1.333 GHz grade through global
+route with release 1.3's scripts; R45 to R47 took the grade's AXI
+response logic under its pins and met three faults of the tools at
+global route, R48 routed the grade and signed it off, and R49 brought its
+mean clock arrival to release 1.3's. The grade's rows give slack at 750 ps.
+R44's trial ran release 1.3's scripts with the SDC's period argument and
+was never committed as such, and neither were the intermediate scripts
+of R45 to R47; ef5dfc4 carries R48's scripts and 275aece R49's threshold
+stage.
 R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
