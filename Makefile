@@ -69,11 +69,13 @@ endef
 
 all: report-place
 
-# The 750 ps grade copies this netlist in place of a synthesis of its own.
+# The 750 ps grade derives its netlist from this one in place of a synthesis
+# of its own, and names the scripts that it runs in SYNTH_INPUTS.
 SYNTH_RUN = rm -f $(RESULTS)/1_* && $(ORFS) $(CURDIR)/$(RESULTS)/1_2_yosys.v
+SYNTH_INPUTS =
 
 synth:
-	$(call stage,1_2_yosys,$(RESULTS)/1_2_yosys.v,$(RTL) flow/cells/kme_clock_gate.v flow/config.mk constraints/kyanite_me_func.sdc,\
+	$(call stage,1_2_yosys,$(RESULTS)/1_2_yosys.v,$(RTL) flow/cells/kme_clock_gate.v flow/config.mk constraints/kyanite_me_func.sdc$(SYNTH_INPUTS:%= %),\
 	  $(SYNTH_RUN))
 
 floorplan: synth
@@ -232,10 +234,13 @@ signoff-eco: eco-build
 
 # Every part runs even when another fails; the target fails unless every
 # step of all three passed. The ECO and the 750 ps grade (flow/grade_1333.mk)
-# both start from the frozen design's results and run side by side.
+# both start from the frozen design's results. The grade's build starts
+# once the frozen design is routed and runs beside the frozen design's
+# sign-off, so that no two detailed routers (about 20 GB each) run at once;
+# then the ECO and the grade's checks run side by side.
 signoff:
 	@mkdir -p build && rm -f build/signoff_steps.txt
-	-$(MAKE) --no-print-directory signoff-frozen
+	-$(MAKE) --no-print-directory -k -j2 --output-sync=recurse signoff-frozen grade-build-after-route
 	-$(MAKE) --no-print-directory -k -j2 --output-sync=recurse signoff-eco signoff-grade
 	@cat build/signoff_steps.txt
 	@test "$$(grep -c ' 0 failed$$' build/signoff_steps.txt)" -eq 3

@@ -5,8 +5,10 @@
 
 # The grade is a second implementation of release 1.3's netlist with clk at
 # 750 ps. It runs the frozen design's stages in a folder of its own, with
-# GRADE_FLOW_ARGS passed to every OpenROAD stage, and takes the frozen
-# design's synthesized netlist as its own.
+# GRADE_FLOW_ARGS passed to every OpenROAD stage. Its netlist is the frozen
+# design's synthesized netlist with kme_fetch's logic behind axi_rvalid
+# split by the value of axi_rvalid (flow/grade_rvalid_split.py, proved equal
+# to the cone that it replaces).
 GRADE         = build/grade_1333
 GRADE_BUILD   = $(GRADE)/flow
 GRADE_RESULTS = $(GRADE_BUILD)/results/asap7/kyanite_me/base
@@ -18,7 +20,8 @@ GRADE_FLOW_ARGS = KME_CLK_PERIOD_PS=750 KME_GRADE=1333
 GRADE_MAKE = $(MAKE) --no-print-directory \
              BUILD=$(GRADE_BUILD) \
              FLOW_ARGS="$(GRADE_FLOW_ARGS)" \
-             SYNTH_RUN="mkdir -p $(GRADE_RESULTS) && cp $(RESULTS)/1_2_yosys.v $(GRADE_RESULTS)/" \
+             SYNTH_RUN="mkdir -p $(GRADE_RESULTS) && python3 flow/grade_rvalid_split.py $(RESULTS)/1_2_yosys.v $(GRADE_RESULTS)/1_2_yosys.v $(GRADE)/rvalid_split" \
+             SYNTH_INPUTS="$(RESULTS)/1_2_yosys.v flow/grade_rvalid_split.py" \
              VIEWS=$(GRADE)/views \
              CHECKS=$(GRADE)/checks \
              SIGNOFF_CONFIG=$(GRADE_CONFIG) \
@@ -47,6 +50,11 @@ grade-route: synth
 
 # Everything that the grade's sign-off configuration and checks read.
 grade-build: synth
+	$(GRADE_MAKE) views
+
+# The same, once the frozen design's router has finished (make signoff).
+.PHONY: grade-build-after-route
+grade-build-after-route: route
 	$(GRADE_MAKE) views
 
 # Placement, its checks and sign-off's early run, as ci-flow does for the
