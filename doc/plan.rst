@@ -976,7 +976,8 @@ and the workload's 525 cycles a block leave the same margin as at
 The grade is a second implementation of release 1.3's frozen RTL and
 netlist, with the same LANES, testbench, cases, outline, signal and supply
 pins, macro places, layers, spares and decap, so that it takes the same
-place on the chip. Its function is release 1.3's, and STATUS[2] reads 0
+place on the chip. Its netlist is release 1.3's with one change of
+structure and none of function, the split of section 9.3. Its function is release 1.3's, and STATUS[2] reads 0
 on it (interface specification, section 2.1). It is built by
 ``flow/grade_1333.mk`` in ``build/grade_1333`` from release 1.3's scripts,
 each of which takes the grade's settings as arguments whose defaults give
@@ -1026,17 +1027,22 @@ within 12 ps of setup at SS to SLVT, flops of such paths included, and
 then takes cells of paths within 8 ps of hold at FF one threshold slower.
 
 The AXI read inputs cannot meet 220 ps from the pins to the fetch unit's
-response counters in the middle of the block. The grade therefore places
-the logic from ``axi_rvalid`` to the registers that it reaches, the read
-data registers aside, under the north pins above the reference banks.
-Those registers reach the rest of the fetch unit in a whole period. The
-next state of the response counters still holds five levels of logic
-behind the port, and with every cell and flop of it SLVT it misses setup
-by about 25 ps (runs R48 and R49). Only an RTL change closes it: an input
-register on ``axi_rvalid`` and ``axi_rresp`` in ``kme_fetch``, ahead of
-the counters, at one cycle more of read latency. It is left for a later
-base-layer release, whose testbench and model must cover the later
-count.
+response counters through the logic that synthesis gave them: it merges
+``accept = axi_rvalid & axi_rready`` five levels deep into the counters'
+next-state logic, and with every cell and flop of it SLVT and the logic
+moved under the north pins the grade still missed setup by about 25 ps
+(runs R48 and R49). The grade's netlist therefore splits that logic by the
+value of ``axi_rvalid`` (Shannon expansion, ``flow/grade_rvalid_split.py``):
+the combinational cone that ``axi_rvalid`` reaches in ``kme_fetch`` is
+built twice, with ``axi_rvalid`` low and high, each copy mapped afresh with
+the constant folded in, and one gate on each of the cone's 36 outputs picks
+a copy by ``axi_rvalid``. The port then passes one gate to the registers,
+and the copies start from registers, which have the whole period. The
+split is proved equal to the cone before the netlist is written, and
+sign-off proves the grade's netlist against the RTL. The RTL, its registers
+and the read latency are release 1.3's (run R50). An input register on
+``axi_rvalid`` and ``axi_rresp`` would also close the group, at one cycle
+more of read latency, and is not needed.
 
 The clock tree is built as release 1.3's. The grade's latest group came
 earlier than release 1.3's, so the threshold stage takes the tree's top

@@ -163,6 +163,15 @@ if {[info exists ::env(KME_GRADE)]} {
     }
   }
   puts [format "mean arrival of clk: %.1f ps at SS, %.1f ps at FF" [mean_clock_arrival clk ss] [mean_clock_arrival clk ff]]
+
+  # The port budgets count from the mean arrival, which the swaps above
+  # moved, so the constraints are read again on the swapped tree, as
+  # sign-off reads them on the final database. R51 read hold at FF +8.0 ps
+  # here and +6.9 ps in sign-off, on axi_rdata to the fetch unit's beat
+  # data.
+  read_sdc constraints/kyanite_me_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
 }
 
 # ----------------------------------------------------------------------------
@@ -179,6 +188,12 @@ if {[info exists ::env(KME_GRADE)]} {
 # the same slack as this stage there.
 set db     [ord::get_db]
 set margin 12.0
+
+# The grade's sign-off read setup at SS +12.1 ps with this margin (R51),
+# on the goal of +12 ps; it takes 3 ps more.
+if {[info exists ::env(KME_GRADE)]} {
+  set margin 15.0
+}
 
 # Spare cells keep their masters.
 proc twin {inst from to} {
@@ -269,6 +284,12 @@ for {set round 1} {$round <= $setup_rounds} {incr round} {
 # breaks neither. The margin keeps hold at FF at or above release 1.1's
 # +4.1 ps (R27).
 set hold_margin 8.0
+
+# The grade's sign-off read hold at FF 1.1 ps below this stage on the AXI
+# read data ports (R51); it takes 2 ps more.
+if {[info exists ::env(KME_GRADE)]} {
+  set hold_margin 10.0
+}
 
 proc setup_room {cell} {
   set room 1e9
