@@ -674,14 +674,16 @@ Table 7. Findings of the grade review
      - Serious
      - The AXI inputs are a group of their own. Every cell of the path
        was SLVT already in the trial, where 40 ps went in the wire from
-       the pin to the response counters under the banks (R44), so the
-       grade moves the logic from ``axi_rvalid`` to the registers that it
-       reaches under the north pins (``flow/global_place.tcl``), and the
-       threshold stage takes the flops of such paths to SLVT.
-     - R44's trial record, R45 to R49. The group still misses by 25.5 ps
-       at SS (R49) and stands in signoff/pending; an input register on
-       axi_rvalid and axi_rresp in kme_fetch is left for a later
-       base-layer release
+       the pin to the response counters under the banks (R44). Moving
+       that logic under the north pins and SLVT flops left it 25.5 ps
+       short (R49), with five levels of logic behind the port. The
+       grade's netlist splits the logic behind ``axi_rvalid`` by its
+       value (``flow/grade_rvalid_split.py``): two copies of the cone,
+       for the input low and high, and one gate on each output that
+       picks one, proved equal to the cone. The move is dropped.
+     - R50's trial and the split's miter, seen to fail on a swapped gate;
+       R52: setup at SS +15.5 ps, the AXI response group at +39.1 ps or more;
+       sign-off's equiv and rtl checks on the grade's netlist
    * - 44
      - The static drop was compared with the whole 3% and not with the
        block's share. At 81 mW the block's 13.0 mV and the chip's 8.0 mV
@@ -693,8 +695,8 @@ Table 7. Findings of the grade review
        every 2.7 um with the M9 supply pins unchanged
        (``flow/pdn.tcl``). Where it misses, the integration notes give
        the grade's split and the chip grid that it needs.
-     - The grade's ``ir`` check and figures (R49: 5.8 mV VDD, 5.1 mV VSS
-       at 75.5 mW) beside the split (integration notes, section 9.4), and
+     - The grade's ``ir`` check and figures (R52: 5.80 mV VDD, 5.14 mV VSS
+       at 75.2 mW) beside the split (integration notes, section 9.4), and
        the grid estimates of R44
    * - 45
      - The plan rested on one path. Release 1.3's ECO lifted endpoints to
@@ -722,4 +724,4 @@ Table 7. Findings of the grade review
        moves by more than 5 ps. The tree with less uncommon insertion was
        not built (specification, section 9.3).
      - ``make clock-arrival-match``: failed on R48 (-7.8 ps at SS),
-       passed on R49 (within 2.3 ps)
+       passed on R49 (within 2.3 ps) and R52 (within 3.8 ps)

@@ -698,11 +698,12 @@ typical-only models and are estimates throughout.
 -----------
 
 The grade ``kyanite_me_1333`` runs ``clk`` at 750 ps and is built from
-release 1.3's netlist with the same outline (194.508 x 121.500 um), signal
+release 1.3's netlist, with the fetch unit's logic behind ``axi_rvalid``
+split by that input's value (specification, section 9.3), with the same outline (194.508 x 121.500 um), signal
 pins, M9 supply straps, macro places, spares and decap, so its LEF takes
 the same place on the chip as release 1.3's. Its function is release
 1.3's, and STATUS[2] reads 0. Its port budgets are those of the interface
-specification, section 1.3. The grade is not signed off (section 9.5),
+specification, section 1.3. The grade is not released (section 9.5),
 and its views are given for planning only.
 
 9.2 Clock arrival
@@ -711,41 +712,43 @@ and its views are given for planning only.
 The chip's clock tree built for release 1.3 serves the grade, because the
 grade's threshold stage brings the mean arrival of ``clk`` at its
 registers to release 1.3's. Table 15 gives the arrivals of ``make
-clock-arrival-match`` on the grade's routed database (run R49) against
+clock-arrival-match`` on the grade's routed database (run R52) against
 release 1.3's (R44's rebuild, equal to R35's).
 
 Table 15. Mean clock arrival at the registers, grade and release 1.3
 
 ===========  ======  ============  ============  ==========
-Clock        Corner  Grade (R49)   Release 1.3   Change
+Clock        Corner  Grade (R52)   Release 1.3   Change
 ===========  ======  ============  ============  ==========
-``clk``      SS      240.4 ps      241.0 ps      -0.6 ps
-``clk``      TT      179.3 ps      180.9 ps      -1.6 ps
-``clk``      FF      146.2 ps      148.5 ps      -2.3 ps
-``clk_reg``  SS      53.8 ps       54.1 ps       -0.3 ps
-``clk_reg``  TT      40.7 ps       40.8 ps       -0.1 ps
-``clk_reg``  FF      33.6 ps       33.6 ps       0.0 ps
+``clk``      SS      242.7 ps      241.0 ps      +1.7 ps
+``clk``      TT      179.5 ps      180.9 ps      -1.4 ps
+``clk``      FF      144.7 ps      148.5 ps      -3.8 ps
+``clk_reg``  SS      53.0 ps       54.1 ps       -1.1 ps
+``clk_reg``  TT      40.0 ps       40.8 ps       -0.8 ps
+``clk_reg``  FF      33.0 ps       33.6 ps       -0.6 ps
 ===========  ======  ============  ============  ==========
 
-Before that step (R48) ``clk`` came 7.8 ps early at SS and 5.7 ps at TT.
+Before that step ``clk`` came 9.9 ps early at SS (R52's stage: 231.1 ps;
+R48's database read 7.8 ps at SS and 5.7 ps at TT). At FF the grade's
+clock is 3.8 ps early, within the 5 ps that the chip's tree was given.
 
 9.3 Power
 ---------
 
-On the workload at 750 ps the grade takes 75.48 mW at TT, 51.91 mW of it
-in the banks and 23.57 mW in the cells, against release 1.3's 72.94 mW
-and 22.84 mW at 800 ps (sign-off's figures, R49 and R43). The workload
-takes 1,260.1 nJ over 16,693.6 ns (release 1.3: 1,293.6 nJ over
+On the workload at 750 ps the grade takes 75.20 mW at TT, 51.91 mW of it
+in the banks and 23.29 mW in the cells, against release 1.3's 72.94 mW
+and 22.84 mW at 800 ps (sign-off's figures, R52 and R43). The workload
+takes 1,255.4 nJ over 16,693.6 ns (release 1.3: 1,293.6 nJ over
 17,733.6 ns). The grade's power at each corner is given in Table 16.
 
-Table 16. Power of the grade at each corner (``make corner-power``, R49)
+Table 16. Power of the grade at each corner (``make corner-power``, R52)
 
 ======  ==========  ==========  ==========
 Corner  Cells       Banks       Total
 ======  ==========  ==========  ==========
-SS      20.31 mW    29.75 mW    50.06 mW
-TT      23.50 mW    29.75 mW    53.24 mW
-FF      31.09 mW    29.75 mW    60.83 mW
+SS      19.99 mW    29.75 mW    49.74 mW
+TT      23.22 mW    29.75 mW    52.96 mW
+FF      30.72 mW    29.75 mW    60.46 mW
 ======  ==========  ==========  ==========
 
 The banks' figures of this table are their Liberty power alone, to which
@@ -761,16 +764,16 @@ The grade's grid has M8 straps every 7.2 um and bank straps every 2.7 um
 every M9 strap held at the supply, and the share that it leaves the chip
 are given in Table 17.
 
-Table 17. Static drop of the grade at TT (R49)
+Table 17. Static drop of the grade at TT (R52)
 
 ======  ========  ==========  ==========================  ==================
 Rail    Drop      Of 0.70 V   Target (block's share)      Left for the chip
 ======  ========  ==========  ==========================  ==================
-VDD     5.8 mV    0.83%       12.1 mV                     15.2 mV (2.17%)
-VSS     5.1 mV    0.73%       8.1 mV                      15.9 mV (2.27%)
+VDD     5.80 mV   0.83%       12.1 mV                     15.2 mV (2.17%)
+VSS     5.14 mV   0.73%       8.1 mV                      15.9 mV (2.27%)
 ======  ========  ==========  ==========================  ==================
 
-At 75.5 mW the chip's own drop, release 1.3's 8.0 mV (VDD) and 11.6 mV
+At 75.2 mW the chip's own drop, release 1.3's 8.0 mV (VDD) and 11.6 mV
 (VSS) at 72.9 mW scaled with the current, is about 8.3 mV and 12.0 mV, so
 the sums of about 14.1 mV and 17.1 mV lie within 3% (21 mV) on both rails
 with a chip grid built for release 1.3. The drop rests on the banks'
@@ -779,12 +782,13 @@ estimated currents and is an estimate.
 9.5 State
 ---------
 
-The grade's best database is R49's. ``signoff run
-signoff/kyanite_me_1333.toml`` on it fails setup at SS (-25.5 ps on 13
-endpoints from ``axi_rvalid`` to the fetch unit's response counters), the
-release margin on the same figure, one DRC marker (V1.S.2 at (125.02,
-33.65) um) and the record check, since the grade is not released. Hold
-at FF is +8.0 ps, the clocks, IR, electrical, LVS and every other check
-pass. The grade's views in ``build/grade_1333/views`` are written and read
-back as release 1.3's are. A chip that needs the grade must wait for the
-base-layer release that registers the AXI response inputs.
+The grade's best database is R52's. ``signoff run
+signoff/kyanite_me_1333.toml`` on it reads SIGNOFF OPEN with 28 checks
+passed and only the record open (R52b), since the grade's row in
+``runs/signoff.csv`` comes from its release run, which has not run. Setup
+at SS is +15.5 ps and hold at FF +10.0 ps in both modes; clocks, IR,
+electrical, DRC, LVS and every other check pass. Of the grade's own
+checks, spare reach fails (README). The grade's views in
+``build/grade_1333/views`` are written and read back as release 1.3's
+are. A chip can plan with them; it takes the grade once release 1.5 is
+made.

@@ -1023,8 +1023,13 @@ lanes' E4 to E6 adder tree, and the AXI read inputs.
 Cells are LVT as in release 1.3. SLVT is planned on under 15% of cells
 and allowed on 32% at most. The flow's repairs use SLVT as before, and
 the threshold stage on the routed database takes every cell of a path
-within 12 ps of setup at SS to SLVT, flops of such paths included, and
-then takes cells of paths within 8 ps of hold at FF one threshold slower.
+within 15 ps of setup at SS to SLVT, flops of such paths included, and
+then takes cells of paths within 10 ps of hold at FF one threshold slower.
+Those margins are 3 ps and 2 ps above release 1.3's, since sign-off read
+the grade 1.1 ps worse than the stage on hold at the AXI read data ports
+with release 1.3's (run R51); the stage also reads the constraints again
+once it has moved the tree's top buffers, since the port budgets count
+from the mean arrival that the move changes (run R52).
 
 The AXI read inputs cannot meet 220 ps from the pins to the fetch unit's
 response counters through the logic that synthesis gave them: it merges

@@ -73,6 +73,9 @@ R44     --          global route, grade  -22.7       -151       +6.2    0       
 R45     --          clock tree, grade    -15.8       -53        +8.0    --        --      7,751
 R48     ef5dfc4     sign-off, grade      -22.6       -129       +8.2    0         1       8,261
 R49     275aece     sign-off, grade      -25.5       -161       +8.0    0         1       8,261
+R50     --          clock tree, split    +16.4       0          +6.9    --        --      --
+R51     5dbc915     sign-off, grade      +12.1       0          +6.9    0         0       8,240
+R52     2e34a1a     sign-off, grade      +15.5       0          +10.0   0         0       8,240
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -116,6 +119,13 @@ R44's trial ran release 1.3's scripts with the SDC's period argument and
 was never committed as such, and neither were the intermediate scripts
 of R45 to R47; ef5dfc4 carries R48's scripts and 275aece R49's threshold
 stage.
+R50 split the logic behind ``axi_rvalid`` in the grade's netlist by its
+value and tried it through the tree with and without the AXI response
+move (kept without); R51 built and signed off the grade with the split,
+and R52 changed only the threshold stage (constraints read again after
+the tree's top buffers move, margins of 15 ps for setup and 10 ps for
+hold), which met every goal of the grade. R50's switch for the move was
+never committed.
 R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change

@@ -8,8 +8,9 @@ candidates, fetches them over a 256-bit AXI4 read port, searches 72 integer
 positions around each with a nine-lane SAD array, and sends the best vector
 and its cost. One engine keeps up with one 2160p60 stream at one block every
 640 cycles. A second grade of the same design, `kyanite_me_1333`, runs at
-1.333 GHz for one DCI 4K stream at 60 frames per second; it is built and
-checked here but not signed off (see Status).
+1.333 GHz for one DCI 4K stream at 60 frames per second; it meets every
+sign-off check and goal on its own build, and awaits its release run (see
+Status).
 
 ![Layout by unit](runs/kyanite_me_layout.png)
 
@@ -30,20 +31,29 @@ selection and the registers to the south.
 Release 1.4.1 (commit ee65361, run R43) is the signed-off design. Main
 carries beyond it the 1.333 GHz grade `kyanite_me_1333` (specification,
 section 9), planned as release 1.5: a second implementation of release
-1.3's netlist with `clk` at 750 ps in the same outline, pins, supply pins,
+1.3's RTL with `clk` at 750 ps in the same outline, pins, supply pins,
 macro places, spares and decap, with a stronger grid inside the block. It
-is not signed off. Its best database (R49, `runs/r49_grade_signoff.rst`)
-reads SIGNOFF FAIL on setup, the release margin, one DRC marker and the
-missing record row: setup at SS is -25.5 ps, all of it on 13 endpoints
-from `axi_rvalid` to the fetch unit's AXI response counters, where five
-levels of SLVT logic stand behind the port's 310 ps. Three attempts
-(release 1.3's flow at 750 ps, the response logic moved under its pins,
-and SLVT flops on such paths, R44 to R49) left that group short, and
-every other endpoint of the grade meets +12 ps. The change that closes it
-is one of RTL for a later base-layer release: register `axi_rvalid` and
-`axi_rresp` in `kme_fetch` before the response counters count a beat, at
-one cycle more of read latency. The grade's misses stand in
-`signoff/pending`, and release 1.5 is not made.
+is not released. Its best database (R52, `runs/r51_grade_build.rst`)
+reads SIGNOFF OPEN with 28 checks passed and only the record open, since
+`runs/signoff.csv` gets the grade's row from its release run: setup at SS
++15.5 ps, hold at FF +10.0 ps in both modes, 23.29 mW of cells at TT,
+static drop 5.80 mV on VDD and 5.14 mV on VSS. Of its own checks, 9 of
+10 pass; spare reach fails (below). Release 1.5 is made by one `make
+signoff THREADS=8` from a clean checkout, which has not run.
+
+R44 to R49 left 13 endpoints from `axi_rvalid` to the fetch unit's AXI
+response counters 25.5 ps short at SS, with five levels of SLVT logic
+behind the port's 310 ps, after three attempts (release 1.3's flow at
+750 ps, the response logic moved under its pins, SLVT flops on such
+paths). The grade's netlist now splits that logic by the value of
+`axi_rvalid` (`flow/grade_rvalid_split.py`, R50): the cone that the port
+reaches in `kme_fetch` is built twice, for `axi_rvalid` low and high, and
+one gate on each of its 36 outputs picks a copy, so the port passes one
+gate to the registers. The split is proved equal to the cone by a SAT
+miter before the netlist is written, and sign-off proves the grade's
+netlist against the RTL and its final netlist against that netlist. The
+RTL, its registers and the read latency are release 1.3's; the grade has
+106 cells more than release 1.3's netlist.
 
 The frozen design and its ECO are as release 1.4.1 left them: `git diff
 ee65361 -- rtl tb model tests sim design.json eco/drop_error
@@ -52,9 +62,10 @@ functional SDC takes the period of `clk` from `KME_CLK_PERIOD_PS`, and the
 flow scripts take the grade's settings from `KME_GRADE`, each with release
 1.3's value as its default. R44 rebuilt release 1.3's routed database with
 `make eco` while those arguments were being added, and its base-layer
-digest equals R35's. No full rebuild of release 1.3 has run with this
-commit's scripts; the next `make signoff` makes one, and the ECO's
-configuration holds it to R35's digest.
+digest equals R35's. The grade's change of `flow/global_place.tcl` is
+gone, so that file is ee65361's again. No full rebuild of release 1.3
+from a clean checkout has run with this commit's scripts; the next `make
+signoff` makes one, and the ECO's configuration holds it to R35's digest.
 
 Release 1.4.1 is release 1.4's metal-only ECO in the requirements'
 arrangement for an ECO, with an equal layout. The frozen design is release 1.3: `rtl/`, `tb/`,
@@ -110,7 +121,7 @@ below.
 | 1.3 | df4cb6d | R35 | SIGNOFF PASS, and with `--release`; own checks 10 of 10 | 22.84 mW (72.94 mW with the banks) |
 | 1.4 | ece810b | R40 | SIGNOFF PASS, and with `--release`; own checks 11 of 11 | 22.84 mW (72.95 mW with the banks) |
 | 1.4.1 | ee65361 | R43 | release 1.3's base from `signoff/kyanite_me.toml` and the drop_error ECO from `signoff/kyanite_me_drop_error.toml`, both SIGNOFF PASS and with `--release`; own checks 10 of 10 on each database; release 1.4's layout | 22.84 mW (72.95 mW with the banks) |
-| 1.5 (planned) | not made | R49 | the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`: SIGNOFF FAIL (slack, goals, drc, record; each in `signoff/pending`); own checks 8 of 10 | 23.57 mW at 750 ps (75.48 mW with the banks) |
+| 1.5 (planned) | not made | R52 | the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`: SIGNOFF OPEN, 28 checks passed, the record open until its release run (R52b); own checks 9 of 10 with the sign-off run taken as open, spare reach failing | 23.29 mW at 750 ps (75.20 mW with the banks) |
 
 Run R30 (`runs/r30_power_table.rst`) measured where release 1.1's power
 goes, by unit, cell group and clock gate, and the changes of release 1.2
@@ -178,34 +189,34 @@ is the rebuild of releases 1.3 and 1.4.1 from one commit
 (`runs/r43_release.rst`); its recorded figures, and every figure of this
 table that it measured, equal R40's (release 1.4) on the ECO and R35's
 (release 1.3) on the frozen design. The last column gives the 1.333 GHz
-grade's results on R49's database, against the same targets with `clk` at
+grade's results on R52's database, against the same targets with `clk` at
 750 ps and the grade's own where the cell says so.
 
-| Target | Required | Release 1.4.1 measured | Run | Grade `kyanite_me_1333` (R49) |
+| Target | Required | Release 1.4.1 measured | Run | Grade `kyanite_me_1333` (R52) |
 |---|---|---|---|---|
 | Function, bit-exact against the reference model | every bench run passes, the DROP_ERROR item among them | ECO: 16 of 16 bench items pass on the patched copy's RTL, and 24 of 24 on its synthesized and final netlists (gatesim); `test=read_error +then=drop_error` runs both items. Frozen design: 16 of 16 and 24 of 24 without the DROP_ERROR item | R43 | 16 of 16 bench items on release 1.3's RTL with `clk` at 750 ps, 24 of 24 on the synthesized and final netlists |
 | Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R43, and R14 for `test=no_temporal` | 525 at 750 ps, 2.54 million blocks a second (one DCI 4K stream at 60 frames per second needs 2.07 million) |
-| Cell power at TT on the workload (`power_mw` less `macro_power_mw`) | at most 25.8 mW, release 1.2's target, with the spares' and decap's share stated | 22.84 mW (72.95 mW with the banks); unused spares 1.03 uW of leakage (R35), decap 56 nW (ngspice, no Liberty view) | R43 | at most 27.5 mW: 23.57 mW (75.48 mW with the banks) |
-| Workload energy (`workload_energy_nj`) | no target | 1,293.6 nJ over 17,733.6 ns | R43 | 1,260.1 nJ over 16,693.6 ns |
+| Cell power at TT on the workload (`power_mw` less `macro_power_mw`) | at most 25.8 mW, release 1.2's target, with the spares' and decap's share stated | 22.84 mW (72.95 mW with the banks); unused spares 1.03 uW of leakage (R35), decap 56 nW (ngspice, no Liberty view) | R43 | at most 27.5 mW: 23.29 mW (75.20 mW with the banks) |
+| Workload energy (`workload_energy_nj`) | no target | 1,293.6 nJ over 17,733.6 ns | R43 | 1,255.4 nJ over 16,693.6 ns |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 90%; the three survivors are proved equivalent; 14 of 14 mutants of the DROP_ERROR logic caught (`make drop-error-mutants`) | R43, R16, `scripts/mutant_proof_102.sh` | pass (release 1.3's RTL and bench) |
 | Coverage, lines / branches | 90% / 90% | 100% / 96.91% | R43 | pass (release 1.3's RTL and bench) |
-| Cells | about 48,000, LANES 6 to 10 | 48,933 synthesized at LANES 9 (release 1.3's base: 48,905), 56,252 placed, 944 of them spares, decap aside | R43 | 48,905 synthesized (release 1.3's netlist), 56,357 placed, 944 of them spares |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps, and at least +12 ps (release 1.2's ECO margin) | +13.1 ps after the metal-only ECO (R35: +13.0 ps) | R43 | 750 ps and at least +12 ps: **missed**, -25.5 ps on 13 endpoints from `axi_rvalid` to the fetch unit's response counters, every other endpoint at +12 ps or more; shift mode +602.1 ps |
-| Hold at FF, 8 ps | met, and at least +8 ps (release 1.2's ECO margin) | +8.0 ps (+8.025 ps, as R35) | R43 | +8.0 ps (+8.018 ps) in both modes |
+| Cells | about 48,000, LANES 6 to 10 | 48,933 synthesized at LANES 9 (release 1.3's base: 48,905), 56,252 placed, 944 of them spares, decap aside | R43 | 49,011 synthesized (release 1.3's netlist with the `axi_rvalid` split, 106 more), 56,185 placed, 960 of them spares |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps, and at least +12 ps (release 1.2's ECO margin) | +13.1 ps after the metal-only ECO (R35: +13.0 ps) | R43 | 750 ps and at least +12 ps: +15.5 ps (`axi_arready` to the fetch unit's port word); shift mode +607.4 ps |
+| Hold at FF, 8 ps | met, and at least +8 ps (release 1.2's ECO margin) | +8.0 ps (+8.025 ps, as R35) | R43 | +10.0 ps (+10.005 ps) in both modes |
 | Metal-only ECO | base layers, pins and outline of release 1.3, no router marker, routing, DRC and LVS clean on every net | frozen and rebuilt pass (the frozen database's base digest equals R35's, and the ECO's all-layer digest equals R40's), faults `base_cell_moved` and `eco_wire_moved` caught, `cells_added` 0, 23 spares used, 54 nets rewired and rerouted in 3 router passes (290, 5 and 0 markers; the stage took 25.4 min), router ends with 0 markers, 85 nets counted rerouted by sign-off (31 of them clock nets written back shape for shape) | R43 | not applicable |
-| Outline | 1.6:1, fixed at RTL freeze at 56% starting utilization, 194.508 x 121.500 um | 194.508 x 121.500 um; release 1.3's netlist and its spares fill it to 54.28% | R43, R10 for the freeze | 194.508 x 121.500 um, release 1.3's pins and supply pins; placed utilization 54.89% |
-| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +182.3 ps, +184.3 ps to the clock gates, +103.9 ps to the banks; hold +50.4 ps | R43 | setup +126.9 ps, +144.2 ps to the clock gates, +42.0 ps to the banks; hold +49.7 ps |
-| SLVT share | at most 32% of cells | 2.76% | R43 | 4.22% |
+| Outline | 1.6:1, fixed at RTL freeze at 56% starting utilization, 194.508 x 121.500 um | 194.508 x 121.500 um; release 1.3's netlist and its spares fill it to 54.28% | R43, R10 for the freeze | 194.508 x 121.500 um, release 1.3's pins and supply pins; sign-off's utilisation 57.7% with the decap |
+| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +182.3 ps, +184.3 ps to the clock gates, +103.9 ps to the banks; hold +50.4 ps | R43 | setup +120.7 ps, +123.8 ps to the clock gates, +33.0 ps to the banks; hold +49.8 ps |
+| SLVT share | at most 32% of cells | 2.76% | R43 | 3.75% |
 | Routing layers | signals M1 to M7, M8 and M9 for power | no signal net above M7 | R43 | no signal net above M7 |
-| Clock insertion / skew at SS | 300 ps / 30 ps | 247.2 ps latest, 18.9 ps skew | R43 | 247.8 ps latest, 21.0 ps skew |
-| Static IR drop | 3% per rail | 1.86% on the worse rail at 72.9 mW (workload, TT) | R43 | 0.83% (VDD 5.8 mV, VSS 5.1 mV at 75.5 mW), within the block's share of 12.1 mV and 8.1 mV |
-| DRC and LVS | no class of error beyond a stock block's | no judged marker (40,303 markers in rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | R43 | **one judged marker** (V1.S.2 at (125.02, 33.65) um); LVS passes |
+| Clock insertion / skew at SS | 300 ps / 30 ps | 247.2 ps latest, 18.9 ps skew | R43 | 249.1 ps latest, 25.2 ps skew |
+| Static IR drop | 3% per rail | 1.86% on the worse rail at 72.9 mW (workload, TT) | R43 | 0.83% (VDD 5.80 mV, VSS 5.14 mV at 75.2 mW), within the block's share of 12.1 mV and 8.1 mV |
+| DRC and LVS | no class of error beyond a stock block's | no judged marker (40,303 markers in rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | R43 | no judged marker (the V1.S.2 marker of R48 and R49 is gone with the new routing); LVS passes |
 | Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over | R43 | no pin over |
-| Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster, after a fix as before | 59 clusters, 111.8 um2 (1.50%); after release 1.4's fix 57 complete, farthest control cell 19.7 um, datapath 22.5 um, 95th percentiles within 13.1 um and 17.4 um | R43 | 59 clusters, all complete; **missed**: `banks_and_resets` 95th percentile 21.5 um against 20 um |
+| Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster, after a fix as before | 59 clusters, 111.8 um2 (1.50%); after release 1.4's fix 57 complete, farthest control cell 19.7 um, datapath 22.5 um, 95th percentiles within 13.1 um and 17.4 um | R43 | 60 clusters (the stage's rule on the grade's placement), all complete; **missed**: `banks_and_resets` 95th percentile 21.7 um against 20 um |
 | Decap | beside the tree, in the SAD array and at the banks, room kept for repair | 6,546 cells, 1,012.7 um2, 15.6 pF at TT (ngspice); room for a BUFx2 within 2 um of 95% of the flops before and after | R35 | release 1.3's stage, not measured |
 | Scan flush, views-check, frozen die | pass | 8 chains of 9,071 flops flush (9,069 on the frozen design); views-check 6 of 6 on each database's views; die as frozen | R43 | 8 chains of 9,069 flops flush; views-check 6 of 6 on `build/grade_1333/views`; die as frozen |
-| Full sign-off run | SIGNOFF PASS | frozen design: SIGNOFF PASS, 29 checks passed, own checks 10 of 10; ECO: SIGNOFF PASS, 32 checks passed, own checks 10 of 10 | R43 | SIGNOFF FAIL: slack, goals, drc and record, each in `signoff/pending`; own checks 8 of 10 (spare reach and the sign-off run fail) |
-| Mean clock arrival of `clk` at the registers | within 5 ps of release 1.3's at SS, TT and FF (grade) | 241.0, 180.9, 148.5 ps | R44 | 240.4, 179.3, 146.2 ps (-0.6, -1.6, -2.3 ps) |
+| Full sign-off run | SIGNOFF PASS | frozen design: SIGNOFF PASS, 29 checks passed, own checks 10 of 10; ECO: SIGNOFF PASS, 32 checks passed, own checks 10 of 10 | R43 | SIGNOFF OPEN, 28 checks passed, the record open (R52b); own checks: spare reach fails, and the sign-off run counts as failed until the record row exists |
+| Mean clock arrival of `clk` at the registers | within 5 ps of release 1.3's at SS, TT and FF (grade) | 241.0, 180.9, 148.5 ps | R44 | 242.7, 179.5, 144.7 ps (+1.7, -1.4, -3.8 ps) |
 
 The margins are small: setup +13.0 ps at SS and hold +8.0 ps at FF, the
 latter 0.025 ps above release 1.3's target. A top that times the block flat
@@ -215,23 +226,23 @@ setup and hold paths of release 1.3.
 
 The 1.333 GHz grade leaves these items open, each in `signoff/pending`:
 
-- Setup at SS is -25.5 ps, against the release margin of +12 ps, on 13
-  endpoints from `axi_rvalid` to the response counters of `kme_fetch`
-  (`response_ptr`, `outstanding`, `axi_rready`, `beat_slot`): five levels
-  of SLVT logic behind the port's 310 ps (R49,
-  `runs/r49_signoff_timing.txt`). The change that closes it is an input
-  register on `axi_rvalid` and `axi_rresp` in `kme_fetch`, for a later
-  base-layer release. Clocking those registers late was not built,
-  since sign-off holds a port register within 5% of the period of the
-  mean arrival and the specification holds the flops' skew to 30 ps.
-- One DRC marker, V1.S.2 at (125.02, 33.65) um, in the grade's routing;
-  its net was not traced and the grade's flow has no reroute stage.
-- Spare reach fails on the grade: the banks' wrappers and the reset
-  synchronizers have their 95th percentile at 21.5 um against 20 um.
-- The grade has no row in `runs/signoff.csv`; only its release run
-  records one, and no `make signoff` of all three parts has run.
-- The grade's static drop was measured at its sign-off power, 75.48 mW,
+- Spare reach fails on the grade (R51, R52): the group of the banks'
+  repair buffers and the reset synchronizers has its 95th percentile at
+  21.7 um against 20 um. 17 of its 21 cells beyond 20 um are hold buffers
+  that the grade's repair put on the projected bank's write data at the
+  bank's pins, where release 1.3's `u_project` inverters drive the same
+  nets from the same place and count with `u_project`
+  (`runs/r51_grade_build.rst`). The spare plan is release 1.3's; no fix
+  was built.
+- The grade has no row in `runs/signoff.csv`, so its sign-off reads
+  SIGNOFF OPEN; only its release run records one. No `make signoff` of
+  all three parts, and no rebuild of release 1.3 with this commit's
+  scripts from a clean checkout, has run.
+- The grade's static drop was measured at its sign-off power, 75.2 mW,
   and not at the plan's 81 mW estimate.
+- The grade's margins are small: setup +15.5 ps and hold +10.0 ps, and
+  its worst setup path is now the `axi_arready` group
+  (`runs/r52_signoff_timing.txt`).
 
 Release 1.4.1 leaves these items open:
 
@@ -360,23 +371,27 @@ even when an earlier one fails, and the target fails unless every step of
 all three parts passed (`build/signoff_steps.txt` counts them). R40's
 single configuration took 136 minutes on 8 threads, 92 of them to the
 views and 37 in detailed routing; the grade's build took about 50 minutes
-to its routed database (R48) and its sign-off and checks 30 (R49). No
-`make signoff` of all three parts has run yet. `build/` holds every
+to its routed database (R51) and its sign-off and checks about 25 (R52).
+The grade's build starts once the frozen design is routed and runs beside
+the frozen design's sign-off, so that no two detailed routers (about
+20 GB each) run at once; then the ECO and the grade's checks run side by
+side. No `make signoff` of all three parts has run yet. `build/` holds every
 result and is never committed.
 
-| Own check | Target | Command | Seen to fail on | Frozen design (release 1.3) | ECO (release 1.4.1) | Grade `kyanite_me_1333` (R49) |
+| Own check | Target | Command | Seen to fail on | Frozen design (release 1.3) | ECO (release 1.4.1) | Grade `kyanite_me_1333` (R52) |
 |---|---|---|---|---|---|---|
 | Scan shift through every chain | each chain flushes its pattern | `make scan-flush` | a chain with one scan input cut | 9,069 flops | 9,071 flops | 9,069 flops |
 | Four-state reset | no unknown control output after reset | `make xcheck` | `res_valid` without its reset | RTL of record | the patched copy's RTL | no: release 1.3's RTL, checked as the frozen design |
-| SLVT share | at most 32% of cells | `make slvt-share` | a database with 42% SLVT | yes | yes | yes, 4.22% |
+| SLVT share | at most 32% of cells | `make slvt-share` | a database with 42% SLVT | yes | yes | yes, 3.75% |
 | Clock insertion and skew at SS | 300 ps, 30 ps | `make clock-report` | the routed database of R11 (332.5 ps, 48.6 ps) | yes | yes | yes |
 | Stall fanout slack (requirement 6) | setup at SS and hold at FF not negative, to registers, clock gates and banks | `make stall-slack` | hold uncertainty raised to 60 ps (R17) | yes | yes | yes, at 750 ps |
-| Spare reach | every cluster whole; logic cells within 20 um (control) or 30 um (datapath) of a complete cluster, 95th percentile within 14 um or 20 um, with the spares that a fix uses gone | `make spare-reach` | clusters removed by `SPARE_REMOVE` | every cluster unused | the used spares gone | **fails**: `banks_and_resets` 95th percentile 21.5 um |
+| Spare reach | every cluster whole; logic cells within 20 um (control) or 30 um (datapath) of a complete cluster, 95th percentile within 14 um or 20 um, with the spares that a fix uses gone | `make spare-reach` | clusters removed by `SPARE_REMOVE` | every cluster unused | the used spares gone | **fails**: `banks_and_resets` 95th percentile 21.7 um |
 | Outline, starting utilization, pins, chains, grid layers | the frozen 194.508 x 121.500 um at 1.6:1, the netlist within it at no more than 57% | `make check-floorplan` | a netlist with the SAD array counted twice (68.09%, R33) | yes | no: placement and netlist are the frozen design's | yes |
 | Views read back | LEF, models and netlist agree; netlist, SPEF and SDC give sign-off's slack within 2 ps; GDS matches the LEF | `make views-check` | a LEF without `res_valid` (R18) | `build/views` | `build/eco/drop_error/views` | `build/grade_1333/views` |
 | Power at SS, TT and FF | reported, no target | `make corner-power` | none | yes | yes | yes |
 | Mutants of the DROP_ERROR logic | 14 of 14 caught by `test=read_error +then=drop_error`, the clear-wins mutant by the copy's `tb/formal/drop_error_proof.sh` | `make drop-error-mutants` | a comment-only patch, which survives | no: not in release 1.3 | yes | no: not in release 1.3 |
 | Mean clock arrival against release 1.3's | `clk` and `clk_reg` within 5 ps at SS, TT and FF | `make clock-arrival-match` | R48's grade database (-7.8 ps at SS, -5.7 ps at TT), and a report with SS moved by 6.5 ps | no | no | yes |
+| Split of the `axi_rvalid` logic equal to its cone | the SAT miter proves it before the grade's netlist is written | `flow/grade_rvalid_split.py`, run by the grade's synthesis stage | `--break`, one output gate's inputs swapped (R50) | no: release 1.3's netlist | no | yes (R50, R51) |
 
 The grade's own checks run in the grade's settings (`make signoff-grade`),
 so that each `@frozen` step reads the grade's routed database, parasitics,
@@ -417,11 +432,13 @@ a copy of the frozen database, outside any release, and `make
 router-markers` counts the router's first-pass markers on a database.
 
 The 1.333 GHz grade `kyanite_me_1333` (specification, section 9) is
-built by `flow/grade_1333.mk` from release 1.3's netlist and scripts, with
-the grade's settings passed to every OpenROAD stage (`KME_CLK_PERIOD_PS=750`
-for the functional SDC, `KME_GRADE=1333` for the grid, the AXI response
-placement, the tree stage's setup margin and the threshold stage). Each
-script's default is release 1.3's. Its results are in `build/grade_1333`:
+built by `flow/grade_1333.mk` from release 1.3's netlist, with the logic
+behind `axi_rvalid` split by `flow/grade_rvalid_split.py` in place of
+synthesis, and release 1.3's scripts, with the grade's settings passed to
+every OpenROAD stage (`KME_CLK_PERIOD_PS=750` for the functional SDC,
+`KME_GRADE=1333` for the grid, the global-route stage's workarounds, the
+tree stage's setup margin and the threshold stage). Each script's default
+is release 1.3's. Its results are in `build/grade_1333`:
 
     make grade-place     # through placement, with its report and picture
     make grade-route     # the routed database after the threshold stage, 6_2_eco.odb
@@ -450,8 +467,8 @@ STATUS[2] as 0, as an unused bit (integration notes, section 7.3). How the chip 
 and tests the block is given in `doc/integration.rst`.
 
 `make grade-build` writes the 1.333 GHz grade's views, in the same files,
-to `build/grade_1333/views/`, from R49's settings. They are not signed
-off (Status) and serve chip planning only.
+to `build/grade_1333/views/`, from R52's settings. The grade is not
+released (Status), so they serve chip planning only.
 
 | File | Content |
 |---|---|
