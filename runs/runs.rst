@@ -76,6 +76,7 @@ R49     275aece     sign-off, grade      -25.5       -161       +8.0    0       
 R50     --          clock tree, split    +16.4       0          +6.9    --        --      --
 R51     5dbc915     sign-off, grade      +12.1       0          +6.9    0         0       8,240
 R52     2e34a1a     sign-off, grade      +15.5       0          +10.0   0         0       8,240
+R53     2e34a1a     sign-off, rebuild    +13.0       0          +8.0    0         0       8,233
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -125,7 +126,9 @@ move (kept without); R51 built and signed off the grade with the split,
 and R52 changed only the threshold stage (constraints read again after
 the tree's top buffers move, margins of 15 ps for setup and 10 ps for
 hold), which met every goal of the grade. R50's switch for the move was
-never committed.
+never committed. R53 rebuilt release 1.3 with the same scripts on
+the working build, from the stages whose inputs had changed, and repeated
+R35's figures and base-layer digest.
 R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change

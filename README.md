@@ -63,9 +63,13 @@ flow scripts take the grade's settings from `KME_GRADE`, each with release
 1.3's value as its default. R44 rebuilt release 1.3's routed database with
 `make eco` while those arguments were being added, and its base-layer
 digest equals R35's. The grade's change of `flow/global_place.tcl` is
-gone, so that file is ee65361's again. No full rebuild of release 1.3
-from a clean checkout has run with this commit's scripts; the next `make
-signoff` makes one, and the ECO's configuration holds it to R35's digest.
+gone, so that file is ee65361's again. R53 rebuilt release 1.3 with the
+grade's final scripts (commit 2e34a1a) on the working build, from the
+power grid stage on (`runs/r53_frozen_rebuild.rst`): SIGNOFF PASS with 29
+checks, every recorded figure equal to R35's, own checks 10 of 10, and a
+base-layer digest equal to R35's. No rebuild from a clean checkout has
+run with these scripts; the next `make signoff` makes one, and the ECO's
+configuration holds it to R35's digest.
 
 Release 1.4.1 is release 1.4's metal-only ECO in the requirements'
 arrangement for an ECO, with an equal layout. The frozen design is release 1.3: `rtl/`, `tb/`,
@@ -237,7 +241,8 @@ The 1.333 GHz grade leaves these items open, each in `signoff/pending`:
 - The grade has no row in `runs/signoff.csv`, so its sign-off reads
   SIGNOFF OPEN; only its release run records one. No `make signoff` of
   all three parts, and no rebuild of release 1.3 with this commit's
-  scripts from a clean checkout, has run.
+  scripts from a clean checkout, has run (R53 rebuilt it on the working
+  build).
 - The grade's static drop was measured at its sign-off power, 75.2 mW,
   and not at the plan's 81 mW estimate.
 - The grade's margins are small: setup +15.5 ps and hold +10.0 ps, and
