@@ -305,6 +305,54 @@ proc setup_room {cell} {
   return $room
 }
 
+# Hold at FF of a data pin of a cell, clock pins aside.
+proc input_hold {cell} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay min -scenes ff -through $pin] 0]
+    if {[llength $path]} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# The grade's scan hop from u_sad_array/g_lane[3].e5_quad[20] to the SI pin
+# of g_group[0].e3_ref[73] has no cell but its launching SLVT flop, which
+# has 40.8 ps of setup room at SS through its output, below the 60 ps that
+# the rule above asks for, and the stage left it at +7.2 ps (R54). The
+# grade then tries the cells of a path that the rule left in turn, and
+# keeps a swap only where, timed after the swap, setup at SS through the
+# cell's output keeps the stage's setup margin, its output slew stays
+# under 150 ps, and hold at FF at its data pins is no worse than before or
+# keeps the hold margin. Release 1.3 keeps its stage as it ran.
+set measured_hold_swaps [info exists ::env(KME_GRADE)]
+set measured_swaps      0
+
+proc measured_hold_swap {cells} {
+  global margin hold_margin
+  foreach cell $cells {
+    set inst   [sta::sta_to_db_inst $cell]
+    set slower [expr {[twin $inst SL L] ne "NULL" ? "SL L" : "L R"}]
+    if {[twin $inst {*}$slower] eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    set before [input_hold $cell]
+    swap $inst {*}$slower
+    set after  [input_hold $cell]
+    if {[setup_room $cell] >= $margin && $after >= min($before, $hold_margin)} {
+      puts [format "measured hold swap: %s to %s" [$inst getName] [[$inst getMaster] getName]]
+      return 1
+    }
+    $inst swapMaster $master
+  }
+  return 0
+}
+
 # The cells of every path are listed before the first swap, since a later
 # search or swap frees the paths that find_timing_paths returned (R33: the
 # stage stopped on a signal 11 in get_property).
@@ -323,6 +371,7 @@ for {set round 1} {$round <= 4} {incr round} {
     lappend candidates $cells
   }
   foreach cells $candidates {
+    set taken 0
     foreach cell $cells {
       set inst [sta::sta_to_db_inst $cell]
       set slower [expr {[twin $inst SL L] ne "NULL" ? "SL L" : "L R"}]
@@ -330,13 +379,23 @@ for {set round 1} {$round <= 4} {incr round} {
         continue
       }
       incr swapped [swap $inst {*}$slower]
+      set taken 1
       break
+    }
+    if {!$taken && $measured_hold_swaps} {
+      set measured [measured_hold_swap $cells]
+      incr swapped $measured
+      incr measured_swaps $measured
     }
   }
   puts "hold round $round: [llength $candidates] paths within $hold_margin ps, $swapped swapped"
   if {!$swapped} {
     break
   }
+}
+
+if {$measured_hold_swaps} {
+  puts "measured hold swaps: $measured_swaps"
 }
 
 write_db $results/6_2_eco.odb
