@@ -725,3 +725,18 @@ Table 7. Findings of the grade review
        not built (specification, section 9.3).
      - ``make clock-arrival-match``: failed on R48 (-7.8 ps at SS),
        passed on R49 (within 2.3 ps) and R52 (within 3.8 ps)
+   * - 47
+     - The grade's hold repair puts a buffer on each of the projected
+       bank's write data nets at the bank's pins, in the bank's module,
+       where release 1.3's ``u_project`` inverters alone drive them. 17
+       of them stood 20.3 to 22.5 um from a spare cluster, and the banks'
+       group reached a 95th percentile of 21.7 um against the spare
+       plan's 20 um (R51, R52), so a metal-only fix at those pins would
+       have no complete cluster in reach.
+     - Moderate
+     - After each hold repair the grade moves every hold buffer that
+       drives a macro pin toward its nearest spare cluster until it is
+       15 um from it, and then legalizes (``flow/hold_reach.tcl``). The
+       spare plan and the check are release 1.3's.
+     - ``make spare-reach`` on the grade's database: failed on R51 and
+       R52 (21.7 um), passed on R54 (17.1 um)

@@ -1029,7 +1029,20 @@ Those margins are 3 ps and 2 ps above release 1.3's, since sign-off read
 the grade 1.1 ps worse than the stage on hold at the AXI read data ports
 with release 1.3's (run R51); the stage also reads the constraints again
 once it has moved the tree's top buffers, since the port budgets count
-from the mean arrival that the move changes (run R52).
+from the mean arrival that the move changes (run R52). A path that no
+cell of which has 60 ps of setup room at SS gets its cells tried in turn:
+a swap stays only where, timed after it, setup through the cell keeps the
+15 ps margin and hold at its data pins gets no worse (run R54, a scan hop
+of the SAD array whose only cell is its launching flop).
+
+The grade's hold repair puts buffers on the banks' inputs at the banks'
+pins, in the banks' modules, where release 1.3 has none; on the projected
+bank's write data they stood 20 to 23 um from a spare cluster and took
+the banks' group past the spare plan's 95th percentile of 20 um (runs R51
+and R52). After each hold repair the grade moves every hold buffer that
+drives a macro pin toward its nearest spare cluster until it is 15 um
+from it, and then legalizes (run R54). The spare plan itself is release
+1.3's.
 
 The AXI read inputs cannot meet 220 ps from the pins to the fetch unit's
 response counters through the logic that synthesis gave them: it merges

@@ -77,6 +77,7 @@ R50     --          clock tree, split    +16.4       0          +6.9    --      
 R51     5dbc915     sign-off, grade      +12.1       0          +6.9    0         0       8,240
 R52     2e34a1a     sign-off, grade      +15.5       0          +10.0   0         0       8,240
 R53     2e34a1a     sign-off, rebuild    +13.0       0          +8.0    0         0       8,233
+R54     6e7f505     sign-off, grade      +16.7       0          +9.6    0         0       8,239
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -129,6 +130,9 @@ hold), which met every goal of the grade. R50's switch for the move was
 never committed. R53 rebuilt release 1.3 with the same scripts on
 the working build, from the stages whose inputs had changed, and repeated
 R35's figures and base-layer digest.
+R54 rebuilt the grade from the tree stage with its hold buffers at the
+banks' pins moved within the spares' reach and with measured hold swaps in
+the threshold stage, and passed spare reach and every goal.
 R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
