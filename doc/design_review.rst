@@ -683,6 +683,7 @@ Table 7. Findings of the grade review
        picks one, proved equal to the cone. The move is dropped.
      - R50's trial and the split's miter, seen to fail on a swapped gate;
        R52: setup at SS +15.5 ps, the AXI response group at +39.1 ps or more;
+       R55 (release run): setup at SS +16.7 ps;
        sign-off's equiv and rtl checks on the grade's netlist
    * - 44
      - The static drop was compared with the whole 3% and not with the
@@ -695,7 +696,7 @@ Table 7. Findings of the grade review
        every 2.7 um with the M9 supply pins unchanged
        (``flow/pdn.tcl``). Where it misses, the integration notes give
        the grade's split and the chip grid that it needs.
-     - The grade's ``ir`` check and figures (R52: 5.80 mV VDD, 5.14 mV VSS
+     - The grade's ``ir`` check and figures (R52 and R55: 5.80 mV VDD, 5.14 mV VSS
        at 75.2 mW) beside the split (integration notes, section 9.4), and
        the grid estimates of R44
    * - 45
@@ -724,7 +725,7 @@ Table 7. Findings of the grade review
        moves by more than 5 ps. The tree with less uncommon insertion was
        not built (specification, section 9.3).
      - ``make clock-arrival-match``: failed on R48 (-7.8 ps at SS),
-       passed on R49 (within 2.3 ps) and R52 (within 3.8 ps)
+       passed on R49 (within 2.3 ps), R52 and R55 (within 3.8 ps)
    * - 47
      - The grade's hold repair puts a buffer on each of the projected
        bank's write data nets at the bank's pins, in the bank's module,
@@ -739,4 +740,4 @@ Table 7. Findings of the grade review
        15 um from it, and then legalizes (``flow/hold_reach.tcl``). The
        spare plan and the check are release 1.3's.
      - ``make spare-reach`` on the grade's database: failed on R51 and
-       R52 (21.7 um), passed on R54 (17.1 um)
+       R52 (21.7 um), passed on R54 and R55 (17.1 um)

@@ -703,8 +703,8 @@ split by that input's value (specification, section 9.3), with the same outline 
 pins, M9 supply straps, macro places, spares and decap, so its LEF takes
 the same place on the chip as release 1.3's. Its function is release
 1.3's, and STATUS[2] reads 0. Its port budgets are those of the interface
-specification, section 1.3. The grade is not released (section 9.5),
-and its views are given for planning only.
+specification, section 1.3. The grade is released as part of release
+1.5 (section 9.5).
 
 9.2 Clock arrival
 -----------------
@@ -712,43 +712,44 @@ and its views are given for planning only.
 The chip's clock tree built for release 1.3 serves the grade, because the
 grade's threshold stage brings the mean arrival of ``clk`` at its
 registers to release 1.3's. Table 15 gives the arrivals of ``make
-clock-arrival-match`` on the grade's routed database (run R52) against
-release 1.3's (R44's rebuild, equal to R35's).
+clock-arrival-match`` on the grade's routed database (run R55, the
+release run) against release 1.3's database of the same run (equal to
+R35's).
 
 Table 15. Mean clock arrival at the registers, grade and release 1.3
 
 ===========  ======  ============  ============  ==========
-Clock        Corner  Grade (R52)   Release 1.3   Change
+Clock        Corner  Grade (R55)   Release 1.3   Change
 ===========  ======  ============  ============  ==========
-``clk``      SS      242.7 ps      241.0 ps      +1.7 ps
-``clk``      TT      179.5 ps      180.9 ps      -1.4 ps
+``clk``      SS      242.5 ps      241.0 ps      +1.5 ps
+``clk``      TT      179.4 ps      180.9 ps      -1.5 ps
 ``clk``      FF      144.7 ps      148.5 ps      -3.8 ps
-``clk_reg``  SS      53.0 ps       54.1 ps       -1.1 ps
+``clk_reg``  SS      52.9 ps       54.1 ps       -1.2 ps
 ``clk_reg``  TT      40.0 ps       40.8 ps       -0.8 ps
-``clk_reg``  FF      33.0 ps       33.6 ps       -0.6 ps
+``clk_reg``  FF      32.9 ps       33.6 ps       -0.7 ps
 ===========  ======  ============  ============  ==========
 
-Before that step ``clk`` came 9.9 ps early at SS (R52's stage: 231.1 ps;
+Before that step ``clk`` came 10.0 ps early at SS (R55's stage: 231.0 ps;
 R48's database read 7.8 ps at SS and 5.7 ps at TT). At FF the grade's
 clock is 3.8 ps early, within the 5 ps that the chip's tree was given.
 
 9.3 Power
 ---------
 
-On the workload at 750 ps the grade takes 75.20 mW at TT, 51.91 mW of it
-in the banks and 23.29 mW in the cells, against release 1.3's 72.94 mW
-and 22.84 mW at 800 ps (sign-off's figures, R52 and R43). The workload
-takes 1,255.4 nJ over 16,693.6 ns (release 1.3: 1,293.6 nJ over
+On the workload at 750 ps the grade takes 75.22 mW at TT, 51.91 mW of it
+in the banks and 23.31 mW in the cells, against release 1.3's 72.94 mW
+and 22.84 mW at 800 ps (sign-off's figures, R55). The workload
+takes 1,255.7 nJ over 16,693.6 ns (release 1.3: 1,293.6 nJ over
 17,733.6 ns). The grade's power at each corner is given in Table 16.
 
-Table 16. Power of the grade at each corner (``make corner-power``, R52)
+Table 16. Power of the grade at each corner (``make corner-power``, R55)
 
 ======  ==========  ==========  ==========
 Corner  Cells       Banks       Total
 ======  ==========  ==========  ==========
-SS      19.99 mW    29.75 mW    49.74 mW
-TT      23.22 mW    29.75 mW    52.96 mW
-FF      30.72 mW    29.75 mW    60.46 mW
+SS      20.00 mW    29.75 mW    49.75 mW
+TT      23.23 mW    29.75 mW    52.98 mW
+FF      30.73 mW    29.75 mW    60.48 mW
 ======  ==========  ==========  ==========
 
 The banks' figures of this table are their Liberty power alone, to which
@@ -764,7 +765,7 @@ The grade's grid has M8 straps every 7.2 um and bank straps every 2.7 um
 every M9 strap held at the supply, and the share that it leaves the chip
 are given in Table 17.
 
-Table 17. Static drop of the grade at TT (R52)
+Table 17. Static drop of the grade at TT (R55)
 
 ======  ========  ==========  ==========================  ==================
 Rail    Drop      Of 0.70 V   Target (block's share)      Left for the chip
@@ -782,13 +783,12 @@ estimated currents and is an estimate.
 9.5 State
 ---------
 
-The grade's best database is R52's. ``signoff run
-signoff/kyanite_me_1333.toml`` on it reads SIGNOFF OPEN with 28 checks
-passed and only the record open (R52b), since the grade's row in
-``runs/signoff.csv`` comes from its release run, which has not run. Setup
-at SS is +15.5 ps and hold at FF +10.0 ps in both modes; clocks, IR,
-electrical, DRC, LVS and every other check pass. Of the grade's own
-checks, spare reach fails (README). The grade's views in
-``build/grade_1333/views`` are written and read back as release 1.3's
-are. A chip can plan with them; it takes the grade once release 1.5 is
-made.
+The grade is signed off in release 1.5 (run R55, the release run of
+commit 6e7f505): ``make signoff`` built it from a clean checkout and read
+SIGNOFF OPEN with 28 checks passed and only the record open, and once its
+row was recorded, ``signoff run signoff/kyanite_me_1333.toml --release``
+on that build read SIGNOFF PASS. Setup at SS is +16.7 ps and hold at FF
++9.6 ps in both modes; the grade's own checks pass 10 of 10 on its
+database. Its views in ``build/grade_1333/views`` are written and read
+back as release 1.3's are, and take the place of release 1.3's on the
+chip, with the same outline, pins and supply pins.

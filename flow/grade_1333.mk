@@ -57,6 +57,12 @@ grade-build: synth
 grade-build-after-route: route
 	$(GRADE_MAKE) views
 
+# The grade's routed database coloured by unit, as layout-image draws the
+# frozen design's.
+.PHONY: grade-layout-image
+grade-layout-image: synth
+	$(GRADE_MAKE) layout-image LAYOUT_IMAGE=runs/kyanite_me_1333_layout.png
+
 # Placement, its checks and sign-off's early run, as ci-flow does for the
 # frozen design.
 grade-ci-flow: synth

@@ -78,6 +78,7 @@ R51     5dbc915     sign-off, grade      +12.1       0          +6.9    0       
 R52     2e34a1a     sign-off, grade      +15.5       0          +10.0   0         0       8,240
 R53     2e34a1a     sign-off, rebuild    +13.0       0          +8.0    0         0       8,233
 R54     6e7f505     sign-off, grade      +16.7       0          +9.6    0         0       8,239
+R55     6e7f505     sign-off, all three  +16.7       0          +9.6    0         0       8,239
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -133,6 +134,9 @@ R35's figures and base-layer digest.
 R54 rebuilt the grade from the tree stage with its hold buffers at the
 banks' pins moved within the spares' reach and with measured hold swaps in
 the threshold stage, and passed spare reach and every goal.
+R55 is the release run of 1.5 from a clean checkout of 6e7f505: release
+1.3, its metal-only ECO and the grade, each signed off; its row gives the
+grade's figures, and release 1.3's and 1.4.1's equal R43's.
 R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change

@@ -8,9 +8,8 @@ candidates, fetches them over a 256-bit AXI4 read port, searches 72 integer
 positions around each with a nine-lane SAD array, and sends the best vector
 and its cost. One engine keeps up with one 2160p60 stream at one block every
 640 cycles. A second grade of the same design, `kyanite_me_1333`, runs at
-1.333 GHz for one DCI 4K stream at 60 frames per second; it meets every
-sign-off check and goal on its own build, and awaits its release run (see
-Status).
+1.333 GHz for one DCI 4K stream at 60 frames per second; both are signed
+off in release 1.5 (see Status).
 
 ![Layout by unit](runs/kyanite_me_layout.png)
 
@@ -28,24 +27,37 @@ selection and the registers to the south.
 
 ## Status
 
-Release 1.4.1 (commit ee65361, run R43) is the signed-off design. Main
-carries beyond it the 1.333 GHz grade `kyanite_me_1333` (specification,
-section 9), planned as release 1.5: a second implementation of release
-1.3's RTL with `clk` at 750 ps in the same outline, pins, supply pins,
-macro places, spares and decap, with a stronger grid inside the block. It
-is not released. Its best database (R52, `runs/r51_grade_build.rst`)
-reads SIGNOFF OPEN with 28 checks passed and only the record open, since
-`runs/signoff.csv` gets the grade's row from its release run: setup at SS
-+15.5 ps, hold at FF +10.0 ps in both modes, 23.29 mW of cells at TT,
-static drop 5.80 mV on VDD and 5.14 mV on VSS. Of its own checks, 9 of
-10 pass; spare reach fails (below). Release 1.5 is made by one `make
-signoff THREADS=8` from a clean checkout, which has not run.
+Release 1.5 (commit 78278cd, run R55) is the signed-off design:
+release 1.4.1 unchanged, that is release 1.3 as the frozen design and
+STATUS.DROP_ERROR as its metal-only ECO, and beside it the 1.333 GHz
+grade `kyanite_me_1333` (specification, section 9), a second
+implementation of release 1.3's RTL with `clk` at 750 ps in the same
+outline, pins, supply pins, macro places, spares and decap, with a
+stronger grid inside the block. R55 ran `make signoff THREADS=8` once
+from a clean checkout of commit 6e7f505 with `build/` empty
+(`runs/r55_release.rst`) and built and signed off all three parts:
+SIGNOFF PASS for `signoff/kyanite_me.toml` (29 checks) and
+`signoff/kyanite_me_drop_error.toml` (32 checks), and for the grade
+SIGNOFF OPEN with 28 checks passed and only its record open, since
+`runs/signoff.csv` had no row for it; every own check passed on each
+database (10 of 10 on each). `signoff run --record` on R55's build wrote
+the grade's row, and 78278cd holds it; it differs from 6e7f505 in
+documents, run records and that row alone. `signoff run --release` on
+R55's build at 78278cd read SIGNOFF PASS for all three
+configurations. The frozen design's and the ECO's figures and digests
+equal R43's.
+
+The grade's figures (R55): setup at SS +16.7 ps, hold at FF +9.6 ps in
+both modes, 23.31 mW of cells at TT on the workload (75.22 mW with the
+banks), static drop 5.80 mV on VDD and 5.14 mV on VSS, mean clock
+arrival of `clk` within 3.8 ps of release 1.3's at each corner, SLVT
+3.74% of cells, 525 cycles a block.
 
 R44 to R49 left 13 endpoints from `axi_rvalid` to the fetch unit's AXI
 response counters 25.5 ps short at SS, with five levels of SLVT logic
 behind the port's 310 ps, after three attempts (release 1.3's flow at
 750 ps, the response logic moved under its pins, SLVT flops on such
-paths). The grade's netlist now splits that logic by the value of
+paths). The grade's netlist splits that logic by the value of
 `axi_rvalid` (`flow/grade_rvalid_split.py`, R50): the cone that the port
 reaches in `kme_fetch` is built twice, for `axi_rvalid` low and high, and
 one gate on each of its 36 outputs picks a copy, so the port passes one
@@ -53,23 +65,21 @@ gate to the registers. The split is proved equal to the cone by a SAT
 miter before the netlist is written, and sign-off proves the grade's
 netlist against the RTL and its final netlist against that netlist. The
 RTL, its registers and the read latency are release 1.3's; the grade has
-106 cells more than release 1.3's netlist.
+106 cells more than release 1.3's netlist. The grade's hold repair put
+buffers at the projected bank's pins beyond the spares' reach (R51, R52);
+its hold buffers at macro pins are now moved within 15 um of a spare
+cluster after each repair (`flow/hold_reach.tcl`, R54), and its threshold
+stage measures a swap that the 60 ps rule of release 1.3 leaves
+(specification, section 9.3).
 
 The frozen design and its ECO are as release 1.4.1 left them: `git diff
 ee65361 -- rtl tb model tests sim design.json eco/drop_error
 signoff/kyanite_me.toml signoff/kyanite_me_drop_error.toml` is empty. The
 functional SDC takes the period of `clk` from `KME_CLK_PERIOD_PS`, and the
 flow scripts take the grade's settings from `KME_GRADE`, each with release
-1.3's value as its default. R44 rebuilt release 1.3's routed database with
-`make eco` while those arguments were being added, and its base-layer
-digest equals R35's. The grade's change of `flow/global_place.tcl` is
-gone, so that file is ee65361's again. R53 rebuilt release 1.3 with the
-grade's final scripts (commit 2e34a1a) on the working build, from the
-power grid stage on (`runs/r53_frozen_rebuild.rst`): SIGNOFF PASS with 29
-checks, every recorded figure equal to R35's, own checks 10 of 10, and a
-base-layer digest equal to R35's. No rebuild from a clean checkout has
-run with these scripts; the next `make signoff` makes one, and the ECO's
-configuration holds it to R35's digest.
+1.3's value as its default; `flow/global_place.tcl` is ee65361's. R55's
+frozen database has the base-layer digest of R35's, and the ECO's
+database the all-layer digest of R40's, so both rebuilt checks pass.
 
 Release 1.4.1 is release 1.4's metal-only ECO in the requirements'
 arrangement for an ECO, with an equal layout. The frozen design is release 1.3: `rtl/`, `tb/`,
@@ -125,7 +135,7 @@ below.
 | 1.3 | df4cb6d | R35 | SIGNOFF PASS, and with `--release`; own checks 10 of 10 | 22.84 mW (72.94 mW with the banks) |
 | 1.4 | ece810b | R40 | SIGNOFF PASS, and with `--release`; own checks 11 of 11 | 22.84 mW (72.95 mW with the banks) |
 | 1.4.1 | ee65361 | R43 | release 1.3's base from `signoff/kyanite_me.toml` and the drop_error ECO from `signoff/kyanite_me_drop_error.toml`, both SIGNOFF PASS and with `--release`; own checks 10 of 10 on each database; release 1.4's layout | 22.84 mW (72.95 mW with the banks) |
-| 1.5 (planned) | not made | R52 | the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`: SIGNOFF OPEN, 28 checks passed, the record open until its release run (R52b); own checks 9 of 10 with the sign-off run taken as open, spare reach failing | 23.29 mW at 750 ps (75.20 mW with the banks) |
+| 1.5 | 78278cd (built from 6e7f505) | R55 | release 1.4.1 unchanged (both configurations SIGNOFF PASS and with `--release`, figures and digests equal to R43's) and the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`, SIGNOFF PASS with `--release` once recorded; own checks 10 of 10 on each of the three databases | grade: 23.31 mW at 750 ps (75.22 mW with the banks); release 1.4.1 as above |
 
 Run R30 (`runs/r30_power_table.rst`) measured where release 1.1's power
 goes, by unit, cell group and clock gate, and the changes of release 1.2
@@ -193,34 +203,34 @@ is the rebuild of releases 1.3 and 1.4.1 from one commit
 (`runs/r43_release.rst`); its recorded figures, and every figure of this
 table that it measured, equal R40's (release 1.4) on the ECO and R35's
 (release 1.3) on the frozen design. The last column gives the 1.333 GHz
-grade's results on R52's database, against the same targets with `clk` at
-750 ps and the grade's own where the cell says so.
+grade's results from its release run, R55, against the same targets with
+`clk` at 750 ps and the grade's own where the cell says so.
 
-| Target | Required | Release 1.4.1 measured | Run | Grade `kyanite_me_1333` (R52) |
+| Target | Required | Release 1.4.1 measured | Run | Grade `kyanite_me_1333` (R55) |
 |---|---|---|---|---|
 | Function, bit-exact against the reference model | every bench run passes, the DROP_ERROR item among them | ECO: 16 of 16 bench items pass on the patched copy's RTL, and 24 of 24 on its synthesized and final netlists (gatesim); `test=read_error +then=drop_error` runs both items. Frozen design: 16 of 16 and 24 of 24 without the DROP_ERROR item | R43 | 16 of 16 bench items on release 1.3's RTL with `clk` at 750 ps, 24 of 24 on the synthesized and final netlists |
 | Throughput, `bench_cycles_per_block` | at most 640 | 525, and 634 in the slowest band of a frame without temporal vectors | R43, and R14 for `test=no_temporal` | 525 at 750 ps, 2.54 million blocks a second (one DCI 4K stream at 60 frames per second needs 2.07 million) |
-| Cell power at TT on the workload (`power_mw` less `macro_power_mw`) | at most 25.8 mW, release 1.2's target, with the spares' and decap's share stated | 22.84 mW (72.95 mW with the banks); unused spares 1.03 uW of leakage (R35), decap 56 nW (ngspice, no Liberty view) | R43 | at most 27.5 mW: 23.29 mW (75.20 mW with the banks) |
-| Workload energy (`workload_energy_nj`) | no target | 1,293.6 nJ over 17,733.6 ns | R43 | 1,255.4 nJ over 16,693.6 ns |
+| Cell power at TT on the workload (`power_mw` less `macro_power_mw`) | at most 25.8 mW, release 1.2's target, with the spares' and decap's share stated | 22.84 mW (72.95 mW with the banks); unused spares 1.03 uW of leakage (R35), decap 56 nW (ngspice, no Liberty view) | R43 | at most 27.5 mW: 23.31 mW (75.22 mW with the banks) |
+| Workload energy (`workload_energy_nj`) | no target | 1,293.6 nJ over 17,733.6 ns | R43 | 1,255.7 nJ over 16,693.6 ns |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 90%; the three survivors are proved equivalent; 14 of 14 mutants of the DROP_ERROR logic caught (`make drop-error-mutants`) | R43, R16, `scripts/mutant_proof_102.sh` | pass (release 1.3's RTL and bench) |
 | Coverage, lines / branches | 90% / 90% | 100% / 96.91% | R43 | pass (release 1.3's RTL and bench) |
-| Cells | about 48,000, LANES 6 to 10 | 48,933 synthesized at LANES 9 (release 1.3's base: 48,905), 56,252 placed, 944 of them spares, decap aside | R43 | 49,011 synthesized (release 1.3's netlist with the `axi_rvalid` split, 106 more), 56,185 placed, 960 of them spares |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps, and at least +12 ps (release 1.2's ECO margin) | +13.1 ps after the metal-only ECO (R35: +13.0 ps) | R43 | 750 ps and at least +12 ps: +15.5 ps (`axi_arready` to the fetch unit's port word); shift mode +607.4 ps |
-| Hold at FF, 8 ps | met, and at least +8 ps (release 1.2's ECO margin) | +8.0 ps (+8.025 ps, as R35) | R43 | +10.0 ps (+10.005 ps) in both modes |
+| Cells | about 48,000, LANES 6 to 10 | 48,933 synthesized at LANES 9 (release 1.3's base: 48,905), 56,252 placed, 944 of them spares, decap aside | R43 | 49,011 synthesized (release 1.3's netlist with the `axi_rvalid` split, 106 more), 56,168 placed, 960 of them spares |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps, and at least +12 ps (release 1.2's ECO margin) | +13.1 ps after the metal-only ECO (R35: +13.0 ps) | R43 | 750 ps and at least +12 ps: +16.7 ps (a SAD lane's E4 difference to its E5 sum); shift mode +607.5 ps |
+| Hold at FF, 8 ps | met, and at least +8 ps (release 1.2's ECO margin) | +8.0 ps (+8.025 ps, as R35) | R43 | +9.6 ps (+9.626 ps) in both modes, at least +8 ps |
 | Metal-only ECO | base layers, pins and outline of release 1.3, no router marker, routing, DRC and LVS clean on every net | frozen and rebuilt pass (the frozen database's base digest equals R35's, and the ECO's all-layer digest equals R40's), faults `base_cell_moved` and `eco_wire_moved` caught, `cells_added` 0, 23 spares used, 54 nets rewired and rerouted in 3 router passes (290, 5 and 0 markers; the stage took 25.4 min), router ends with 0 markers, 85 nets counted rerouted by sign-off (31 of them clock nets written back shape for shape) | R43 | not applicable |
 | Outline | 1.6:1, fixed at RTL freeze at 56% starting utilization, 194.508 x 121.500 um | 194.508 x 121.500 um; release 1.3's netlist and its spares fill it to 54.28% | R43, R10 for the freeze | 194.508 x 121.500 um, release 1.3's pins and supply pins; sign-off's utilisation 57.7% with the decap |
-| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +182.3 ps, +184.3 ps to the clock gates, +103.9 ps to the banks; hold +50.4 ps | R43 | setup +120.7 ps, +123.8 ps to the clock gates, +33.0 ps to the banks; hold +49.8 ps |
-| SLVT share | at most 32% of cells | 2.76% | R43 | 3.75% |
+| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +182.3 ps, +184.3 ps to the clock gates, +103.9 ps to the banks; hold +50.4 ps | R43 | setup +128.6 ps, +113.7 ps to the clock gates, +31.5 ps to the banks; hold +49.7 ps |
+| SLVT share | at most 32% of cells | 2.76% | R43 | 3.74% |
 | Routing layers | signals M1 to M7, M8 and M9 for power | no signal net above M7 | R43 | no signal net above M7 |
-| Clock insertion / skew at SS | 300 ps / 30 ps | 247.2 ps latest, 18.9 ps skew | R43 | 249.1 ps latest, 25.2 ps skew |
+| Clock insertion / skew at SS | 300 ps / 30 ps | 247.2 ps latest, 18.9 ps skew | R43 | 249.1 ps latest, 24.8 ps skew |
 | Static IR drop | 3% per rail | 1.86% on the worse rail at 72.9 mW (workload, TT) | R43 | 0.83% (VDD 5.80 mV, VSS 5.14 mV at 75.2 mW), within the block's share of 12.1 mV and 8.1 mV |
 | DRC and LVS | no class of error beyond a stock block's | no judged marker (40,303 markers in rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | R43 | no judged marker (the V1.S.2 marker of R48 and R49 is gone with the new routing); LVS passes |
 | Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over | R43 | no pin over |
-| Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster, after a fix as before | 59 clusters, 111.8 um2 (1.50%); after release 1.4's fix 57 complete, farthest control cell 19.7 um, datapath 22.5 um, 95th percentiles within 13.1 um and 17.4 um | R43 | 60 clusters (the stage's rule on the grade's placement), all complete; **missed**: `banks_and_resets` 95th percentile 21.7 um against 20 um |
+| Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster, after a fix as before | 59 clusters, 111.8 um2 (1.50%); after release 1.4's fix 57 complete, farthest control cell 19.7 um, datapath 22.5 um, 95th percentiles within 13.1 um and 17.4 um | R43 | 60 clusters (the stage's rule on the grade's placement), all complete; farthest control cell 18.5 um, datapath 22.8 um, 95th percentiles within 12.8 um and 17.5 um (`banks_and_resets` 17.1 um; R52: 21.7 um) |
 | Decap | beside the tree, in the SAD array and at the banks, room kept for repair | 6,546 cells, 1,012.7 um2, 15.6 pF at TT (ngspice); room for a BUFx2 within 2 um of 95% of the flops before and after | R35 | release 1.3's stage, not measured |
 | Scan flush, views-check, frozen die | pass | 8 chains of 9,071 flops flush (9,069 on the frozen design); views-check 6 of 6 on each database's views; die as frozen | R43 | 8 chains of 9,069 flops flush; views-check 6 of 6 on `build/grade_1333/views`; die as frozen |
-| Full sign-off run | SIGNOFF PASS | frozen design: SIGNOFF PASS, 29 checks passed, own checks 10 of 10; ECO: SIGNOFF PASS, 32 checks passed, own checks 10 of 10 | R43 | SIGNOFF OPEN, 28 checks passed, the record open (R52b); own checks: spare reach fails, and the sign-off run counts as failed until the record row exists |
-| Mean clock arrival of `clk` at the registers | within 5 ps of release 1.3's at SS, TT and FF (grade) | 241.0, 180.9, 148.5 ps | R44 | 242.7, 179.5, 144.7 ps (+1.7, -1.4, -3.8 ps) |
+| Full sign-off run | SIGNOFF PASS | frozen design: SIGNOFF PASS, 29 checks passed, own checks 10 of 10; ECO: SIGNOFF PASS, 32 checks passed, own checks 10 of 10 | R43 | in R55's `make signoff`: SIGNOFF OPEN, 28 checks passed, the record open; own checks 10 of 10. With its row recorded, `--release`: SIGNOFF PASS |
+| Mean clock arrival of `clk` at the registers | within 5 ps of release 1.3's at SS, TT and FF (grade) | 241.0, 180.9, 148.5 ps | R44 | 242.5, 179.4, 144.7 ps (+1.5, -1.5, -3.8 ps) |
 
 The margins are small: setup +13.0 ps at SS and hold +8.0 ps at FF, the
 latter 0.025 ps above release 1.3's target. A top that times the block flat
@@ -228,26 +238,18 @@ can read hold a few ps worse than the block alone. The records of R22 to
 R35 give the paths and nets, and `runs/r35_signoff_timing.txt` the worst
 setup and hold paths of release 1.3.
 
-The 1.333 GHz grade leaves these items open, each in `signoff/pending`:
+The 1.333 GHz grade leaves these items open:
 
-- Spare reach fails on the grade (R51, R52): the group of the banks'
-  repair buffers and the reset synchronizers has its 95th percentile at
-  21.7 um against 20 um. 17 of its 21 cells beyond 20 um are hold buffers
-  that the grade's repair put on the projected bank's write data at the
-  bank's pins, where release 1.3's `u_project` inverters drive the same
-  nets from the same place and count with `u_project`
-  (`runs/r51_grade_build.rst`). The spare plan is release 1.3's; no fix
-  was built.
-- The grade has no row in `runs/signoff.csv`, so its sign-off reads
-  SIGNOFF OPEN; only its release run records one. No `make signoff` of
-  all three parts, and no rebuild of release 1.3 with this commit's
-  scripts from a clean checkout, has run (R53 rebuilt it on the working
-  build).
 - The grade's static drop was measured at its sign-off power, 75.2 mW,
   and not at the plan's 81 mW estimate.
-- The grade's margins are small: setup +15.5 ps and hold +10.0 ps, and
-  its worst setup path is now the `axi_arready` group
-  (`runs/r52_signoff_timing.txt`).
+- The grade's margins are small: setup +16.7 ps and hold +9.6 ps, on a
+  SAD lane's E4 to E5 adder path and on `axi_rdata` to the fetch unit's
+  beat data (`runs/r55_signoff_timing.txt`). A top that times the block
+  flat can read hold a few ps worse than the block alone.
+- The grade's sign-off step in `make signoff` reads SIGNOFF OPEN until
+  the grade's row is in `runs/signoff.csv`, and SIGNOFF OPEN exits 0, so
+  make counts it as passing; the row is recorded after the release run,
+  and only the `--release` run after it reads SIGNOFF PASS.
 
 Release 1.4.1 leaves these items open:
 
@@ -373,24 +375,25 @@ own checks on the ECO's database. Beside the ECO it builds the 1.333 GHz
 grade to its routed database, GDS and views, and runs `signoff run
 signoff/kyanite_me_1333.toml` and the grade's own checks. Each step runs
 even when an earlier one fails, and the target fails unless every step of
-all three parts passed (`build/signoff_steps.txt` counts them). R40's
-single configuration took 136 minutes on 8 threads, 92 of them to the
-views and 37 in detailed routing; the grade's build took about 50 minutes
-to its routed database (R51) and its sign-off and checks about 25 (R52).
+all three parts passed (`build/signoff_steps.txt` counts them). R55 took
+174 minutes on 8 threads: 60 to the frozen design's views, 32 of them in
+detailed routing, about 64 for the grade's build beside the frozen
+design's sign-off, and 58 for the ECO beside the grade's sign-off and
+checks (`runs/r55_release.rst`).
 The grade's build starts once the frozen design is routed and runs beside
 the frozen design's sign-off, so that no two detailed routers (about
 20 GB each) run at once; then the ECO and the grade's checks run side by
-side. No `make signoff` of all three parts has run yet. `build/` holds every
+side. `build/` holds every
 result and is never committed.
 
-| Own check | Target | Command | Seen to fail on | Frozen design (release 1.3) | ECO (release 1.4.1) | Grade `kyanite_me_1333` (R52) |
+| Own check | Target | Command | Seen to fail on | Frozen design (release 1.3) | ECO (release 1.4.1) | Grade `kyanite_me_1333` (R55) |
 |---|---|---|---|---|---|---|
 | Scan shift through every chain | each chain flushes its pattern | `make scan-flush` | a chain with one scan input cut | 9,069 flops | 9,071 flops | 9,069 flops |
 | Four-state reset | no unknown control output after reset | `make xcheck` | `res_valid` without its reset | RTL of record | the patched copy's RTL | no: release 1.3's RTL, checked as the frozen design |
-| SLVT share | at most 32% of cells | `make slvt-share` | a database with 42% SLVT | yes | yes | yes, 3.75% |
+| SLVT share | at most 32% of cells | `make slvt-share` | a database with 42% SLVT | yes | yes | yes, 3.74% |
 | Clock insertion and skew at SS | 300 ps, 30 ps | `make clock-report` | the routed database of R11 (332.5 ps, 48.6 ps) | yes | yes | yes |
 | Stall fanout slack (requirement 6) | setup at SS and hold at FF not negative, to registers, clock gates and banks | `make stall-slack` | hold uncertainty raised to 60 ps (R17) | yes | yes | yes, at 750 ps |
-| Spare reach | every cluster whole; logic cells within 20 um (control) or 30 um (datapath) of a complete cluster, 95th percentile within 14 um or 20 um, with the spares that a fix uses gone | `make spare-reach` | clusters removed by `SPARE_REMOVE` | every cluster unused | the used spares gone | **fails**: `banks_and_resets` 95th percentile 21.7 um |
+| Spare reach | every cluster whole; logic cells within 20 um (control) or 30 um (datapath) of a complete cluster, 95th percentile within 14 um or 20 um, with the spares that a fix uses gone | `make spare-reach` | clusters removed by `SPARE_REMOVE` | every cluster unused | the used spares gone | every cluster unused (R52 failed: `banks_and_resets` 95th percentile 21.7 um; R55: 17.1 um) |
 | Outline, starting utilization, pins, chains, grid layers | the frozen 194.508 x 121.500 um at 1.6:1, the netlist within it at no more than 57% | `make check-floorplan` | a netlist with the SAD array counted twice (68.09%, R33) | yes | no: placement and netlist are the frozen design's | yes |
 | Views read back | LEF, models and netlist agree; netlist, SPEF and SDC give sign-off's slack within 2 ps; GDS matches the LEF | `make views-check` | a LEF without `res_valid` (R18) | `build/views` | `build/eco/drop_error/views` | `build/grade_1333/views` |
 | Power at SS, TT and FF | reported, no target | `make corner-power` | none | yes | yes | yes |
@@ -442,7 +445,8 @@ behind `axi_rvalid` split by `flow/grade_rvalid_split.py` in place of
 synthesis, and release 1.3's scripts, with the grade's settings passed to
 every OpenROAD stage (`KME_CLK_PERIOD_PS=750` for the functional SDC,
 `KME_GRADE=1333` for the grid, the global-route stage's workarounds, the
-tree stage's setup margin and the threshold stage). Each script's default
+tree stage's setup margin, the hold buffers at macro pins of the tree and
+global-route stages and the threshold stage). Each script's default
 is release 1.3's. Its results are in `build/grade_1333`:
 
     make grade-place     # through placement, with its report and picture
@@ -472,8 +476,9 @@ STATUS[2] as 0, as an unused bit (integration notes, section 7.3). How the chip 
 and tests the block is given in `doc/integration.rst`.
 
 `make grade-build` writes the 1.333 GHz grade's views, in the same files,
-to `build/grade_1333/views/`, from R52's settings. The grade is not
-released (Status), so they serve chip planning only.
+to `build/grade_1333/views/`; R55 wrote the release's. `make
+grade-layout-image` draws `runs/kyanite_me_1333_layout.png` from the
+grade's routed database.
 
 | File | Content |
 |---|---|
