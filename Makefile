@@ -169,7 +169,7 @@ bench:
 
 # Each step runs even when an earlier one fails, and the last line counts
 # them in the form that CI reads.
-CI_STEPS = model cases bench xcheck eco-ci ci-flow grade-ci-flow
+CI_STEPS = model cases bench xcheck ci-flow grade-ci-flow
 
 ci:
 	@passed=0; failed=0; \
@@ -185,25 +185,26 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run signoff-frozen signoff-eco
+.PHONY: signoff signoff-run signoff-frozen drop-error-mutants
 
-# The sign-off command, then the project's own checks, first on the frozen
-# design (release 1.3) and its views, then on the metal-only ECO (release
-# 1.4.1, eco/eco.mk) and its views. Each step runs even when an earlier
-# one fails. A step@frozen or step@eco is a check run on that database.
+# The sign-off command, then the project's own checks, first on the
+# 800 ps part and its views, then on the 750 ps grade (flow/grade_1333.mk)
+# and its views. Each step runs even when an earlier one fails. A
+# step@frozen is a check run on the 800 ps part's routed database.
 FINAL_DB   = $(RESULTS)/6_2_eco.odb
 FINAL_SPEF = $(RESULTS)/6_final.spef
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-SIGNOFF_STEPS = signoff-run check-floorplan xcheck \
+# Mutants of the DROP_ERROR logic against the bench, and its clear-wins
+# mutant against the set-over-clear proof.
+drop-error-mutants:
+	tb/formal/drop_error_mutants.sh
+
+SIGNOFF_STEPS = signoff-run check-floorplan xcheck drop-error-mutants \
                 scan-flush@frozen spare-reach@frozen slvt-share@frozen stall-slack@frozen clock-report@frozen \
                 views-check corner-power
-
-ECO_SIGNOFF_STEPS = eco-signoff-run xcheck@eco drop-error-mutants \
-                    scan-flush@eco spare-reach@eco slvt-share@eco stall-slack@eco clock-report@eco \
-                    views-check@eco corner-power@eco
 
 FROZEN_CHECK_ARGS = PLACED_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF)
 
@@ -216,7 +217,6 @@ define checks
 	  echo "=== $$entry"; \
 	  case "$$db" in \
 	    frozen) args="$(FROZEN_CHECK_ARGS)" ;; \
-	    eco)    args="$(ECO_CHECK_ARGS)" ;; \
 	    *)      args="" ;; \
 	  esac; \
 	  if $(MAKE) --no-print-directory $$step $$args; then passed=$$((passed + 1)); \
@@ -229,24 +229,19 @@ endef
 signoff-frozen: views
 	$(call checks,$(SIGNOFF_STEPS))
 
-signoff-eco: eco-build
-	$(call checks,$(ECO_SIGNOFF_STEPS))
-
 # Every part runs even when another fails; the target fails unless every
-# step of all three passed. The ECO and the 750 ps grade (flow/grade_1333.mk)
-# both start from the frozen design's results. The grade's build starts
-# once the frozen design is routed and runs beside the frozen design's
-# sign-off, so that no two detailed routers (about 20 GB each) run at once;
-# then the ECO and the grade's checks run side by side.
+# step of both parts passed. The 750 ps grade starts from the 800 ps
+# part's results: its build starts once that part is routed and runs
+# beside its sign-off, so that no two detailed routers (about 20 GB each)
+# run at once; then the grade's checks run.
 signoff:
 	@mkdir -p build && rm -f build/signoff_steps.txt
 	-$(MAKE) --no-print-directory -k -j2 --output-sync=recurse signoff-frozen grade-build-after-route
-	-$(MAKE) --no-print-directory -k -j2 --output-sync=recurse signoff-eco signoff-grade
+	-$(MAKE) --no-print-directory -k signoff-grade
 	@cat build/signoff_steps.txt
-	@test "$$(grep -c ' 0 failed$$' build/signoff_steps.txt)" -eq 3
+	@test "$$(grep -c ' 0 failed$$' build/signoff_steps.txt)" -eq 2
 
 include flow/backend.mk
 include scripts/checks.mk
 
-include eco/eco.mk
 include flow/grade_1333.mk

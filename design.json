@@ -41,7 +41,7 @@
       "+test=projection",
       "+test=edges_w256",
       "+test=edges_small",
-      "+test=read_error",
+      "+test=read_error +then=drop_error",
       "+test=short_band +paced"
     ]
   },

@@ -1029,6 +1029,178 @@ def read_error(lanes):
 
 
 # ============================================================================
+# Dropped window errors
+# ============================================================================
+
+
+DROP_ERROR_WIDTH = 8
+DROP_ERROR_BANDS = 4
+
+
+def drop_error_frame(lanes, error_words=()):
+    """Four bands of a frame of 16 bands, so that far vectors read rows that
+    no other window reads. GMV0 and GMV1 point far down, to rows of each
+    band's own, and in band 2 the co-located vectors do too. Motion
+    alternates between two vectors from column to column, so left, the
+    co-located candidate and zero fill the final set with GMV0 and keep
+    GMV1 out of it."""
+    rng = random.Random(101)
+    width = DROP_ERROR_WIDTH
+    height = 16
+    note = ("Error words in held windows that the final set drops (bands 0, 1 and 3), in held windows "
+            "that it keeps (band 1), in co-located windows (band 2) and in a kept and a dropped window "
+            "(band 3). STATUS is read after each band. The testbench also sets CTRL.HALT with a beat held "
+            "in band 1, resets the register port while DROP_ERROR is set, and ends with a core reset.")
+    case = Case("drop_error", note, lanes, error_requests=True)
+    texture = Texture(101, 16 * width, 16 * height)
+    ref_base, stride = case.layout.add_picture(texture, 16 * width, 16 * height)
+    for index in error_words:
+        case.layout.errors[index] = 1
+
+    motions = [(12, 2), (-12, 2)]
+    far = [100, 124, 148, 172]
+    far_colocated = 44
+
+    for row in range(DROP_ERROR_BANDS):
+        for column in range(width):
+            case.beats += block_beats(texture, column, row, motions[column % 2], 3, rng)
+
+    case.start()
+    case.registers(width, height, ref_base, stride)
+
+    # Status ops after each band. Bit 2 is cleared after bands 0 and 1, and
+    # bit 1 after bands 2 and 3.
+    status_ops = [
+        [("read", km.STATUS, None), ("write", km.STATUS, 0x4), ("read", km.STATUS, None)],
+        [("write", km.STATUS, 0x6), ("read", km.STATUS, None)],
+        [("read", km.STATUS, None), ("write", km.STATUS, 0x2), ("read", km.STATUS, None)],
+        [("read", km.STATUS, None), ("write", km.STATUS, 0x2), ("read", km.STATUS, None)],
+    ]
+
+    above = []
+    for row in range(DROP_ERROR_BANDS):
+        case.add(("write", km.GMV0, pack_vector(quarter((0, far[row] + 12)))),
+                 ("write", km.GMV1, pack_vector(quarter((0, far[row])))))
+        neighbours = []
+        for column in range(width):
+            colocated = motions[column % 2]
+            if row == 2:
+                colocated = (colocated[0], far_colocated)
+            top = above[column] if above else None
+            neighbours.append(neighbour(jitter(rng, quarter(colocated), 4), top))
+        case.band(neighbours, [], rng)
+        results = case.flush()
+        above = [result_vector(word) for word in results[-width:]]
+        case.add(("wait", len(results)), *status_ops[row])
+        case.flush()
+
+    case.finish()
+    return case
+
+
+def window_classes(engine, lanes):
+    """Word index -> set of (block, class) over every requested window.
+
+    The class is dropped for a held window that the final set drops, kept
+    for a held window that it keeps, anchor for a co-located or projected
+    window, unused for a written window that it drops, and written for any
+    other."""
+    classes = {}
+    for number, block in enumerate(engine.blocks):
+        final_kinds = {kind for kind, _, _ in block["final"]}
+        windows = list(block["early"]) + list(block["reserve"])
+        windows += [entry for entry in block["final"] if entry not in windows]
+        for kind, cx, cy in windows:
+            if kind in block["held"]:
+                label = "kept" if kind in final_kinds else "dropped"
+            elif kind in (km.COLOCATED, km.PROJECTED):
+                label = "anchor"
+            elif kind in final_kinds:
+                label = "written"
+            else:
+                label = "unused"
+            for address in km.window_words(block["column"], block["settings"], cx, cy, lanes):
+                index = (address - BASE) // km.WORD_BYTES
+                classes.setdefault(index, set()).add((number, label))
+    return classes
+
+
+def band_words(classes, labels, row):
+    """Words that only windows of the given classes in blocks of one band read."""
+    blocks = set(range(row * DROP_ERROR_WIDTH, (row + 1) * DROP_ERROR_WIDTH))
+    return [index for index, uses in sorted(classes.items())
+            if {kind for _, kind in uses} == set(labels) and {number for number, _ in uses} <= blocks]
+
+
+def cover_blocks(classes, words):
+    """A word for each block that some word reaches, in word order."""
+    chosen = []
+    covered = set()
+    for index in words:
+        blocks = {number for number, _ in classes[index]}
+        if not blocks <= covered:
+            chosen.append(index)
+            covered |= blocks
+    return chosen, covered
+
+
+def drop_error(lanes):
+    # Discarded beats change no result, so the words of bands 0 and 1 are
+    # taken from the frame without errors. Band 1 gets a dropped and a kept
+    # held word in every block that has them, so that whichever block is
+    # held at the HALT discards an error beat of a window that it keeps.
+    base = drop_error_frame(lanes)
+    classes = window_classes(base.engine, lanes)
+    words = band_words(classes, {"dropped"}, 0)
+    if not words:
+        raise km.ModelError("drop_error: no word of band 0 only in dropped windows")
+    chosen = [words[len(words) // 2]]
+
+    dropped, held_blocks = cover_blocks(classes, band_words(classes, {"dropped"}, 1))
+    if len(held_blocks) < DROP_ERROR_WIDTH - 2:
+        raise km.ModelError("drop_error: only %d blocks of band 1 drop an error word" % len(held_blocks))
+    kept, kept_blocks = cover_blocks(classes, band_words(classes, {"kept"}, 1))
+    if len(kept_blocks) < DROP_ERROR_WIDTH - 1:
+        raise km.ModelError("drop_error: only %d blocks of band 1 keep an error word" % len(kept_blocks))
+    chosen += dropped + kept
+
+    # A co-located window's error changes the results of its block
+    words = band_words(classes, {"anchor"}, 2)
+    if not words:
+        raise km.ModelError("drop_error: no word of band 2 only in co-located windows")
+    chosen.append(words[len(words) // 2])
+    case = drop_error_frame(lanes, chosen)
+
+    # Band 3 follows band 2's results, which the error can change. It gets a
+    # dropped word and a word of a kept and a dropped window.
+    classes = window_classes(case.engine, lanes)
+    picks = [({"dropped"}, 3), ({"dropped", "kept"}, 3)]
+    for labels, row in picks:
+        words = band_words(classes, labels, row)
+        if not words:
+            raise km.ModelError("drop_error: no word of band %d only in %s windows" % (row, sorted(labels)))
+        chosen.append(words[len(words) // 2])
+    case = drop_error_frame(lanes, chosen)
+
+    # Each word keeps its classes in the final frame, and STATUS shows them
+    classes = window_classes(case.engine, lanes)
+    wanted = [{"dropped"}] * (1 + len(dropped)) + [{"kept"}] * len(kept) + [{"anchor"}]
+    wanted += [labels for labels, _ in picks]
+    for index, labels in zip(chosen, wanted):
+        if {label for _, label in classes[index]} != labels:
+            raise km.ModelError("drop_error: word %d is read by %s" % (index, sorted(classes[index])))
+    reads = [op[2] for op in case.ops if op[0] == "read" and op[1] == km.STATUS]
+    if reads != [0x5, 0x1, 0x1, 0x3, 0x1, 0x7, 0x5, 0x5]:
+        raise km.ModelError("drop_error: STATUS reads %s" % ["%x" % value for value in reads])
+    flagged = [km.unpack_result(word)["error"] for word in case.engine.results]
+    if not all(flagged[number] for number in kept_blocks):
+        raise km.ModelError("drop_error: a block of band 1 with a kept error word has no error flag")
+    if not any(flagged[3 * DROP_ERROR_WIDTH:4 * DROP_ERROR_WIDTH]):
+        raise km.ModelError("drop_error: no result of band 3 carries the error flag")
+    return case
+
+
+# ============================================================================
 # Short band
 # ============================================================================
 
@@ -1113,6 +1285,7 @@ def build_all(lanes):
         short_band(lanes),
         workload("reset_core", 91, 8, 3, 2, lanes, note=reset_core_note, object_columns=(3, 6)),
         workload("reset_reg", 92, 8, 3, 2, lanes, note=reset_reg_note, object_columns=(3, 6)),
+        drop_error(lanes),
     ]
 
 

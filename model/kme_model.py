@@ -93,6 +93,15 @@ def clip3(low, high, value):
     return max(low, min(high, value))
 
 
+def sticky(value, set_bit, clear_bit):
+    """Next value of a rw1c status bit. A set in the cycle of a clear wins."""
+    if set_bit:
+        return 1
+    if clear_bit:
+        return 0
+    return value
+
+
 # ============================================================================
 # Projection
 # ============================================================================
@@ -230,6 +239,25 @@ def reserve(listed, early, column, settings, lanes):
             continue
         windows.append((kind,) + position)
     return windows
+
+
+def held_kinds(column, early, spare):
+    """Kinds whose beats wait for the final set, which writes or discards them.
+
+    Column 0 writes every early window as it arrives. A block with a
+    co-located or projected window holds its other early windows and the
+    reserve. An open set writes its early windows too, except the first and,
+    when it has four, the last."""
+    if column == 0:
+        return set()
+    held = {kind for kind, _, _ in spare}
+    early_kinds = [kind for kind, _, _ in early]
+    if COLOCATED in early_kinds or PROJECTED in early_kinds:
+        return held | {kind for kind in early_kinds if kind not in (COLOCATED, PROJECTED)}
+    held.add(early_kinds[0])
+    if len(early_kinds) == 4:
+        held.add(early_kinds[-1])
+    return held
 
 
 # ============================================================================
@@ -389,22 +417,39 @@ class Engine:
         self.memory = memory
         self.beats = list(current_beats)
         self.lanes = default_lanes() if lanes is None else lanes
-        self.registers = dict(RESET_VALUES)
-        self.read_error = 0
-        self.next_row = 0
-        self.band = None
-        self.blocks_used = 0
         self.results = []
         self.blocks = []
         self.waited = 0
+        self.core_reset()
+
+    # Resets
+
+    def core_reset(self):
+        """Registers, status, band row and block count to their reset values.
+
+        The frame starts again from its first current block."""
+        self.registers = dict(RESET_VALUES)
+        self.read_error = 0
+        self.drop_error = 0
+        self.next_row = 0
+        self.band = None
+        self.blocks_used = 0
+        self.counted_from = len(self.results)
+
+    def register_port_reset(self):
+        """Only the handshake is reset, so every register keeps its value."""
 
     # Registers
+
+    def status_cycle(self, read_error_set=0, drop_error_set=0, clear=0):
+        """One core cycle of the status bits, with the write data of a STATUS write."""
+        self.read_error = sticky(self.read_error, read_error_set, clear & 0x2)
+        self.drop_error = sticky(self.drop_error, drop_error_set, clear & 0x4)
 
     def write(self, address, data):
         if address == STATUS:
             self.require_quiet("STATUS write")
-            if data & 0x2:
-                self.read_error = 0
+            self.status_cycle(clear=data)
             return
         if address in WRITE_MASKS:
             self.registers[address] = data & WRITE_MASKS[address]
@@ -412,10 +457,10 @@ class Engine:
     def read(self, address):
         if address == STATUS:
             self.require_quiet("STATUS read")
-            return 0x1 | self.read_error << 1
+            return 0x1 | self.read_error << 1 | self.drop_error << 2
         if address == BLOCK_COUNT:
             self.require_quiet("BLOCK_COUNT read")
-            return len(self.results) & 0xFFFF_FFFF
+            return (len(self.results) - self.counted_from) & 0xFFFF_FFFF
         if address == BAND:
             return self.next_row
         return self.registers.get(address, 0)
@@ -488,22 +533,33 @@ class Engine:
                 rows, window_error = fetch_window(self.memory, column, settings, cx, cy, lanes)
                 windows.append(rows)
                 error = error or window_error
-            # Early-set and reserve reads are issued too, so they must stay
-            # in memory
-            for _, cx, cy in early + spare:
-                for address in window_words(column, settings, cx, cy, lanes):
-                    self.memory.word_index(address)
+
+            # Early-set and reserve windows outside the final set are
+            # requested too. Held ones are discarded, and the written early
+            # windows of an open set still set READ_ERROR.
+            held = held_kinds(column, early, spare)
+            final_kinds = {kind for kind, _, _ in final}
+            written_error = error
+            dropped_error = False
+            for kind, cx, cy in early + spare:
+                window_error = any(self.memory.errors[self.memory.word_index(address)]
+                                   for address in window_words(column, settings, cx, cy, lanes))
+                if kind in final_kinds:
+                    continue
+                if kind in held:
+                    dropped_error = dropped_error or window_error
+                else:
+                    written_error = written_error or window_error
 
             key, kind = search_block(current, final, windows, lanes)
             sad, _, y, x = key
             self.results.append(pack_result(x, y, sad, column, kind, len(final), error))
-            if error:
-                self.read_error = 1
+            self.status_cycle(read_error_set=written_error, drop_error_set=dropped_error)
             left = (x, y)
 
             self.blocks.append({
                 "row": settings["row"], "column": column, "settings": settings,
-                "early": early, "reserve": spare, "final": final, "error": error,
+                "early": early, "reserve": spare, "final": final, "held": held, "error": error,
             })
 
     # Ops

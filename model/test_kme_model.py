@@ -494,11 +494,114 @@ class EngineTest(unittest.TestCase):
         self.assertEqual([result["error"] for result in results[:3]], [1, 1, 1])
         self.assertEqual([result["sad"] for result in results[:2]], [0, 0])
         self.assertNotEqual(results[2]["sad"], 0)
-        self.assertEqual(engine.read(km.STATUS), 3)
+        # Left of column 1 overlaps its held zero window, which is dropped
+        self.assertEqual(engine.read(km.STATUS), 7)
         engine.write(km.STATUS, 1)
-        self.assertEqual(engine.read(km.STATUS), 3)
+        self.assertEqual(engine.read(km.STATUS), 7)
         engine.write(km.STATUS, 2)
+        self.assertEqual(engine.read(km.STATUS), 5)
+        engine.write(km.STATUS, 4)
         self.assertEqual(engine.read(km.STATUS), 1)
+
+    def test_sticky_status_bit(self):
+        self.assertEqual(km.sticky(0, 1, 0), 1)
+        self.assertEqual(km.sticky(1, 0, 1), 0)
+        self.assertEqual(km.sticky(1, 0, 0), 1)
+        self.assertEqual(km.sticky(0, 0, 0), 0)
+        # A set in the cycle of a clear wins
+        self.assertEqual(km.sticky(0, 1, 1), 1)
+        self.assertEqual(km.sticky(1, 1, 1), 1)
+
+    def test_held_kinds(self):
+        colocated = (km.COLOCATED, 8, 4)
+        top = (km.TOP, -8, 4)
+        zero = (km.ZERO, 0, 12)
+        gmv0 = (km.GMV0_KIND, 0, 40)
+        gmv1 = (km.GMV1_KIND, 0, 60)
+        self.assertEqual(km.held_kinds(0, [colocated, zero, gmv0], []), set())
+        self.assertEqual(km.held_kinds(2, [colocated, zero, gmv0], [gmv1]),
+                         {km.ZERO, km.GMV0_KIND, km.GMV1_KIND})
+        # Open sets hold the first early window, and the last of four
+        self.assertEqual(km.held_kinds(2, [top, zero, gmv0], [gmv1]), {km.TOP, km.GMV1_KIND})
+        self.assertEqual(km.held_kinds(2, [top, zero, gmv0, gmv1], []), {km.TOP, km.GMV1_KIND})
+
+    def drop_frame(self, error_word=None):
+        # Motion alternates by column, so left, co-located and zero are apart
+        # and the final set keeps GMV0 and drops GMV1 after column 0.
+        width, height = 6, 6
+        data, stride = textured_picture(width, height, seed=7)
+        errors = [0] * (len(data) // 32)
+        if error_word is not None:
+            errors[error_word] = 1
+        motions = [(12, 6), (-12, 6)]
+        beats = []
+        for column in range(width):
+            beats += block_from(data, stride, column, 0, motions[column % 2])
+        engine = km.Engine(km.Memory(0, data, errors), beats, LANES)
+        ops = registers(width, height, gmv0=vector_word(0, 160), gmv1=vector_word(0, 240))
+        for column in range(width):
+            motion = motions[column % 2]
+            ops.append(("seed", 0, 1 if column == width - 1 else 0,
+                        neighbour((4 * motion[0], 4 * motion[1]), None)))
+        engine.run(ops + [("wait", width)])
+        return engine
+
+    def test_drop_error_from_dropped_window(self):
+        # Left of column 5 is clamped onto zero, so that column keeps GMV1
+        clean = self.drop_frame()
+        for block in clean.blocks[1:5]:
+            final_kinds = {kind for kind, _, _ in block["final"]}
+            self.assertIn(km.GMV1_KIND, block["held"] - final_kinds)
+        self.assertIn(km.GMV1_KIND, {kind for kind, _, _ in clean.blocks[5]["final"]})
+
+        # Word 1 of row 70 lies in the GMV1 windows of columns 1 to 4 only
+        engine = self.drop_frame(70 * 3 + 1)
+        self.assertEqual(engine.results, clean.results)
+        self.assertEqual(engine.read(km.STATUS), 5)
+        engine.write(km.STATUS, 2)
+        self.assertEqual(engine.read(km.STATUS), 5)
+        engine.write(km.STATUS, 4)
+        self.assertEqual(engine.read(km.STATUS), 1)
+
+    def test_word_of_kept_and_dropped_windows(self):
+        # Word 2 of row 70 lies in the dropped GMV1 windows of columns 3 and
+        # 4 and in the kept one of column 5
+        clean = self.drop_frame()
+        engine = self.drop_frame(70 * 3 + 2)
+        flags = [km.unpack_result(word)["error"] for word in engine.results]
+        self.assertEqual(flags, [0, 0, 0, 0, 0, 1])
+        self.assertEqual(engine.read(km.STATUS), 7)
+        engine.write(km.STATUS, 4)
+        self.assertEqual(engine.read(km.STATUS), 3)
+        self.assertNotEqual(engine.results[5], clean.results[5])
+
+    def test_drop_error_set_wins_over_clear(self):
+        memory, beats = flat_picture(2, 2)
+        engine = km.Engine(memory, beats, LANES)
+        engine.status_cycle(drop_error_set=1, clear=0x4)
+        self.assertEqual(engine.read(km.STATUS), 5)
+        engine.status_cycle(clear=0x4)
+        self.assertEqual(engine.read(km.STATUS), 1)
+        engine.status_cycle(read_error_set=1, drop_error_set=1, clear=0x6)
+        self.assertEqual(engine.read(km.STATUS), 7)
+
+    def test_resets_and_status(self):
+        memory, beats = flat_picture(2, 2)
+        engine = km.Engine(memory, beats, LANES)
+        engine.run(registers(2, 2, gmv0=vector_word(4, 4)) + [("seed", 0, 1, neighbour(None, None)), ("wait", 2)])
+        engine.status_cycle(read_error_set=1, drop_error_set=1)
+
+        # The register port reset keeps every register
+        engine.register_port_reset()
+        self.assertEqual(engine.read(km.STATUS), 7)
+        self.assertEqual(engine.read(km.GMV0), vector_word(4, 4))
+        self.assertEqual(engine.read(km.BLOCK_COUNT), 2)
+
+        engine.core_reset()
+        self.assertEqual(engine.read(km.STATUS), 1)
+        self.assertEqual(engine.read(km.GMV0), km.ABSENT)
+        self.assertEqual(engine.read(km.BLOCK_COUNT), 0)
+        self.assertEqual(engine.read(km.BAND), 0)
 
     def test_status_needs_quiet_point(self):
         memory, beats = flat_picture(2, 2)

@@ -12,6 +12,7 @@ module kme_fetch (
   input  logic             halt,
   output logic             idle,
   output logic             read_error_set,
+  output logic             drop_error_set,
 
   // windows from selection
   input  logic             window_valid,
@@ -484,6 +485,16 @@ module kme_fetch (
       read_error_set <= 1'b0;
     end else begin
       read_error_set <= fill_en & fill_error;
+    end
+  end
+
+  // An error beat of a dropped window reaches no bank and no result, so it
+  // is flagged on its own in the cycle after it is accepted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_error_set <= 1'b0;
+    end else begin
+      drop_error_set <= beat_valid & beat_error & !beat_write;
     end
   end
 

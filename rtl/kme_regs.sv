@@ -19,6 +19,7 @@ module kme_regs (
   output logic        halt,
   input  logic        fetch_idle,
   input  logic        read_error_set,
+  input  logic        drop_error_set,
   input  logic        result_taken,
 
   // seed set
@@ -65,6 +66,7 @@ module kme_regs (
   logic [31:0] gmv0;
   logic [31:0] gmv1;
   logic        read_error;
+  logic        drop_error;
   logic        software_clk;
 
   assign write = access_valid & access_we;
@@ -129,6 +131,16 @@ module kme_regs (
       read_error <= 1'b1;
     end else if (write && access_addr == ADDR_STATUS && access_wdata[1]) begin
       read_error <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_error <= 1'b0;
+    end else if (drop_error_set) begin
+      drop_error <= 1'b1;
+    end else if (write && access_addr == ADDR_STATUS && access_wdata[2]) begin
+      drop_error <= 1'b0;
     end
   end
 
@@ -270,6 +282,7 @@ module kme_regs (
       ADDR_STATUS: begin
         access_rdata[0] = fetch_idle;
         access_rdata[1] = read_error;
+        access_rdata[2] = drop_error;
       end
       ADDR_GEOMETRY: begin
         access_rdata[8:0]   = width;

@@ -99,6 +99,7 @@ module kyanite_me #(
   logic        halt;
   logic        fetch_idle;
   logic        read_error_set;
+  logic        drop_error_set;
   logic        result_taken;
   logic        seed_set_load;
   logic [8:0]  seed_width;
@@ -147,6 +148,7 @@ module kyanite_me #(
     .halt              (halt),
     .fetch_idle        (fetch_idle),
     .read_error_set    (read_error_set),
+    .drop_error_set    (drop_error_set),
     .result_taken      (result_taken),
     .seed_set_load     (seed_set_load),
     .seed_width        (seed_width),
@@ -347,6 +349,7 @@ module kyanite_me #(
     .halt             (halt),
     .idle             (fetch_idle),
     .read_error_set   (read_error_set),
+    .drop_error_set   (drop_error_set),
     .window_valid     (window_valid),
     .window_ready     (window_ready),
     .window_slot      (window_slot),
