@@ -40,7 +40,7 @@
       "+test=no_temporal",
       "+test=projection",
       "+test=edges_w256",
-      "+test=edges_small",
+      "+test=edges_small +then=row_past_height",
       "+test=read_error +then=drop_error",
       "+test=short_band +paced"
     ]

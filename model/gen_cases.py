@@ -1261,6 +1261,44 @@ def short_band(lanes):
 
 
 # ============================================================================
+# Band rows at or past HEIGHT
+# ============================================================================
+
+
+def row_past_height(lanes):
+    """HEIGHT lowered before the last band of a frame: the band takes a row
+    at or past the new HEIGHT, and its candidates clamp into the picture."""
+    rng = random.Random(131)
+    width, height = 3, 3
+    texture = Texture(1311, 16 * width, 16 * height)
+    note = ("Bands at rows 0 and 1 of a picture of HEIGHT 3, then GEOMETRY is written with HEIGHT 2, so the "
+            "next bands take rows 2 and 3, at and past the new HEIGHT. Every window stays inside the "
+            "picture, whose memory image has no rows beyond it.")
+    case = Case("row_past_height", note, lanes)
+    ref_base, stride = case.layout.add_picture(texture, 16 * width, 16 * height)
+    rows = [0, 1, 2, 3]
+    for row in rows:
+        for column in range(width):
+            case.beats += block_beats(texture, column, min(row, 1), (0, 0), 2, rng)
+
+    case.start()
+    case.registers(width, height, ref_base, stride)
+    neighbours = [neighbour(None, None) for _ in range(width)]
+    for row in rows:
+        if row == 2:
+            case.add(("write", km.GEOMETRY, geometry(width, 2)),
+                     ("read", km.BAND, None))
+        case.band(neighbours, [], rng)
+        case.flush()
+    case.add(("read", km.BAND, None))
+    rows_seen = [block["row"] for block in case.engine.blocks[::width]]
+    if rows_seen != rows:
+        raise km.ModelError("row_past_height: bands take rows %r" % rows_seen)
+    case.finish()
+    return case
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -1286,6 +1324,7 @@ def build_all(lanes):
         workload("reset_core", 91, 8, 3, 2, lanes, note=reset_core_note, object_columns=(3, 6)),
         workload("reset_reg", 92, 8, 3, 2, lanes, note=reset_reg_note, object_columns=(3, 6)),
         drop_error(lanes),
+        row_past_height(lanes),
     ]
 
 

@@ -249,11 +249,15 @@ module kme_select #(
   logic [11:0] block_low_y;
   logic [11:0] block_high_y;
 
+  // The counts of blocks to the right of the block and below it are
+  // signed: a band at a row at or past HEIGHT (GEOMETRY written before the
+  // band) has a negative count below it, and its bound then lies above the
+  // block, inside the picture.
   always_ff @(posedge bound_clk) begin
     block_low_x  <= -{4'd0, column};
-    block_high_x <= {3'd0, width - 9'd1 - {1'b0, column}} - 12'd1;
+    block_high_x <= 12'(signed'(width - 9'd1 - {1'b0, column})) - 12'd1;
     block_low_y  <= -{4'd0, band_row};
-    block_high_y <= {3'd0, height - 9'd1 - {1'b0, band_row}} - 12'd1;
+    block_high_y <= 12'(signed'(height - 9'd1 - {1'b0, band_row})) - 12'd1;
   end
 
   assign bound_low_x  = {block_low_x, 4'(HALF)};
