@@ -37,7 +37,7 @@
       "+test=reset_reg",
       "+test=regs_next_frame",
       "+test=left_displace",
-      "+test=no_temporal",
+      "+test=no_temporal +then=left_drops",
       "+test=projection",
       "+test=edges_w256",
       "+test=edges_small +then=row_past_height",

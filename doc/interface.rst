@@ -376,10 +376,10 @@ The beats of the other early-set windows and of the reserve are held with
 ``axi_rready`` low until the final set of their block is known. They are then
 written into the banks if the final set keeps the window, or accepted and
 discarded if it drops it. A block without a co-located or projected window
-holds only its reserve, its first early-set window and, when its early set
-has four windows, its last, and accepts the beats of its other early-set
-windows as they arrive (Kyanite-ME specification, section 4.3). Its held
-early-set windows are requested after the others. ``axi_rready`` can therefore stay low for a whole
+(an open set) accepts the beats of some of its early-set windows as they
+arrive, chosen as in the Kyanite-ME specification, section 4.3, and holds its
+other early-set windows and its reserve. Its held early-set windows are
+requested after the others. ``axi_rready`` can therefore stay low for a whole
 block, and the interconnect must hold the beat as AXI4 requires. Up to 230
 beats of one block (five windows of 46 beats) can wait held, and at most 255
 reads are outstanding.

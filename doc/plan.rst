@@ -265,19 +265,30 @@ of the first kept one.
 
 A block with neither a co-located nor a projected window (an open set) would
 have no window of its own at the final set. Its four slots are free when its
-early set is requested, so its early windows are written into them as they
-arrive, at their places in the early set. The first early window is held,
-and so is the last when the early set has four windows, together with the
-reserve. Left is in every final set of such a block and most often overlaps
-the first early window (top, after the first band), and a full early set
-loses at least one window to left, the last when left overlaps none. Held
-windows are requested after the written ones, so their beats stand in front
-of none of them. The final set keeps the slots of the written windows and
+early set is requested, so some of its early windows are written into them
+as they arrive, at their places in the early set, before left is known. Left
+is the best vector of the previous block, which most often lies in the search
+range of one of that block's final candidates that follow the local motion:
+co-located, projected, left, top and top-right. An early window whose range
+no vector in those ranges overlaps is written, and the others are held with
+the reserve, since left may drop them. A full early set loses its last window
+when left overlaps none of the others, so the last is written only if each of
+those ranges lies wholly within the overlap of another early window and no
+reserve window comes before it in kind order. When this leaves no window to
+write, every early window but the first and, in a full set, the last is
+written, so that the final set finds a window to search. The comparisons are
+made one pair a cycle, in twenty cycles after the early candidates are
+stored. Held windows are requested after the written ones, so their beats
+stand in front of none of them. The final set keeps the slots of the written windows and
 gives left and the windows that it adds the free slots in kind order. It is
 made only once the written windows are filled, and the slot of a written
 window that it drops is marked empty before any window is written there.
 Left is written last and searched last. A written window that the final set
-drops costs its 23 row writes.
+drops costs its 23 row writes. That happens when the previous block's best
+lies outside the ranges above, in the range of its zero or global candidate,
+or when every early window is within their reach and the first and last are
+held, and a block whose early windows are all held waits for their beats at
+the final set.
 
 Projection takes two cycles a temporal record and overlaps the last block of
 the previous band.
@@ -312,22 +323,23 @@ four candidates leaves 12 cycles of the 640. The band load is left out of
 the measured column, because the testbench counts a band from the result of
 its column 0.
 
-The budget counts no wait for window data, and the figures below are from run
-R14 with reads of 200 cycles of latency. A block of four candidates with a
-co-located window takes 627 cycles, and ``test=workload`` takes 525 cycles a
-block with 584 in its slowest band. In bands 3 and 4 of ``test=left_displace``
-every other block has left bring two windows back from the reserve, behind
-one and three dropped held windows. Such blocks take 628 and 640 cycles, and
-the bands 618 and 617 a block. Before the reserve, the three windows that left
-brings into a block of band 3 were requested after the final set, and the
-block took 711 cycles.
+The budget counts no wait for window data, and the figures below are with
+reads of 200 cycles of latency. A block of four candidates with a co-located
+window takes 627 cycles (R14), and ``test=workload`` takes 526 cycles a block
+with 584 in its slowest band (R56). In bands 3 and 4 of
+``test=left_displace`` every other block has left bring two windows back from
+the reserve, behind one and three dropped held windows. Such blocks take 628
+and 640 cycles (R14), and the slowest band 618 a block (R56).
 
 In ``test=no_temporal`` no block has a co-located or projected window. Most
-of its blocks of four candidates take 627 or 628 cycles, or 650 where left
-drops a written window, and the slowest band takes 634 cycles a block.
-Before open sets were written early, the array waited up to 164 cycles for
-the first kept held window, blocks took up to 699 cycles and the slowest band
-676 a block.
+of its blocks of four candidates take 627 or 628 cycles, 650 where left drops
+a written window, and up to 676 where the final set also waits for held
+windows, and the slowest band takes 636 cycles a block (R56). In
+``test=left_drops`` left drops the zero window of every open set in its
+first bands, and top-right and zero in its last bands, where the previous
+block's best lies in the range of its top. 179 of its 320 blocks take 627
+cycles, and the slowest band takes 625 cycles a block (R56), 625 also at
+LANES 6.
 
 5 Clocks, resets and test
 =========================

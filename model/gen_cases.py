@@ -1299,6 +1299,80 @@ def row_past_height(lanes):
 
 
 # ============================================================================
+# Left dropping the windows that an open set writes early
+# ============================================================================
+
+
+def left_drops(lanes):
+    """Open sets whose left drops the early windows written as they arrive,
+    in every block of a band. In the first four bands (HEIGHT 4) left is
+    the zero vector and drops the written zero window. In the last three
+    (HEIGHT 5) left overlaps top-right and zero and not top."""
+    rng = random.Random(141)
+    width, height = 40, 5
+    texture = Texture(1411, 16 * width, 16 * height)
+    note = ("Input A: bands of HEIGHT 4 in which every best vector is zero, top is (20, 0) pixels, "
+            "GMV0 (-30, 0) and GMV1 (0, 12). Input B: bands of HEIGHT 5 whose tops alternate at -L "
+            "and +L pixels and whose blocks are displaced by -2L/3 and +2L/3 pixels, with GMV0 (30, 0) "
+            "and GMV1 (-30, 0). No co-located or temporal record.")
+    case = Case("left_drops", note, lanes)
+    ref_base, stride = case.layout.add_picture(texture, 16 * width, 16 * height)
+    if stride < 640:
+        raise km.ModelError("left_drops: stride %d" % stride)
+
+    top_b = lanes
+    shift_b = (2 * lanes) // 3
+    rows_a = [0, 1, 2, 3]
+    rows_b = [0, 1, 2, 3]
+    for row in rows_a:
+        for column in range(width):
+            case.beats += block_beats(texture, column, row, (0, 0), 0, rng)
+    for row in rows_b:
+        for column in range(width):
+            motion = (0, 0) if row == 0 else ((-shift_b, 0) if column % 2 == 0 else (shift_b, 0))
+            case.beats += block_beats(texture, column, row, motion, 0, rng)
+
+    case.start()
+    case.registers(width, 4, ref_base, stride, gmv0=quarter((-30, 0)), gmv1=quarter((0, 12)))
+    for row in rows_a:
+        case.band([neighbour(None, quarter((20, 0))) for _ in range(width)], [], rng)
+        case.flush()
+
+    case.add(("write", km.GEOMETRY, geometry(width, height)),
+             ("write", km.GMV0, pack_vector(quarter((30, 0)))),
+             ("write", km.GMV1, pack_vector(quarter((-30, 0)))))
+    for row in rows_b:
+        if row == 0:
+            records = [neighbour(None, None) for _ in range(width)]
+        else:
+            records = [neighbour(None, quarter((-top_b, 0) if column % 2 == 0 else (top_b, 0)))
+                       for column in range(width)]
+        case.band(records, [], rng)
+        case.flush()
+
+    rows_seen = [block["row"] for block in case.engine.blocks[::width]]
+    if rows_seen != rows_a + rows_b:
+        raise km.ModelError("left_drops: bands take rows %r" % rows_seen)
+
+    # Bands 1 and 2 of input A drop the zero window for left in every block
+    # past column 0, and bands 2 and 3 of input B drop top-right and zero
+    # past column 1, each keeping four windows; the last two columns clamp.
+    def drops(block, kinds):
+        early = {kind for kind, _, _ in block["early"]}
+        final = {kind for kind, _, _ in block["final"]}
+        return len(block["final"]) == 4 and all(kind in early and kind not in final for kind in kinds)
+
+    for band, first, kinds in ((1, 1, (km.ZERO,)), (2, 1, (km.ZERO,)),
+                               (6, 2, (km.TOP_RIGHT, km.ZERO)), (7, 2, (km.TOP_RIGHT, km.ZERO))):
+        blocks = case.engine.blocks[band * width + first:(band + 1) * width - 2]
+        missed = [block["column"] for block in blocks if not drops(block, kinds)]
+        if missed:
+            raise km.ModelError("left_drops: band %d, columns %r keep a window that left should drop" % (band, missed))
+    case.finish()
+    return case
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -1325,6 +1399,7 @@ def build_all(lanes):
         workload("reset_reg", 92, 8, 3, 2, lanes, note=reset_reg_note, object_columns=(3, 6)),
         drop_error(lanes),
         row_past_height(lanes),
+        left_drops(lanes),
     ]
 
 

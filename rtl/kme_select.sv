@@ -96,7 +96,8 @@ module kme_select #(
     S_LEFT,
     S_ASSIGN,
     S_OUTPUT,
-    S_ADDED_WINDOWS
+    S_ADDED_WINDOWS,
+    S_REACH
   } state_t;
 
   state_t state;
@@ -516,46 +517,129 @@ module kme_select #(
   // windows and the reserve are held until the final set.
   //
   // A block with neither co-located nor projected window, an open set,
-  // would wait for held beats with nothing to search. Its early windows are
-  // written as they arrive instead, except the first and, in a full early
-  // set, the last. Left comes before every one of them and most often
-  // overlaps the first, and a full set loses at least one window to left,
-  // the last when left overlaps none. Held windows are requested after the
-  // written ones, so their beats hold up none of them.
+  // would wait for held beats with nothing to search, so some of its early
+  // windows are written as they arrive, before left is known. Left is the
+  // best vector of the previous block, which most often lies in the range
+  // of one of that block's final candidates that follow the local motion:
+  // co-located, projected, left, top and top-right. An early window whose
+  // range no vector in those ranges overlaps is written, and the others are
+  // held, since left may drop them. The last window of a full early set is
+  // dropped when left overlaps none of the others, so it is written only if
+  // every one of those ranges lies within the overlap of another early
+  // window, and no reserve window comes before it. When this leaves no
+  // window to write, every early window but the first and, in a full set,
+  // the last is written, so that the final set finds a window to search.
+  // Held windows are requested after the written ones, so their beats hold
+  // up none of them.
   logic       open_set;
   logic       open_next;
-  logic [7:0] first_keep;
 
-  // With nothing kept ahead of it, the first is top if kept, else
-  // top-right if present, else zero, which is never blocked. This takes
-  // it from registers and not from the end of the greedy chain.
-  assign open_next  = (column != 8'd0) & (keep_low[1:0] == 2'b00);
-  assign first_keep = keep_low[KIND_TOP]      ? 8'b0000_1000 :
-                      present[KIND_TOP_RIGHT] ? 8'b0001_0000 : 8'b0010_0000;
+  assign open_next = (column != 8'd0) & (keep_low[1:0] == 2'b00);
 
-  // Full early set of an open set, from registers
-  logic       full_rest;
-  logic [7:0] last_written;
+  // Once every candidate is stored, the early ones are compared with the
+  // previous block's final set, which is still on the block outputs, one
+  // pair a cycle (S_REACH, twenty cycles). For a range w and a final
+  // candidate c that follows the local motion, reach says that a vector in
+  // the range of c can overlap w, as in close(), and span that every
+  // vector in it does. Ranges span x from -HALF to LANES - 1 - HALF and y
+  // from -4 to 3 around their candidate.
+  logic [3:0]         local_entry;
+  logic [7:0]         reach;
+  logic [31:0]        span;
+  logic [2:0]         reach_kind;
+  logic [1:0]         reach_entry;
+  logic               reach_done;
+  logic signed [16:0] reach_dx;
+  logic signed [16:0] reach_dy;
+  logic               reach_clk;
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      local_entry[entry] = (3'(entry) < blk_count) & (blk_kind[entry] <= KIND_TOP_RIGHT);
+    end
+  end
+
+  assign reach_done = (reach_kind == KIND_GMV1) & (reach_entry == 2'd3);
+  assign reach_dx   = 17'(candidate_x[reach_kind]) - 17'(signed'(blk_cx[reach_entry]));
+  assign reach_dy   = 17'(candidate_y[reach_kind]) - 17'(signed'(blk_cy[reach_entry]));
+
+  kme_clock_gate u_reach_gate (
+    .clk         (clk),
+    .enable      ((state == S_CANDIDATES) | (state == S_REACH)),
+    .test_enable (scan_en),
+    .gated_clk   (reach_clk)
+  );
+
+  always_ff @(posedge reach_clk) begin
+    if (state == S_CANDIDATES) begin
+      reach_kind  <= KIND_TOP;
+      reach_entry <= 2'd0;
+      reach       <= 8'd0;
+    end else begin
+      reach_entry <= reach_entry + 2'd1;
+      if (reach_entry == 2'd3) begin
+        reach_kind <= reach_kind + 3'd1;
+      end
+      reach[reach_kind] <= reach[reach_kind] | (local_entry[reach_entry] &
+                           (reach_dx > 17'sd0 - 17'(HALF + LANES)) & (reach_dx < 17'sd0 + 17'(2 * LANES - 1 - HALF)) &
+                           (reach_dy > -17'sd12) & (reach_dy < 17'sd11));
+      span[{reach_kind, reach_entry}] <= (reach_dx > 17'sd0 - 17'(HALF + 1)) & (reach_dx < 17'sd0 + 17'(LANES - HALF)) &
+                                         (reach_dy > -17'sd5) & (reach_dy < 17'sd4);
+    end
+  end
+
+  // Split of an open set, from registers
+  logic [7:0] early_keep;
+  logic [7:0] early_first;
+  logic [7:0] early_last;
+  logic [7:0] early_reserve;
+  logic       last_safe;
+  logic [7:0] split_written;
 
   always_comb begin
     logic [2:0] count;
-    count        = 3'd0;
-    last_written = 8'd0;
-    for (int kind = 0; kind < 8; kind++) begin
-      count = count + 3'(written_keep[kind]);
-      if (written_keep[kind]) begin
-        last_written = 8'd1 << kind;
+    count       = 3'd0;
+    early_first = 8'd0;
+    early_last  = 8'd0;
+    for (int kind = 7; kind >= 0; kind--) begin
+      if (early_keep[kind]) begin
+        early_first = 8'd1 << kind;
       end
     end
-    full_rest = count == 3'd3;
+    for (int kind = 0; kind < 8; kind++) begin
+      count = count + 3'(early_keep[kind]);
+      if (early_keep[kind]) begin
+        early_last = 8'd1 << kind;
+      end
+    end
+    if (count != 3'd4) begin
+      early_last = 8'd0;
+    end
+  end
+
+  assign early_reserve = held_keep & ~early_keep;
+
+  always_comb begin
+    logic covered;
+    last_safe = (local_entry != 4'd0) & ((early_reserve & (early_last - 8'd1)) == 8'd0);
+    for (int entry = 0; entry < 4; entry++) begin
+      covered = 1'b0;
+      for (int kind = 0; kind < 8; kind++) begin
+        covered = covered | (early_keep[kind] & !early_last[kind] & span[4 * kind + entry]);
+      end
+      last_safe = last_safe & (!local_entry[entry] | covered);
+    end
+    split_written = written_keep & ~(last_safe ? 8'd0 : early_last);
+    if (split_written == 8'd0) begin
+      split_written = early_keep & ~early_first & ~early_last;
+    end
   end
 
   // keep sets
   logic keep_clk;
   logic keep_load;
 
-  assign keep_load = (state == S_GREEDY_LOW) | (state == S_GREEDY_HIGH) |
-                     ((state == S_SPLIT) & open_set & full_rest);
+  assign keep_load = (state == S_GREEDY_LOW) | (state == S_GREEDY_HIGH) | ((state == S_SPLIT) & open_set);
 
   kme_clock_gate u_keep_gate (
     .clk         (clk),
@@ -569,13 +653,14 @@ module kme_select #(
       keep_low <= keep_low_next;
     end
     if (state == S_GREEDY_HIGH && !final_phase) begin
-      open_set <= open_next;
+      open_set   <= open_next;
+      early_keep <= keep_next;
       if (column == 8'd0) begin
         written_keep <= keep_next;
         held_keep    <= 8'd0;
       end else if (open_next) begin
-        written_keep <= keep_next & ~first_keep;
-        held_keep    <= first_keep | reserve_next;
+        written_keep <= keep_next & ~reach;
+        held_keep    <= (keep_next & reach) | reserve_next;
       end else begin
         written_keep <= keep_next & 8'b0000_0011;
         held_keep    <= (keep_next | reserve_next) & 8'b1111_1100;
@@ -584,9 +669,9 @@ module kme_select #(
     if (state == S_GREEDY_HIGH && final_phase) begin
       final_keep <= keep_next;
     end
-    if (state == S_SPLIT && open_set && full_rest) begin
-      written_keep <= written_keep & ~last_written;
-      held_keep    <= held_keep | last_written;
+    if (state == S_SPLIT && open_set) begin
+      written_keep <= split_written;
+      held_keep    <= (early_keep & ~split_written) | early_reserve;
     end
   end
 
@@ -1074,6 +1159,11 @@ module kme_select #(
         end
         S_CANDIDATES: begin
           if (pipe_empty) begin
+            state <= S_REACH;
+          end
+        end
+        S_REACH: begin
+          if (reach_done) begin
             state <= S_GREEDY_LOW;
           end
         end
