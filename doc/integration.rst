@@ -235,8 +235,9 @@ Ports                                   Clock        Input   Output
 ``rst_n`` and ``rst_reg_n`` are asynchronous. Each has 800 ps from its pin
 to the first synchronizer stages and no hold check. ``reg_req`` and the
 held register inputs enter ``clk`` through the register port's crossing,
-bounded at 3.3 ns from the pin. In the shift mode every port has 5 ns, half
-its clock's period.
+bounded at 3.3 ns from the pin. ``reg_we``, ``reg_addr`` and ``reg_wdata``
+must settle at their pins no later than ``reg_req`` rises. In the shift
+mode every port has 5 ns, half its clock's period.
 
 3.3 Driver and load
 -------------------
@@ -262,8 +263,10 @@ Item                              Assumption
 Requests                          Single 32-byte beats, ``axi_arlen`` 0, ``axi_arsize`` 5,
                                   INCR, 32-byte aligned addresses
 IDs and order                     One ID. Beats return in request order.
-Latency                           Up to 200 cycles is covered by the cycle budget. Longer
-                                  latency costs throughput only.
+Latency                           Up to 200 cycles of read latency, from the edge that
+                                  transfers a request to the edge that transfers its beat,
+                                  are covered by the cycle budget. Longer latency costs
+                                  throughput only.
 Outstanding reads                 The block keeps at most 255 reads outstanding.
 Held beats                        ``axi_rready`` can stay low for a whole block, with up to
                                   230 beats waiting. The interconnect must hold them without
@@ -375,7 +378,7 @@ Reset          At the ports                                           Keeps
 ``rst_n``      ``seed_ready``, ``cur_ready``, ``res_valid``,          Register port handshake and its
                ``axi_arvalid`` and ``axi_rready`` low after A+1.      read data. An access seen during
                Seeds, blocks, results and reads in flight are lost.   the reset is performed once
-               First transfer at B+2, B the first edge that samples   after it.
+               First transfer at B+3, B the first edge that samples   after it.
                it high.
 ``rst_reg_n``  ``reg_ack`` low after A'+1, ``reg_rdata`` reads 0.     Registers, datapath, streams and
                An access not yet performed is dropped. The master     the AXI port

@@ -137,8 +137,9 @@ Interface         Period     External delay      Left inside
 ----------------
 
 The registers are listed in Table 4. Addresses are byte addresses, and every
-register is 32 bits wide. Unused bits and unmapped addresses read 0. Writes to
-them, and to read-only fields, are ignored.
+register is 32 bits wide. An address not listed in Table 4, such as one that
+is not a multiple of 4, is unmapped. Unused bits and unmapped addresses
+read 0. Writes to them, and to read-only fields, are ignored.
 
 Table 4. Registers
 
@@ -215,7 +216,8 @@ such a write, only the core reset clears them.
 The port is a four-phase handshake on ``clk_reg``.
 
 1. The master raises ``reg_req`` with ``reg_addr``, ``reg_we`` and
-   ``reg_wdata`` stable.
+   ``reg_wdata`` stable. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must
+   settle at their pins no later than ``reg_req`` rises.
 2. The core performs the access once and ``reg_ack`` rises. For a read,
    ``reg_rdata`` holds the value while ``reg_ack`` is high.
 3. The master lowers ``reg_req``, and ``reg_ack`` falls after it.
@@ -225,12 +227,12 @@ Address, direction and write data must stay stable from the rise of
 ``reg_req`` until ``reg_ack`` is high. The request crosses into ``clk`` as a
 level through two flops, and the acknowledge returns the same way, so an
 access takes a few cycles of each clock and its latency is not fixed. The
-access is performed in ``clk`` at the edge where the synchronized request is
-first seen high. Read data is captured at that edge in a ``clk`` register,
-which holds it until the request has fallen, across a core reset too. The
-port copies it into a ``clk_reg`` register when the synchronized acknowledge
-rises, so ``reg_rdata`` is one value that the register held when the access
-was performed.
+access is performed at the third rising edge of ``clk`` after the first edge
+that samples ``reg_req`` high. Read data is captured at that edge in a ``clk``
+register, which holds it until the request has fallen, across a core reset
+too. The port copies it into a ``clk_reg`` register when the synchronized
+acknowledge rises, so ``reg_rdata`` is one value that the register held when
+the access was performed.
 
 3.2 Reset of the handshake
 --------------------------
@@ -279,7 +281,8 @@ Current blocks arrive in raster order, W blocks a band, each as 16 beats. Beat
 j is row j of the block, with pixel i in ``cur_data[8i+7:8i]``. The stream is
 independent of the seed stream. The engine holds up to eight current blocks,
 counting the block under search, and ``cur_ready`` is low while no block slot
-is free.
+is free. ``cur_ready`` is also low after each accepted beat until its row is
+written, for at least one cycle.
 
 4.3 Band acceptance
 -------------------
@@ -342,17 +345,18 @@ queue is full, the whole pipeline stalls and nothing is lost.
 
 Every request has ``axi_arlen`` 0, ``axi_arsize`` 5 and ``axi_arburst`` INCR,
 with a 32-byte aligned ``axi_araddr``. There is one ID, and beats return in
-request order. Up to 200 cycles of read latency are covered by the cycle
+request order. Up to 200 cycles of read latency, from the edge that transfers
+a request to the edge that transfers its beat, are covered by the cycle
 budget, and longer latency only costs throughput.
 
 A window of candidate (cx, cy) of block (x, y) has its first pixel column at
 ``xf = 16x + cx - floor(LANES/2)`` and covers columns ``xf`` to
-``xf + 14 + LANES`` of rows ``16y + cy - 4`` to ``16y + cy + 18``. Pixel (X, Y)
-is the byte at ``REF_BASE + Y * REF_STRIDE + X``. For each row only the one or
-two 32-byte words that hold window pixels are requested, in address order,
-and rows are requested in order. Candidates are clamped so that every window
-lies inside the picture of 16W x 16H pixels, and no word that holds no
-picture pixel is ever requested.
+``xf + 14 + LANES`` of rows ``16y + cy - 4`` to ``16y + cy + 18``.
+Pixel (X, Y) is the byte at ``REF_BASE + Y * REF_STRIDE + X``, modulo 2^32.
+For each row only the one or two 32-byte words that hold window pixels are
+requested, in address order, and rows are requested in order. Candidates are
+clamped so that every window lies inside the picture of 16W x 16H pixels,
+and no word that holds no picture pixel is ever requested.
 
 The requests of a block are issued in this order:
 
@@ -362,6 +366,10 @@ The requests of a block are issued in this order:
    (Kyanite-ME specification, section 2.3),
 4. after the final set is known, the window of left if the final set keeps it,
    and the kept windows whose held beats HALT dropped (section 5.4).
+
+Inside a group the order of the windows is free, except that an open set's
+held early-set windows follow its other early-set windows. The words of each
+window keep the order given above.
 
 Every request of a block is issued after every request of the previous block.
 The early-set reads of block x are therefore issued during block x-1, behind
@@ -543,9 +551,9 @@ Table 9. Core reset timing
 Event                                      Edge
 =========================================  ===================================
 Last transfer on a ``clk`` port            A+1
-Stream ready and valid outputs low         after A+1 until after B+1
+Stream ready and valid outputs low         after A+1 until after B+2
 Core state at its reset values             after every edge from A+2 to B+1
-First transfer on a ``clk`` port           B+2
+First transfer on a ``clk`` port           B+3
 =========================================  ===================================
 
 The stream ready and valid outputs are ``seed_ready``, ``cur_ready``,

@@ -818,7 +818,8 @@ File            Width   Content
 The words of a block in ``reads.hex`` fall into four groups, issued in this
 order: co-located and projected windows, the other early-set windows, the
 reserve, and the windows that the final set adds. The order inside a group is
-free. Kept marks the words of a held window (groups 1 and 2, block column
+that of the interface specification, section 5.1. Kept marks the words of
+a held window (groups 1 and 2, block column
 above 0) that the final set keeps. A block whose held windows were dropped by
 CTRL.HALT requests exactly these words again in its last group, so the
 testbench takes them there, all or none, for the blocks from the last request
