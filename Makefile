@@ -169,7 +169,7 @@ bench:
 
 # Each step runs even when an earlier one fails, and the last line counts
 # them in the form that CI reads.
-CI_STEPS = model cases bench xcheck ci-flow grade-ci-flow
+CI_STEPS = model cases bench xcheck drop-error-mutants ci-flow grade-ci-flow
 
 ci:
 	@passed=0; failed=0; \
