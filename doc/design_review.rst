@@ -264,9 +264,14 @@ Table 3. Findings after RTL freeze
        them, the last of a full early set and the reserve, requested after
        the written ones. Left and the added windows take the free slots at
        the final set. A block takes 627 or 628 cycles, or 650 when left drops
-       a written window, and the slowest band 634 a block (R14).
-     - ``test=no_temporal`` (fails over 640 cycles a block in any band),
-       ``test=left_displace`` (slot release, second pass at 600 cycles of
+       a written window, and the slowest band 634 a block (R14). The
+       written windows are now those whose range no vector in the ranges of
+       the previous block's local candidates overlaps (specification,
+       section 4.3), since left dropped the written ones in every block of
+       ``test=left_drops`` (686 cycles a block, R56a; 625 after, and
+       ``test=no_temporal`` 636, R56b).
+     - ``test=no_temporal`` and ``test=left_drops`` (each fails over 640
+       cycles a block in any band), ``test=left_displace`` (slot release, second pass at 600 cycles of
        read latency, R21)
 
 5 Review of the power changes

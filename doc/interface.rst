@@ -115,7 +115,7 @@ The grade ``kyanite_me_1333`` has the same ports, pins and edges, with
 ``clk`` at 750 ps (1.333 GHz). Every external delay is that of Table 2 in
 time, so less of the period is left inside the block, as Table 2a gives.
 The delays count from the mean arrival of the grade's own clock at its
-registers, which is held within 5 ps of release 1.3's at each corner
+registers, which is held within 5 ps of the 800 ps part's at each corner
 (integration notes, section 2.2).
 
 Table 2a. Interface budgets of the 1.333 GHz grade
@@ -162,10 +162,10 @@ Addr  Name         Bits     Access    Reset        Description
 0x28  BAND         [7:0]    ro        0            Band row of the next band to start
 ====  ===========  =======  ========  ===========  =============================================
 
-(1) STATUS[2] is carried by releases 1.4 and 1.4.1, made in metal alone on
-release 1.3's spare cells. On a part built from release 1.3's masks without
-that fix it is an unused bit: it reads 0 and ignores writes. The 1.333 GHz
-grade ``kyanite_me_1333`` is built from release 1.3 and reads it so too.
+(1) STATUS[2] is carried by both parts of release 1.6, and by releases 1.4
+and 1.4.1, which made it in metal alone on release 1.3's spare cells. On a
+part built from release 1.3's masks without that fix, and on release 1.5's
+grade, it is an unused bit: it reads 0 and ignores writes.
 
 REF_BASE bits [4:0] and REF_STRIDE bits [4:0] read 0, so reference rows start
 on 32-byte words. GMV0 and GMV1 are quarter-pel vectors, and an x of 0x8000

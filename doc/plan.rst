@@ -983,18 +983,20 @@ one engine serves one DCI 4K stream (4096x2160 at 60 frames per second).
 Such a frame has 256 x 135 = 34,560 blocks, so a stream needs 2,073,600
 blocks a second, and at 640 cycles a block the clock must be at least
 1.327 GHz. The grade gives 2,083,333 blocks a second at 640 cycles a block,
-and the workload's 525 cycles a block leave the same margin as at
+and the workload's 526 cycles a block leave the same margin as at
 1.25 GHz.
 
-The grade is a second implementation of release 1.3's frozen RTL and
-netlist, with the same LANES, testbench, cases, outline, signal and supply
-pins, macro places, layers, spares and decap, so that it takes the same
-place on the chip. Its netlist is release 1.3's with one change of
-structure and none of function, the split of section 9.3. Its function is release 1.3's, and STATUS[2] reads 0
-on it (interface specification, section 2.1). It is built by
-``flow/grade_1333.mk`` in ``build/grade_1333`` from release 1.3's scripts,
-each of which takes the grade's settings as arguments whose defaults give
-release 1.3's, and it is signed off by ``signoff/kyanite_me_1333.toml``.
+The grade is a second implementation of the RTL of record and of the
+800 ps part's netlist, with the same LANES, testbench, cases, outline,
+signal and supply pins, macro places, layers, spares and decap, so that it
+takes the same place on the chip. Its netlist is the 800 ps part's
+synthesized netlist with one change of structure and none of function,
+the split of section 9.3. Its function is the 800 ps part's, STATUS[2]
+DROP_ERROR among it (interface specification, section 2.1). It is built by
+``flow/grade_1333.mk`` in ``build/grade_1333`` from the 800 ps part's
+scripts, each of which takes the grade's settings as arguments whose
+defaults give the 800 ps part's, and it is signed off by
+``signoff/kyanite_me_1333.toml``.
 
 9.2 Clocks and budgets
 ----------------------

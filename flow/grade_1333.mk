@@ -3,10 +3,10 @@
 # The 1.333 GHz grade kyanite_me_1333: build, views and checks
 # ============================================================================
 
-# The grade is a second implementation of release 1.3's netlist with clk at
-# 750 ps. It runs the frozen design's stages in a folder of its own, with
-# GRADE_FLOW_ARGS passed to every OpenROAD stage. Its netlist is the frozen
-# design's synthesized netlist with kme_fetch's logic behind axi_rvalid
+# The grade is a second implementation of the 800 ps part's netlist with clk
+# at 750 ps. It runs the 800 ps part's stages in a folder of its own, with
+# GRADE_FLOW_ARGS passed to every OpenROAD stage. Its netlist is the 800 ps
+# part's synthesized netlist with kme_fetch's logic behind axi_rvalid
 # split by the value of axi_rvalid (flow/grade_rvalid_split.py, proved equal
 # to the cone that it replaces).
 GRADE         = build/grade_1333
@@ -52,19 +52,19 @@ grade-route: synth
 grade-build: synth
 	$(GRADE_MAKE) views
 
-# The same, once the frozen design's router has finished (make signoff).
+# The same, once the 800 ps part's router has finished (make signoff).
 .PHONY: grade-build-after-route
 grade-build-after-route: route
 	$(GRADE_MAKE) views
 
 # The grade's routed database coloured by unit, as layout-image draws the
-# frozen design's.
+# 800 ps part's.
 .PHONY: grade-layout-image
 grade-layout-image: synth
 	$(GRADE_MAKE) layout-image LAYOUT_IMAGE=runs/kyanite_me_1333_layout.png
 
 # Placement, its checks and sign-off's early run, as ci-flow does for the
-# frozen design.
+# 800 ps part.
 grade-ci-flow: synth
 	$(GRADE_MAKE) ci-flow
 
@@ -72,9 +72,10 @@ grade-ci-flow: synth
 # Checks
 # ----------------------------------------------------------------------------
 
-# The mean clock arrival at the registers stays within 5 ps of release
-# 1.3's at each corner, so a chip tree built for release 1.3 serves the
-# grade. Release 1.3's is measured on the frozen database of the same run.
+# The mean clock arrival at the registers stays within 5 ps of the 800 ps
+# part's at each corner, so a chip tree built for that part serves the
+# grade. The 800 ps part's is measured on its routed database of the same
+# run (the folder keeps its name of release 1.3).
 ARRIVAL_TOLERANCE_PS = 5.0
 FROZEN_ARRIVAL       = build/checks/release_1_3_arrival/6_2_eco.arrival.txt
 

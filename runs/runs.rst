@@ -79,6 +79,7 @@ R52     2e34a1a     sign-off, grade      +15.5       0          +10.0   0       
 R53     2e34a1a     sign-off, rebuild    +13.0       0          +8.0    0         0       8,233
 R54     6e7f505     sign-off, grade      +16.7       0          +9.6    0         0       8,239
 R55     6e7f505     sign-off, all three  +16.7       0          +9.6    0         0       8,239
+R56     2a565b7     bench, mutants       --          --         --      --        --      --
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -137,6 +138,10 @@ the threshold stage, and passed spare reach and every goal.
 R55 is the release run of 1.5 from a clean checkout of 6e7f505: release
 1.3, its metal-only ECO and the grade, each signed off; its row gives the
 grade's figures, and release 1.3's and 1.4.1's equal R43's.
+R56 ran the bench, mutants and coverage with STATUS.DROP_ERROR in the RTL
+of record, before the selection unit's two mends (band rows at or past
+HEIGHT, and the early windows that an open set writes), where both new
+items failed, and after them, where every item passed.
 R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change

@@ -7,7 +7,7 @@ PLACED_DB     ?= $(RESULTS)/3_3_place.odb
 CHECK_THREADS ?= 2
 
 # Folder of the checks' outputs, and the project whose RTL xcheck reads.
-# The ECO's checks give their own (eco/eco.mk).
+# The grade's checks give their own (flow/grade_1333.mk).
 CHECKS       ?= build/checks
 CHECK_SOURCE ?= .
 

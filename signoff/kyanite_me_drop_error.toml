@@ -2,6 +2,11 @@
 # kyanite_me_drop_error.toml
 # Sign-off configuration of release 1.4.1: STATUS.DROP_ERROR as a
 # metal-only ECO on release 1.3
+#
+# Kept for the record of release 1.4.1 and not built here: its folder and
+# the copy that it reads are made by eco/eco.mk, which this tree's
+# Makefile no longer includes, since the RTL of record has DROP_ERROR. It
+# runs at commit 579c6c2 (make signoff there).
 # ============================================================================
 
 include = "signoff/kyanite_me.limits.toml"
