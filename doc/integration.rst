@@ -12,6 +12,13 @@ Kyanite-ME interface specification, and the function in the Kyanite-ME
 specification. This document gives what the chip needs to place, connect,
 clock, power, reset and test the block.
 
+Release 1.6 (run R57) builds this block and its 1.333 GHz grade from one
+RTL with STATUS.DROP_ERROR and two mends of the selection unit; its
+outline, pins, supply pins and port budgets are those given here, and its
+measured figures (slack, power, drop, clock arrival, spares) are in the
+README and in the run record of R57. The figures below are those of the
+runs that they name and were not measured again for release 1.6.
+
 Every figure names the run that made it. R40 is the rebuild for release
 1.4, which is release 1.3's base layers with STATUS.DROP_ERROR made in
 metal alone on its spare cells (section 7.3). Its figures are given in

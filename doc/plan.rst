@@ -771,7 +771,10 @@ estimates, and the sequencer and current intake below theirs. The total at
 LANES 9 lies 2% above the 48,000 of the requirements, so the planned size of
 the block is taken as the trial count, about 49,000 cells. The frozen RTL,
 with the projection multipliers split over two stages and the selection
-reserve, synthesizes to 50,462 cells (run R10).
+reserve, synthesizes to 50,462 cells (run R10). The RTL of release 1.6,
+with STATUS.DROP_ERROR and the selection unit's comparison of section 4.3,
+synthesizes to 50,944 cells, 9,907 of them in ``kme_select`` (R57), so the
+planned size is taken as about 51,000 cells.
 
 Standard cells take about 5,800 um2 (estimate), of which scan flops are
 about 2,500 um2, and the macros 4,936 um2.

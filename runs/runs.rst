@@ -80,6 +80,8 @@ R53     2e34a1a     sign-off, rebuild    +13.0       0          +8.0    0       
 R54     6e7f505     sign-off, grade      +16.7       0          +9.6    0         0       8,239
 R55     6e7f505     sign-off, all three  +16.7       0          +9.6    0         0       8,239
 R56     2a565b7     bench, mutants       --          --         --      --        --      --
+R57     d3441c6     sign-off, 800 ps     +13.3       0          +6.2    0         0       8,501
+R57     d3441c6     sign-off, grade      +14.1       0          +6.9    0         0       8,491
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -142,6 +144,9 @@ R56 ran the bench, mutants and coverage with STATUS.DROP_ERROR in the RTL
 of record, before the selection unit's two mends (band rows at or past
 HEIGHT, and the early windows that an open set writes), where both new
 items failed, and after them, where every item passed.
+R57 is the release run of 1.6 from a clean checkout of d3441c6: the 800 ps
+part and the grade, both from the RTL with DROP_ERROR and the mends; its
+rows give each part's figures (the grade's at 750 ps).
 R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change
