@@ -166,4 +166,21 @@ In a second clean checkout (of d697d3b, which differs from d3441c6 in
 documents, records and comments alone) whose ``build/`` is R57's folder,
 ``signoff run signoff/kyanite_me.toml --record`` wrote the 800 ps part's
 14 figures and ``signoff run signoff/kyanite_me_1333.toml --record`` the
-grade's 15 figures to ``runs/signoff.csv``. @@RECORDREST@@
+grade's 15 figures to ``runs/signoff.csv``. Commit bdbd4eb holds both rows and
+removes both record rows from ``signoff/pending``, which lists the
+grade's two hold goals instead; it differs from d3441c6 in ``doc/``,
+``runs/``, ``signoff/``, comments of make files and the README alone, none
+of them an input of a flow stage.
+
+``signoff run --release`` then ran at bdbd4eb on R57's build for each
+part, side by side on 7 threads each (01:43 to 02:08)::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS kyanite_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  FAIL  goals        10 of 12 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL kyanite_me_1333 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 800 ps part is signed off. The grade is not: the release bars leave
+nothing open, and its hold at FF, +6.9 ps, misses the goal of +8 ps.

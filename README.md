@@ -27,7 +27,7 @@ selection and the registers to the south.
 
 ## Status
 
-Release 1.6 (commit @@RELCOMMIT@@, run R57) is the signed-off design: the
+Release 1.6 (commit bdbd4eb, run R57) is the current design: the
 800 ps part `kyanite_me` and the 1.333 GHz grade `kyanite_me_1333`, both
 built from one RTL of record. That RTL has STATUS.DROP_ERROR, which
 releases 1.4 and 1.4.1 made in metal alone, and two mends of the
@@ -35,16 +35,20 @@ selection unit: a band at a row at or past HEIGHT clamps its candidates
 into the picture, and an open set writes as they arrive only the early
 windows that left is unlikely to drop (specification, section 4.3; R56).
 R57 ran `make signoff THREADS=8` once from a clean checkout of commit
-d3441c6 with `build/` empty (`runs/r57_release.rst`) and built and signed
-off both parts: `signoff/kyanite_me.toml` read SIGNOFF OPEN with 28 checks passed and
+d3441c6 with `build/` empty (`runs/r57_release.rst`), built both parts
+and ran sign-off on each: `signoff/kyanite_me.toml` read SIGNOFF OPEN with 28 checks passed and
 only its record open, and `signoff/kyanite_me_1333.toml` SIGNOFF FAIL
 with 27 passed, its record open and its hold goals failed. Own checks
 passed 10 of 11 on the 800 ps part and 8 of 10 on the grade (spare reach
 on each, and the grade's sign-off). `signoff run --record` on R57's build
-wrote both parts' rows, and @@RELCOMMIT@@ holds them; it differs from
+wrote both parts' rows, and bdbd4eb holds them; it differs from
 d3441c6 in documents, run records, comments, the CI's step list, that
 file and `signoff/pending` alone, none of them an input of a flow stage.
-`signoff run --release` on R57's build at @@RELCOMMIT@@ read @@RELEASEVERDICTS@@
+`signoff run --release` on R57's build at bdbd4eb read SIGNOFF PASS for the 800 ps part (29
+checks passed, record 16 of 16), which is signed off, and SIGNOFF FAIL for
+the grade (28 passed, record 17 of 17, goals 10 of 12: the release bars
+leave nothing open, and its hold at FF misses its goal), which is not
+signed off; release 1.5's grade stays its last signed-off one.
 
 The 800 ps part's figures (R57): setup at SS +13.3 ps, hold at FF +6.2 ps
 in both modes (the scan input `scan_in[6]` to the head of chain 6, below
@@ -183,7 +187,7 @@ below.
 | 1.4 | ece810b | R40 | SIGNOFF PASS, and with `--release`; own checks 11 of 11 | 22.84 mW (72.95 mW with the banks) |
 | 1.4.1 | ee65361 | R43 | release 1.3's base from `signoff/kyanite_me.toml` and the drop_error ECO from `signoff/kyanite_me_drop_error.toml`, both SIGNOFF PASS and with `--release`; own checks 10 of 10 on each database; release 1.4's layout | 22.84 mW (72.95 mW with the banks) |
 | 1.5 | 78278cd (built from 6e7f505) | R55 | release 1.4.1 unchanged (both configurations SIGNOFF PASS and with `--release`, figures and digests equal to R43's) and the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`, SIGNOFF PASS with `--release` once recorded; own checks 10 of 10 on each of the three databases | grade: 23.31 mW at 750 ps (75.22 mW with the banks); release 1.4.1 as above |
-| 1.6 | @@RELCOMMIT@@ (built from d3441c6) | R57 | the 800 ps part from `signoff/kyanite_me.toml` and the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`, both from the RTL with DROP_ERROR and the two mends; @@TABLEVERDICT@@; own checks 10 of 11 and 8 of 10 (spare reach on each) | 23.37 mW (73.46 mW with the banks); grade 24.57 mW at 750 ps (76.46 mW) |
+| 1.6 | bdbd4eb (built from d3441c6) | R57 | the 800 ps part from `signoff/kyanite_me.toml` and the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`, both from the RTL with DROP_ERROR and the two mends; the 800 ps part SIGNOFF OPEN in the run and SIGNOFF PASS with `--release` once recorded; the grade SIGNOFF FAIL on its hold goals, in the run and with `--release`; own checks 10 of 11 and 8 of 10 (spare reach on each) | 23.37 mW (73.46 mW with the banks); grade 24.57 mW at 750 ps (76.46 mW) |
 
 Run R30 (`runs/r30_power_table.rst`) measured where release 1.1's power
 goes, by unit, cell group and clock gate, and the changes of release 1.2
@@ -271,7 +275,7 @@ where the cell says so.
 | Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over | no pin over |
 | Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster | 63 clusters, all complete; farthest control cell 17.4 um, datapath 23.2 um; 95th percentile of `banks_and_resets` 21.1 um, over its 20 um | 61 clusters, all complete; farthest control cell 17.6 um, datapath 23.0 um; 95th percentile of `u_reg_bridge` 14.1 um, over its 14 um |
 | Scan flush, views-check, frozen die | pass | 8 chains of 9,123 flops flush; views-check 6 of 6; die as frozen | 8 chains of 9,123 flops; views-check 6 of 6; die as frozen |
-| Full sign-off run | SIGNOFF PASS | in R57's `make signoff`: SIGNOFF OPEN, 28 checks passed, the record open; with its row recorded, `--release`: @@KMEREL@@ | in R57's `make signoff`: SIGNOFF FAIL, 27 passed, hold goals failed, the record open; with its row recorded and the goals pending, `--release`: @@GREL@@ |
+| Full sign-off run | SIGNOFF PASS | in R57's `make signoff`: SIGNOFF OPEN, 28 checks passed, the record open; with its row recorded, `--release`: SIGNOFF PASS, 29 checks passed | in R57's `make signoff`: SIGNOFF FAIL, 27 passed, hold goals failed, the record open; with its row recorded and the goals pending, `--release`: SIGNOFF FAIL, 28 passed, goals 10 of 12 |
 | Mean clock arrival of `clk` at the registers | within 5 ps of the 800 ps part's at SS, TT and FF (grade) | 241.3, 180.7, 148.0 ps | 240.1, 179.3, 146.4 ps (-1.2, -1.4, -1.6 ps) |
 
 Release 1.6 leaves these items open:
