@@ -13,7 +13,7 @@ PYTHON_EXE ?= python3
 .PHONY: cts decap grt droute route eco gds
 
 cts: place
-	$(call stage,4_cts,$(RESULTS)/4_cts.odb,$(RESULTS)/3_3_place.odb flow/cts.tcl flow/hold_reach.tcl flow/clock_groups.tcl flow/scan_order.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
+	$(call stage,4_cts,$(RESULTS)/4_cts.odb,$(RESULTS)/3_3_place.odb flow/cts.tcl flow/hold_reach.tcl flow/scan_in_hold.tcl flow/clock_groups.tcl flow/scan_order.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
 	  $(OPENROAD) flow/cts.tcl)
 
 decap: cts
@@ -21,7 +21,7 @@ decap: cts
 	  $(OPENROAD) flow/decap.tcl)
 
 grt: decap
-	$(call stage,5_1_grt,$(RESULTS)/5_1_grt.odb,$(RESULTS)/4_2_decap.odb flow/grt.tcl flow/hold_reach.tcl flow/clock_groups.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
+	$(call stage,5_1_grt,$(RESULTS)/5_1_grt.odb,$(RESULTS)/4_2_decap.odb flow/grt.tcl flow/hold_reach.tcl flow/scan_in_hold.tcl flow/clock_groups.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
 	  $(OPENROAD) flow/grt.tcl)
 
 droute: grt

@@ -623,14 +623,14 @@ report_corners $reports/4_cts.before_repair.txt
 set setup_margin [expr {[info exists ::env(KME_GRADE)] ? 30 : 0}]
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+source flow/scan_in_hold.tcl
+tighten_scan_in_hold 20.0
 repair_timing -hold  -hold_margin  10 -verbose
 
-# The grade's hold buffers at the banks' pins stand within the spare plan's
-# reach (flow/hold_reach.tcl). Release 1.3 keeps its stage as it ran.
-if {[info exists ::env(KME_GRADE)]} {
-  source flow/hold_reach.tcl
-  pull_macro_hold_buffers 15.0
-}
+# Hold buffers at the banks' pins stand within the spare plan's reach
+# (flow/hold_reach.tcl).
+source flow/hold_reach.tcl
+pull_macro_hold_buffers 15.0
 
 global_connect
 detailed_placement

@@ -281,15 +281,12 @@ for {set round 1} {$round <= $setup_rounds} {incr round} {
 # launching flop included, swapped one threshold slower (SLVT to LVT, LVT
 # to RVT). A cell is taken only where setup through its output keeps 60 ps
 # at SS and its output slew stays under 150 ps, so that the slower twin
-# breaks neither. The margin keeps hold at FF at or above release 1.1's
-# +4.1 ps (R27).
-set hold_margin 8.0
-
-# The grade's sign-off read hold at FF 1.1 ps below this stage on the AXI
-# read data ports (R51); it takes 2 ps more.
-if {[info exists ::env(KME_GRADE)]} {
-  set hold_margin 10.0
-}
+# breaks neither. Sign-off reads hold at FF up to 1.5 ps below this stage:
+# 1.1 ps on the grade's AXI read data ports (R51), 0.3 ps on the 800 ps
+# part's register paths and 1.5 ps on its scan_in[6] (R57, at +7.7 ps here
+# with a margin of 8 ps). A margin of 10 ps keeps sign-off at or above the
+# release margin of 8 ps on both parts.
+set hold_margin 10.0
 
 proc setup_room {cell} {
   set room 1e9
@@ -323,13 +320,13 @@ proc input_hold {cell} {
 # The grade's scan hop from u_sad_array/g_lane[3].e5_quad[20] to the SI pin
 # of g_group[0].e3_ref[73] has no cell but its launching SLVT flop, which
 # has 40.8 ps of setup room at SS through its output, below the 60 ps that
-# the rule above asks for, and the stage left it at +7.2 ps (R54). The
-# grade then tries the cells of a path that the rule left in turn, and
-# keeps a swap only where, timed after the swap, setup at SS through the
-# cell's output keeps the stage's setup margin, its output slew stays
-# under 150 ps, and hold at FF at its data pins is no worse than before or
-# keeps the hold margin. Release 1.3 keeps its stage as it ran.
-set measured_hold_swaps [info exists ::env(KME_GRADE)]
+# the rule above asks for, and the stage left it at +7.2 ps (R54). Both
+# parts then try the cells of a path that the rule left in turn, and keep
+# a swap only where, timed after the swap, setup at SS through the cell's
+# output keeps the stage's setup margin, its output slew stays under
+# 150 ps, and hold at FF at its data pins is no worse than before or keeps
+# the hold margin.
+set measured_hold_swaps 1
 set measured_swaps      0
 
 proc measured_hold_swap {cells} {

@@ -100,11 +100,11 @@ repair_design -slew_margin 10 -cap_margin 20
 if {![info exists ::env(KME_GRADE)]} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
+source flow/scan_in_hold.tcl
+tighten_scan_in_hold 20.0
 repair_timing -hold  -hold_margin  10 -verbose
-if {[info exists ::env(KME_GRADE)]} {
-  source flow/hold_reach.tcl
-  pull_macro_hold_buffers 15.0
-}
+source flow/hold_reach.tcl
+pull_macro_hold_buffers 15.0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.repair_congestion.rpt
 

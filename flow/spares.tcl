@@ -118,8 +118,12 @@ set sites $kept
 # Cells that the tiles leave far from every cluster, mostly where a unit
 # straddles tile edges, get clusters of their own: the farthest cell first,
 # at the centre of the uncovered cells of its class around it, until every
-# group of at least ten such cells is covered.
-set cover {control 14.0 datapath 22.0}
+# group of at least ten such cells is covered. Control cells are covered
+# to 12 um, 2 um inside the spare reach check's 14 um, since legalization,
+# repair and the tree move cells after this stage: with a cover of 14 um,
+# the grade's u_reg_bridge cells along the core's bottom edge came to lie
+# 14 to 16 um from a cluster, and its 95th percentile to 14.1 um (R57).
+set cover {control 12.0 datapath 22.0}
 set cells {}
 dict for {key members} $tiles {
   foreach cell $members {
