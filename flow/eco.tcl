@@ -8,7 +8,7 @@ source flow/corners.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-read_db $results/6_final.odb
+read_db $results/6_1_route_eco.odb
 source $platform_dir/setRC.tcl
 
 set ::clock_tree_built 1
@@ -16,8 +16,8 @@ read_sdc constraints/kyanite_me_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-read_spef -corner ss $results/6_final.spef
-read_spef -corner ff $results/6_final.spef
+read_spef -corner ss $results/6_1_route_eco.spef
+read_spef -corner ff $results/6_1_route_eco.spef
 report_corners $reports/6_2_eco.before.txt
 
 # ----------------------------------------------------------------------------
@@ -105,16 +105,29 @@ report_balance $flop_groups $clock_target "flop groups after clock swaps"
 # Mean clock arrival of the 750 ps grade
 # ----------------------------------------------------------------------------
 
-# A chip tree is built for release 1.3's mean arrival of clk at the
-# registers (241.0 ps at SS and 148.5 ps at FF, R35), from which every
-# port budget counts. The grade's tree, balanced to its own latest group,
-# came 7.8 ps earlier at SS (R48). The grade takes the buffers of the
-# tree's top levels, on every branch from the clk pin, one threshold
-# slower, a level at a time, which moves every register and bank alike,
-# until its mean at SS is within 2 ps of release 1.3's. A step that would
-# pass it by more is undone.
+# Every port budget counts from the mean arrival of clk at the registers,
+# and one chip tree serves both parts, so the grade's mean must stay
+# within 5 ps of the 800 ps part's at each corner. The grade's tree,
+# balanced to its own latest group, came 7.8 ps earlier at SS (R48). The
+# grade takes the buffers of the tree's top levels, on every branch from
+# the clk pin, one threshold slower, a level at a time, which moves every
+# register and bank alike, until its mean at SS is within 2 ps of the
+# 800 ps part's, which that part's run of this stage writes. A step that
+# would pass it by more is undone. The target was release 1.3's 241.0 ps
+# (R35) until R58, whose 800 ps part came to 244.3 ps and its grade, at
+# 238.9 ps, 5.4 ps from it.
+set mean_file $results/6_2_eco.clk_mean_ss.txt
+set reference_file build/flow/results/asap7/kyanite_me/base/6_2_eco.clk_mean_ss.txt
 if {[info exists ::env(KME_GRADE)]} {
-  set release_mean_ss 241.0
+  if {![file exists $reference_file]} {
+    error "no mean arrival of the 800 ps part in $reference_file: build its eco stage first"
+  }
+  set source [open $reference_file]
+  set target_mean_ss [string trim [read $source]]
+  close $source
+  if {![string is double -strict $target_mean_ss]} {
+    error "unreadable mean arrival '$target_mean_ss' in $reference_file"
+  }
 
   set levels {}
   set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
@@ -135,10 +148,10 @@ if {[info exists ::env(KME_GRADE)]} {
   }
 
   set mean [mean_clock_arrival clk ss]
-  puts [format "mean arrival of clk at SS: %.1f ps, release 1.3 %.1f ps" $mean $release_mean_ss]
+  puts [format "mean arrival of clk at SS: %.1f ps, 800 ps part %.1f ps" $mean $target_mean_ss]
   foreach rung {{SL L} {L R}} {
     foreach level $levels {
-      if {$mean >= $release_mean_ss - 2.0} {
+      if {$mean >= $target_mean_ss - 2.0} {
         break
       }
       set swapped {}
@@ -150,7 +163,7 @@ if {[info exists ::env(KME_GRADE)]} {
         }
       }
       set moved [mean_clock_arrival clk ss]
-      if {$moved > $release_mean_ss + 2.0} {
+      if {$moved > $target_mean_ss + 2.0} {
         foreach entry $swapped {
           lassign $entry inst master
           $inst swapMaster $master
@@ -396,6 +409,12 @@ if {$measured_hold_swaps} {
 }
 
 write_db $results/6_2_eco.odb
+
+# The mean arrival of clk at SS, which the grade's run of this stage reads
+# from the 800 ps part's.
+set output [open $mean_file w]
+puts $output [format "%.3f" [mean_clock_arrival clk ss]]
+close $output
 
 set_max_transition 320 [current_design]
 

@@ -27,7 +27,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory \
              SIGNOFF_CONFIG=$(GRADE_CONFIG) \
              EARLY_OUT=build/signoff/early_1333 \
              SIGNOFF_REPORT=$(GRADE_SIGNOFF)/report.json \
-             ACTIVITY=$(GRADE_SIGNOFF)/activity/activity.tcl
+             ACTIVITY=$(GRADE_SIGNOFF)/activity/activity.tcl \
+             ECO_INPUTS=$(RESULTS)/6_2_eco.clk_mean_ss.txt
 
 # Own checks and sign-off read the grade's SDC with its period, so a make
 # given the grade's settings hands the period to every recipe.
@@ -45,16 +46,19 @@ endif
 grade-place: synth
 	$(GRADE_MAKE) report-place
 
-grade-route: synth
+# The grade's threshold stage steers its mean clock arrival to the 800 ps
+# part's, which that part's threshold stage writes (flow/eco.tcl), so the
+# routed grade follows the 800 ps part's routed database.
+grade-route: eco
 	$(GRADE_MAKE) eco
 
 # Everything that the grade's sign-off configuration and checks read.
-grade-build: synth
+grade-build: eco
 	$(GRADE_MAKE) views
 
-# The same, once the 800 ps part's router has finished (make signoff).
+# The same, as make signoff runs it beside the 800 ps part's checks.
 .PHONY: grade-build-after-route
-grade-build-after-route: route
+grade-build-after-route: eco
 	$(GRADE_MAKE) views
 
 # The grade's routed database coloured by unit, as layout-image draws the
@@ -84,7 +88,7 @@ FROZEN_ARRIVAL       = build/checks/release_1_3_arrival/6_2_eco.arrival.txt
 clock-arrival-match:
 	env -u KME_CLK_PERIOD_PS $(MAKE) --no-print-directory -f Makefile clock-arrival BUILD=build/flow FLOW_ARGS= \
 	  CLOCK_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb \
-	  CHECK_SPEF=build/flow/results/asap7/kyanite_me/base/6_final.spef \
+	  CHECK_SPEF=build/flow/results/asap7/kyanite_me/base/6_1_route_eco.spef \
 	  CLOCK_REPORTS=$(dir $(FROZEN_ARRIVAL)) CHECKS=build/checks/release_1_3_arrival
 	$(MAKE) --no-print-directory clock-arrival
 	python3 scripts/arrival_match.py $(ARRIVAL_REPORT) $(FROZEN_ARRIVAL) $(ARRIVAL_TOLERANCE_PS)
@@ -111,7 +115,7 @@ signoff-grade: grade-build
 # register group, on release 1.3's routed database unless SLACK_DB names
 # another (R44).
 SLACK_DB   ?= $(RESULTS)/6_2_eco.odb
-SLACK_SPEF ?= $(RESULTS)/6_final.spef
+SLACK_SPEF ?= $(RESULTS)/6_1_route_eco.spef
 
 .PHONY: slack-count
 
