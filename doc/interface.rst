@@ -116,7 +116,7 @@ The grade ``kyanite_me_1333`` has the same ports, pins and edges, with
 time, so less of the period is left inside the block, as Table 2a gives.
 The delays count from the mean arrival of the grade's own clock at its
 registers, which is held within 5 ps of the 800 ps part's at each corner
-(integration notes, section 2.2).
+(integration notes, sections 2.2 and 9.2).
 
 Table 2a. Interface budgets of the 1.333 GHz grade
 

@@ -569,10 +569,14 @@ and 21 um for the datapath (SAD array, projection, current intake). A tile
 takes a cluster at the cell nearest to the centre of its class's cell area
 where that class fills at least 16% of the tile. A datapath cluster within
 8 um of a control cluster is dropped. Where a unit straddles tile edges and
-ten or more of its cells are still farther than 14 um (control) or 22 um
-(datapath) from any cluster, one more cluster goes at their centre. On
-release 1.2's placement this gives 59 clusters with 112 um2 of cells, 1.5% of
-the standard-cell area before repair. The SAD array gets clusters in both of
+ten or more of its cells are still farther than 12 um (control) or 22 um
+(datapath) from any cluster, one more cluster goes at their centre. The
+control cover lies 2 um inside the reach limit of 14 um, since
+legalization, repair and the tree move cells after the spares are placed;
+with a cover of 14 um the grade's register bridge came to 14.1 um at the
+95th percentile (run R57). On release 1.2's placement the cover of 14 um
+gave 59 clusters with 112 um2 of cells, 1.5% of the standard-cell area
+before repair; release 1.7 has 78 clusters with 148 um2, 1.9% (run R58). The SAD array gets clusters in both of
 its regions, north-west of the reference banks and in the strip south of
 them.
 
@@ -1043,15 +1047,16 @@ and allowed on 32% at most. The flow's repairs use SLVT as before, and
 the threshold stage on the routed database takes every cell of a path
 within 15 ps of setup at SS to SLVT, flops of such paths included, and
 then takes cells of paths within 10 ps of hold at FF one threshold slower.
-Those margins are 3 ps and 2 ps above release 1.3's, since sign-off read
-the grade 1.1 ps worse than the stage on hold at the AXI read data ports
-with release 1.3's (run R51); the stage also reads the constraints again
+The setup margin is 3 ps above the 800 ps part's, and the hold margin is
+10 ps on both parts, since sign-off read hold up to 1.5 ps worse than the
+stage (runs R51 and R57); the stage also reads the constraints again
 once it has moved the tree's top buffers, since the port budgets count
 from the mean arrival that the move changes (run R52). A path that no
 cell of which has 60 ps of setup room at SS gets its cells tried in turn:
 a swap stays only where, timed after it, setup through the cell keeps the
 15 ps margin and hold at its data pins gets no worse (run R54, a scan hop
-of the SAD array whose only cell is its launching flop).
+of the SAD array whose only cell is its launching flop); the 800 ps part
+does the same from release 1.7 on.
 
 The grade's hold repair puts buffers on the banks' inputs at the banks'
 pins, in the banks' modules, where release 1.3 has none; on the projected
@@ -1059,8 +1064,8 @@ bank's write data they stood 20 to 23 um from a spare cluster and took
 the banks' group past the spare plan's 95th percentile of 20 um (runs R51
 and R52). After each hold repair the grade moves every hold buffer that
 drives a macro pin toward its nearest spare cluster until it is 15 um
-from it, and then legalizes (run R54). The spare plan itself is release
-1.3's.
+from it, and then legalizes (run R54); the 800 ps part does the same from
+release 1.7 on, after its banks' group reached 21.1 um (run R57).
 
 The AXI read inputs cannot meet 220 ps from the pins to the fetch unit's
 response counters through the logic that synthesis gave them: it merges
@@ -1080,13 +1085,15 @@ and the read latency are release 1.3's (run R50). An input register on
 ``axi_rvalid`` and ``axi_rresp`` would also close the group, at one cycle
 more of read latency, and is not needed.
 
-The clock tree is built as release 1.3's. The grade's latest group came
-earlier than release 1.3's, so the threshold stage takes the tree's top
-buffers on every branch from the ``clk`` pin one threshold slower until the
-mean arrival of ``clk`` at the registers at SS is within 2 ps of release
-1.3's. That moves every register and bank alike, keeps the mean within
-5 ps of release 1.3's at each corner, and lets a chip tree built for
-release 1.3 serve the grade. A tree with less
+The clock tree is built as the 800 ps part's. The grade's latest group
+came earlier than the 800 ps part's, so the threshold stage takes the
+tree's top buffers on every branch from the ``clk`` pin one threshold
+slower until the mean arrival of ``clk`` at the registers at SS is within
+2 ps of the 800 ps part's of the same build, which that part's threshold
+stage writes. That moves every register and bank alike, keeps the mean
+within 5 ps of the 800 ps part's at each corner, and lets one chip tree
+serve both parts (run R58: with release 1.3's 241.0 ps as the target,
+the grade came 5.4 ps before the 800 ps part). A tree with less
 insertion below its last common point would take 5% of the uncommon
 latency off the register paths. It would not help the port paths, whose
 reference clock parts from the capture clock at the root, and the delay

@@ -8,16 +8,16 @@ candidates, fetches them over a 256-bit AXI4 read port, searches 72 integer
 positions around each with a nine-lane SAD array, and sends the best vector
 and its cost. One engine keeps up with one 2160p60 stream at one block every
 640 cycles. A second grade of the same design, `kyanite_me_1333`, runs at
-1.333 GHz for one DCI 4K stream at 60 frames per second; release 1.6
-builds both from one RTL (see Status).
+1.333 GHz for one DCI 4K stream at 60 frames per second; releases 1.6
+and 1.7 build both from one RTL (see Status).
 
 ![Layout by unit](runs/kyanite_me_layout.png)
 
 The picture shows the cells of the 800 ps part's routed database of run
-R57 (`runs/r57_release.rst`), release 1.6, coloured by unit, with the
+R58 (`runs/r58_release.rst`), release 1.7, coloured by unit, with the
 spare clusters in black and the decap in pale yellow, drawn by `make
-layout-image`; `runs/kyanite_me_1333_layout.png` is the grade's, drawn
-by `make grade-layout-image`.
+layout-image`; `runs/kyanite_me_1333_layout.png` is the grade's of R57,
+drawn by `make grade-layout-image`.
 The four reference banks stand in the upper middle of the block, the two
 current banks on the west edge, and the co-located and projected field
 banks in the south-west corner. The SAD array fills the north-west and
@@ -27,46 +27,47 @@ selection and the registers to the south.
 
 ## Status
 
-Release 1.6 (commit bdbd4eb, run R57) is the current design: the
-800 ps part `kyanite_me` and the 1.333 GHz grade `kyanite_me_1333`, both
-built from one RTL of record. That RTL has STATUS.DROP_ERROR, which
-releases 1.4 and 1.4.1 made in metal alone, and two mends of the
-selection unit: a band at a row at or past HEIGHT clamps its candidates
-into the picture, and an open set writes as they arrive only the early
-windows that left is unlikely to drop (specification, section 4.3; R56).
-R57 ran `make signoff THREADS=8` once from a clean checkout of commit
-d3441c6 with `build/` empty (`runs/r57_release.rst`), built both parts
-and ran sign-off on each: `signoff/kyanite_me.toml` read SIGNOFF OPEN with 28 checks passed and
-only its record open, and `signoff/kyanite_me_1333.toml` SIGNOFF FAIL
-with 27 passed, its record open and its hold goals failed. Own checks
-passed 10 of 11 on the 800 ps part and 8 of 10 on the grade (spare reach
-on each, and the grade's sign-off). `signoff run --record` on R57's build
-wrote both parts' rows, and bdbd4eb holds them; it differs from
-d3441c6 in documents, run records, comments, the CI's step list, that
-file and `signoff/pending` alone, none of them an input of a flow stage.
-`signoff run --release` on R57's build at bdbd4eb read SIGNOFF PASS for the 800 ps part (29
-checks passed, record 16 of 16), which is signed off, and SIGNOFF FAIL for
-the grade (28 passed, record 17 of 17, goals 10 of 12: the release bars
-leave nothing open, and its hold at FF misses its goal), which is not
-signed off; release 1.5's grade stays its last signed-off one.
+Release 1.7 (built from 5b85f5e by run R58) is the current
+800 ps part `kyanite_me`, signed off: release 1.6's RTL of record, with
+STATUS.DROP_ERROR and the two mends of the selection unit (a band at a
+row at or past HEIGHT clamps its candidates into the picture, and an open
+set writes as they arrive only the early windows that left is unlikely to
+drop; specification, section 4.3; R56), laid out by a flow that closes
+release 1.6's misses: 20 ps more hold target on the chain-head scan
+inputs in the tree and global-route stages, the hold buffers at macro
+pins pulled within the spares' reach on both parts, the threshold stage's
+hold margin of 10 ps on both parts, and spare clusters sited to 12 um of
+the control cells. R58 ran `make signoff THREADS=8` once from a clean
+checkout of 5b85f5e with `build/` empty (`runs/r58_release.rst`), built
+both parts and ran sign-off and the own checks on each. The 800 ps part
+read SIGNOFF PASS with 29 checks passed, its record within 2% of release
+1.6's row, and passed its own checks 11 of 11. `signoff run --record` on
+R58's database wrote its row.
 
-The 800 ps part's figures (R57): setup at SS +13.3 ps, hold at FF +6.2 ps
-in both modes (the scan input `scan_in[6]` to the head of chain 6, below
-the +8 ps margin that the releases since 1.2 kept), 23.37 mW of cells at
-TT on the workload (73.46 mW with the banks), static drop 1.86% on VDD,
-clock `clk` 254.2 ps latest with 22.1 ps skew, SLVT 3.14% of cells, 526
-cycles a block, 50,944 cells at synthesis and 58,883 placed. Its spare
-reach misses its own target on the banks' group (95th percentile 21.1 um
-against 20 um): the hold buffers at the banks' pins lie beyond the spares'
-reach, as the grade's did in R52, and `flow/hold_reach.tcl`, which moves
-them for the grade, runs only with `KME_GRADE`. The grade's figures (R57):
-setup at SS +14.1 ps, hold at FF +6.9 ps in both modes (`scan_in[1]` to
-the head of chain 1), which misses the grade's goal of +8 ps and stands in
-`signoff/pending`, 24.57 mW of cells at TT on the workload (76.46 mW with
-the banks; goal 27.5 mW), static drop 5.81 mV on VDD and 5.14 mV on VSS,
-mean clock arrival of `clk` within 1.6 ps of the 800 ps part's at each
-corner, SLVT 4.39%, 526 cycles a block. Its spare reach misses on the
-register bridge (95th percentile 14.1 um against 14 um).
+Its figures (R58): setup at SS +12.5 ps, hold at FF +8.1 ps in both modes
+(a scan hop in the selection unit; the chain-head scan inputs are no
+longer among the ten worst endpoints), 23.26 mW of cells at TT on the
+workload (73.35 mW with the banks), static drop 1.86% on VDD, clock `clk`
+251.9 ps latest with 22.1 ps skew, SLVT 2.57% of cells, 526 cycles a
+block, 50,944 cells at synthesis and 59,094 placed, 78 spare clusters,
+all within their reach.
+
+The 1.333 GHz grade `kyanite_me_1333` is not signed off in release 1.7,
+and release 1.5's grade (R55, release 1.3's function without
+DROP_ERROR) stays its last signed-off one. In R58 the grade read SIGNOFF
+FAIL: setup at SS -6.8 ps on one endpoint, a lane's E5 to E6 path whose
+AOI211x1 drives an 82 um wire to its flop with 272 ps of slew (+14.1 ps
+in R57 on the same placement; every cell on it SLVT), and its mean clock
+arrival at SS 5.4 ps before the 800 ps part's, over the 5 ps that one
+chip tree allows; hold met its goal at +9.5 ps. Commit 089022d added a
+route ECO stage, which buffers such a net on the routed database, and
+steered the grade's arrival to the 800 ps part's of the same build. R59
+ran `make signoff` at 089022d on R58's build: the 800 ps part came out
+equal to R58's byte for byte; on the grade the arrival came within 1.4
+ps, and with the buffer the threshold stage read setup +15.1 ps, but the
+incremental detailed route left the buffer's net with 17 markers (11
+shorts) along M4. The route ECO stage is taken out again (4062e11) and
+the arrival steering kept; the grade's setup path stays open (below).
 
 The metal-only ECO of release 1.4.1 is not built: the RTL of record has
 DROP_ERROR, so the layout needs no ECO. Its scripts, patch, digests and
@@ -76,6 +77,14 @@ testing, below).
 
 
 ### Earlier releases
+
+Release 1.6 (commit bdbd4eb, run R57) built both parts from the RTL of
+record with DROP_ERROR and the two mends: `signoff run --release` read
+SIGNOFF PASS for the 800 ps part (setup +13.3 ps, hold +6.2 ps, below the
++8 ps release margin, on `scan_in[6]`; 73.46 mW) and SIGNOFF FAIL for the
+grade (hold +6.9 ps against its goal of +8 ps, on `scan_in[1]`); own
+checks passed 10 of 11 and 8 of 10, spare reach failing on each
+(`runs/r57_release.rst`).
 
 Release 1.5 (commit 78278cd, run R55) was the signed-off design before
 release 1.6:
@@ -188,6 +197,7 @@ below.
 | 1.4.1 | ee65361 | R43 | release 1.3's base from `signoff/kyanite_me.toml` and the drop_error ECO from `signoff/kyanite_me_drop_error.toml`, both SIGNOFF PASS and with `--release`; own checks 10 of 10 on each database; release 1.4's layout | 22.84 mW (72.95 mW with the banks) |
 | 1.5 | 78278cd (built from 6e7f505) | R55 | release 1.4.1 unchanged (both configurations SIGNOFF PASS and with `--release`, figures and digests equal to R43's) and the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`, SIGNOFF PASS with `--release` once recorded; own checks 10 of 10 on each of the three databases | grade: 23.31 mW at 750 ps (75.22 mW with the banks); release 1.4.1 as above |
 | 1.6 | bdbd4eb (built from d3441c6) | R57 | the 800 ps part from `signoff/kyanite_me.toml` and the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`, both from the RTL with DROP_ERROR and the two mends; the 800 ps part SIGNOFF OPEN in the run and SIGNOFF PASS with `--release` once recorded; the grade SIGNOFF FAIL on its hold goals, in the run and with `--release`; own checks 10 of 11 and 8 of 10 (spare reach on each) | 23.37 mW (73.46 mW with the banks); grade 24.57 mW at 750 ps (76.46 mW) |
+| 1.7 | built from 5b85f5e | R58, R59 | the 800 ps part from `signoff/kyanite_me.toml`, SIGNOFF PASS in R58's `make signoff`, its row recorded; own checks 11 of 11; the grade not signed off (R58: SIGNOFF FAIL on setup, -6.8 ps, and the clock arrival check; R59's route ECO left 17 markers) | 23.26 mW (73.35 mW with the banks) |
 
 Run R30 (`runs/r30_power_table.rst`) measured where release 1.1's power
 goes, by unit, cell group and clock gate, and the changes of release 1.2
@@ -219,7 +229,7 @@ copy found the inputs of all 22 flow stages unchanged and read SIGNOFF
 PASS with 29 checks passed and the own checks 10 of 10. `signoff run
 --release` on the same build at df4cb6d also read SIGNOFF PASS.
 
-The flow changes since release 1.1 are listed below, those of release 1.3 last.
+The flow changes since release 1.1 are listed below, those of release 1.7 last.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -232,6 +242,8 @@ The flow changes since release 1.1 are listed below, those of release 1.3 last.
 | fed98c0, d40542d | the placement, floorplan and scan flush checks accept exactly the unused spare flops, clock tied and off the chains; `make spare-reach` holds every cluster whole and the logic within reach | the spare flops are registers without a clock (DR-25, DR-31) |
 | bccfb4e | synthesis of the base layers reads the RTL of record with `eco/drop_error.patch` reversed, in a copy laid out as the project, and writes release 1.3's netlist byte for byte; `make base-digest` and sign-off's rebuilt check hold the rebuilt base to R35's | release 1.4 is release 1.3's base layers with new metal and vias (DR-32, DR-33) |
 | bccfb4e, f8e919a | `make metal-eco` (`flow/metal_eco.tcl`): spares by route cost over the released wires' track usage and so that the reach holds, constants from the spare pool's ties, used spare flops stitched into the chain of their leaf, the clock nets' double-spacing rule lifted for the route and double spacing on M4 to M7 given to the rewired nets, and a stop on any router marker, rerouted clock net or shape within double spacing of a clock net; GDS, views and the own checks read its database | release 1.4: STATUS.DROP_ERROR in metal alone (R38, R39, DR-34, DR-37, DR-41) |
+| 5b85f5e | the tree and global-route stages lower the minimum input delay of `scan_in[0]` to `scan_in[6]` by 20 ps for hold repair (`flow/scan_in_hold.tcl`); hold buffers at macro pins pulled within 15 um of a spare cluster on both parts; the threshold stage's hold margin 10 ps and its measured hold swaps on both parts; spare siting covers control cells to 12 um | release 1.7: hold at FF +6.2 and +6.9 ps on the scan inputs to their chain heads and spare reach missed on both parts (R57) |
+| 089022d, 4062e11 | the grade's threshold stage steers its mean clock arrival to the 800 ps part's of the same build, which that part's threshold stage writes; the grade's routed stages follow it; a route ECO stage (089022d) was taken out again (4062e11) | the grade came 5.4 ps before the 800 ps part at SS with release 1.3's 241.0 ps as the target (R58); the route ECO's net kept 17 markers (R59) |
 
 Release 1.1 was rebuilt from a clean checkout once more in R30 and repeated
 R27 exactly. The commits up to d2f5552 change no input of a flow stage
@@ -249,60 +261,67 @@ balanced again on global routes and in the ECO stage, and by a 20%
 capacitance margin at global-route repair.
 
 The table gives the requirements' targets, the power target of release
-1.2 and the release margins kept since release 1.2, with R57's measured
-results on both parts of release 1.6: the 800 ps part, and the 1.333 GHz
-grade against the same targets with `clk` at 750 ps and the grade's own
+1.2 and the release margins kept since release 1.2, with R58's measured
+results on both parts as release 1.7's flow built them: the 800 ps part,
+signed off, and the 1.333 GHz grade, not signed off, against the same targets with `clk` at 750 ps and the grade's own
 where the cell says so.
 
-| Target | Required | 800 ps part (R57) | Grade `kyanite_me_1333` (R57) |
+| Target | Required | 800 ps part (R58) | Grade `kyanite_me_1333` (R58) |
 |---|---|---|---|
 | Function, bit-exact against the reference model | every bench run passes | 16 of 16 bench items, among them `drop_error`, `row_past_height` and `left_drops`; 24 of 24 on the synthesized and final netlists (gatesim) | the same bench at 750 ps, 16 of 16; gatesim 24 of 24 |
 | Throughput, `bench_cycles_per_block` | at most 640 | 526; slowest bands 636 (`no_temporal`) and 625 (`left_drops`, 686 before the mend), R56 | 526 at 750 ps, 2.53 million blocks a second (one DCI 4K stream at 60 frames per second needs 2.07 million) |
-| Cell power at TT on the workload (`power_mw` less `macro_power_mw`) | at most 25.8 mW, release 1.2's target | 23.37 mW (73.46 mW with the banks); unused spares 1.1 uW of leakage | at most 27.5 mW: 24.57 mW (76.46 mW with the banks) |
-| Workload energy (`workload_energy_nj`) | no target | 1,304.9 nJ over 17,763.6 ns | 1,278.7 nJ over 16,723.6 ns |
+| Cell power at TT on the workload (`power_mw` less `macro_power_mw`) | at most 25.8 mW, release 1.2's target | 23.26 mW (73.35 mW with the banks); unused spares 1.4 uW of leakage | at most 27.5 mW: 24.58 mW (76.47 mW with the banks) |
+| Workload energy (`workload_energy_nj`) | no target | 1,302.9 nJ over 17,763.6 ns | 1,278.9 nJ over 16,723.6 ns |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 90%; the three survivors are proved equivalent; 14 of 14 mutants of the DROP_ERROR logic caught | the same RTL and bench |
 | Coverage, lines / branches | 90% / 90% | 100% / 96.96% | the same RTL and bench |
-| Cells | about 48,000, LANES 6 to 10 | 50,944 synthesized at LANES 9, 58,883 placed, 1,008 of them spares, decap aside | 51,042 synthesized (with the `axi_rvalid` split), 58,636 placed |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps, and at least +12 ps (release margin) | +13.3 ps (`u_select`'s candidate register to the new span register) | 750 ps and at least +12 ps: +14.1 ps; shift mode +565.8 ps |
-| Hold at FF, 8 ps | met, and at least +8 ps (release margin) | met, +6.2 ps in both modes: below the margin (`scan_in[6]` to the head of chain 6) | met, +6.9 ps: below the grade's goal of +8 ps, in `signoff/pending` (`scan_in[1]` to the head of chain 1) |
-| Outline | 1.6:1, fixed at RTL freeze at 56% starting utilization, 194.508 x 121.500 um | 194.508 x 121.500 um; starting utilization 55.23%; sign-off's utilisation 58.86% with the decap | the same outline, pins and supply pins; 58.81% |
-| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +207.3 ps, +201.5 ps to the clock gates, +121.8 ps to the banks; hold +50.3 ps | setup +158.4 ps, +173.8 ps to the clock gates, +67.1 ps to the banks; hold +50.2 ps |
-| SLVT share | at most 32% of cells | 3.14% | 4.39% |
+| Cells | about 48,000, LANES 6 to 10 | 50,944 synthesized at LANES 9, 59,094 placed, 1,248 of them spares, decap aside | 51,042 synthesized (with the `axi_rvalid` split), 59,019 placed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 800 ps, and at least +12 ps (release margin) | +12.5 ps (`u_select`'s reach counter to a span register); shift mode +562.7 ps | 750 ps and at least +12 ps: missed, -6.8 ps on one endpoint (`u_sad_array/g_lane[7].e5_quad[11]` to `g_lane[7].e6_row[11]`), in `signoff/pending`; shift mode +567.2 ps |
+| Hold at FF, 8 ps | met, and at least +8 ps (release margin) | met, +8.1 ps in both modes (a scan hop in `u_select`); the chain-head scan inputs not among the ten worst endpoints | met, +9.5 ps in both modes, above the grade's goal of +8 ps |
+| Outline | 1.6:1, fixed at RTL freeze at 56% starting utilization, 194.508 x 121.500 um | 194.508 x 121.500 um; starting utilization 55.35%; sign-off's utilisation 58.97% with the decap | the same outline, pins and supply pins; starting utilization 55.31%; 59.00% |
+| Stall fanout (requirement 6) | setup at SS and hold at FF not negative | setup +199.3 ps, +170.0 ps to the clock gates, +110.6 ps to the banks; hold +50.6 ps | setup +142.0 ps, +188.3 ps to the clock gates, +51.2 ps to the banks; hold +50.2 ps |
+| SLVT share | at most 32% of cells | 2.57% | 4.30% |
 | Routing layers | signals M1 to M7, M8 and M9 for power | no signal net above M7 | no signal net above M7 |
-| Clock insertion / skew at SS | 300 ps / 30 ps | 254.2 ps latest, 22.1 ps skew | 246.8 ps latest, 26.3 ps skew |
-| Static IR drop | 3% per rail | 1.86% on VDD (13.0 mV), 1.34% on VSS, at 73.5 mW | 0.83% (VDD 5.81 mV, VSS 5.14 mV at 76.5 mW), within the block's share of 12.1 mV and 8.1 mV |
-| DRC and LVS | no class of error beyond a stock block's | no judged marker (40,969 markers in rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | no judged marker, LVS passes |
+| Clock insertion / skew at SS | 300 ps / 30 ps | 251.9 ps latest, 22.1 ps skew | 245.3 ps latest, 21.7 ps skew |
+| Static IR drop | 3% per rail | 1.86% on VDD (13.0 mV), 1.34% on VSS, at 73.3 mW | 0.83% (VDD 5.81 mV, VSS 5.14 mV at 76.5 mW), within the block's share of 12.1 mV and 8.1 mV |
+| DRC and LVS | no class of error beyond a stock block's | no judged marker (40,376 markers in rules that stock blocks break too are not judged), LVS passes (metal traced to the cell pins, no devices extracted) | no judged marker, LVS passes |
 | Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over | no pin over |
-| Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster | 63 clusters, all complete; farthest control cell 17.4 um, datapath 23.2 um; 95th percentile of `banks_and_resets` 21.1 um, over its 20 um | 61 clusters, all complete; farthest control cell 17.6 um, datapath 23.0 um; 95th percentile of `u_reg_bridge` 14.1 um, over its 14 um |
+| Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster | 78 clusters, all complete, 1.92% of the cell area at placement; farthest control cell 17.4 um, datapath 23.2 um; 95th percentiles within 11.1 um (control) and 16.9 um (datapath) | 80 clusters, all complete; farthest control cell 17.6 um, datapath 23.0 um; 95th percentiles within 10.2 um and 16.5 um |
 | Scan flush, views-check, frozen die | pass | 8 chains of 9,123 flops flush; views-check 6 of 6; die as frozen | 8 chains of 9,123 flops; views-check 6 of 6; die as frozen |
-| Full sign-off run | SIGNOFF PASS | in R57's `make signoff`: SIGNOFF OPEN, 28 checks passed, the record open; with its row recorded, `--release`: SIGNOFF PASS, 29 checks passed | in R57's `make signoff`: SIGNOFF FAIL, 27 passed, hold goals failed, the record open; with its row recorded and the goals pending, `--release`: SIGNOFF FAIL, 28 passed, goals 10 of 12 |
-| Mean clock arrival of `clk` at the registers | within 5 ps of the 800 ps part's at SS, TT and FF (grade) | 241.3, 180.7, 148.0 ps | 240.1, 179.3, 146.4 ps (-1.2, -1.4, -1.6 ps) |
+| Full sign-off run | SIGNOFF PASS | in R58's `make signoff`: SIGNOFF PASS, 29 checks passed; its row recorded | in R58's `make signoff`: SIGNOFF FAIL, 26 passed; slack and goals failed on the setup path, and record (setup against R57's row) |
+| Mean clock arrival of `clk` at the registers | within 5 ps of the 800 ps part's at SS, TT and FF (grade) | 244.3, 182.3, 148.8 ps | 238.9, 178.6, 145.9 ps: -5.4 ps at SS, over 5 ps (-3.7, -2.9 ps at TT, FF); R59, steered to the 800 ps part's, 245.7 ps at SS in the threshold stage |
 
-Release 1.6 leaves these items open:
+Release 1.7 leaves these items open:
 
-- Hold at FF is below the release margin of +8 ps on both parts: +6.2 ps
-  on the 800 ps part and +6.9 ps on the grade, in both modes, where it
-  misses the grade's goal (`signoff/pending`). On each the worst path is
-  a scan input port through its input buffer to the SI pin of the head
-  of a chain whose clock arrives 22 ps after the mean, and the threshold
-  stage, which swaps cells and adds none, cannot lengthen it; a hold
-  buffer on those nets in the tree or global-route stage would. R57 is the
-  first build of this RTL: one attempt, with a trial of the grade's
-  measured hold swaps on the 800 ps part's database that found none.
-- Spare reach misses on both parts: the banks' group of the 800 ps part
-  (21.1 um against 20 um), whose hold buffers at the banks' pins
-  `flow/hold_reach.tcl` would move but runs only with `KME_GRADE`, and
-  the register bridge of the grade (14.1 um against 14 um).
+- The grade is not signed off (R58): setup at SS -6.8 ps on
+  `u_sad_array/g_lane[7].e5_quad[11]` to `g_lane[7].e6_row[11]`, whose
+  AOI211x1 drives an 82 um wire with 272 ps of slew; its placement is
+  R57's, where the path read +14.1 ps, and the difference is the wire's
+  1.8 fF and the capture gate's threshold after the clock balance. The
+  grade's global-route stage repairs no setup (its repair there broke the
+  incremental router in R45 to R47), and the threshold stage can swap
+  nothing more on the path. A buffer next to the gate takes it to +15.1 ps
+  (R59), but the route ECO that placed it after routing left 17 markers
+  on its net (`flow/route_eco.tcl` at 089022d). Buffering such nets before
+  detailed routing, or routing the ECO with the nets it crosses released,
+  is the next attempt. Listed in `signoff/pending`.
+- The grade's mean clock arrival came 5.4 ps before the 800 ps part's at
+  SS in R58; the threshold stage now steers to the 800 ps part's of the
+  same build (R59: 245.7 ps against 244.3 ps), on a grade database that
+  was not signed off.
+- Hold at FF on the 800 ps part is +8.1 ps, 0.1 ps above the release
+  margin, on a scan hop whose launching flop has too little setup room
+  for a slower twin; the setup margin is +12.5 ps, 0.5 ps above its own.
 - The rule by which an open set writes early windows assumes that the
   previous block's best lies in the range of one of its local
   candidates. Where it lies in the range of its zero or global candidate,
   a written window can still be dropped at 23 cycles, and a band in which
   that happens in every block can take more than 640 cycles a block; no
   bench case has such a band, and none was measured (R56).
-- The setup margins are small: +13.3 ps and +14.1 ps. A top that times
-  the block flat can read hold a few ps worse than the block alone.
 - The grade's static drop was measured at its sign-off power, 76.5 mW,
   and not at the plan's 81 mW estimate.
+- `clk_reg` arrives 4.6 to 9.2 ps later at the registers than in release
+  1.3 (integration notes, section 2.2); a chip tree planned for release
+  1.3 takes that from the hold budget of the register port's inputs.
 - An open set's written window that the final set drops, with an error
   word (READ_ERROR without bit 62), is run by no bench item as far as
   R43 read the drop_error case (DR-36); the new split was not checked
@@ -311,9 +330,16 @@ Release 1.6 leaves these items open:
   a simulation starts from all ones, before the bridge's reset has acted;
   sign-off's mutant builds leave assertions out and its gate simulations
   have none, so it does not judge this.
-- The figures of the integration notes are those of the runs that they
-  name (R33, R35, R43, R55); R57 measured release 1.6's given here and in
-  `runs/r57_release.rst`, and the notes were not measured again.
+
+Release 1.6 left these items open, of which release 1.7 closes the first
+two on the 800 ps part (R58) and the last: hold at FF below the +8 ps
+margin on both parts (+6.2 ps and +6.9 ps, scan inputs to their chain
+heads; R58 reads +8.1 ps, and the grade +9.5 ps), spare reach on both
+parts (R58: all within reach on both), the open-set rule's weakness
+(open, above), the small setup margins, the grade's drop measured at its
+sign-off power and not the plan's 81 mW, DR-36 and `a_read_data_held`
+(open, above), and the integration notes' figures of earlier runs (now
+R58's for the 800 ps part).
 
 The items below were left open by earlier releases.
 
@@ -396,7 +422,8 @@ the die is 194.508 x 121.500 um and the core 192.348 x 119.340 um (22,955
 um2), at a starting utilization of 56.02% (run R10,
 `scripts/check_floorplan.tcl`). The netlist of the first two changes since
 freeze filled it to 56.31% (R27), that of release 1.2, with 1,488 fewer
-flops, to 53.79% (R33), and that of release 1.6 to 55.23% (R57). The
+flops, to 53.79% (R33), that of release 1.6 to 55.23% (R57), and with
+release 1.7's spares to 55.35% (R58). The
 outline stays as frozen, so `make check-floorplan` holds the frozen die
 and fails above 57% (DR-21). The locked limits hold the die area, and
 two goals in `signoff/kyanite_me.toml` its sides. A later RTL change needs
@@ -437,19 +464,19 @@ starts once the 800 ps part is routed, so that no two detailed routers
 (about 20 GB each) run at once. `build/` holds every result and is never
 committed.
 
-| Own check | Target | Command | Seen to fail on | 800 ps part (R57) | Grade `kyanite_me_1333` (R57) |
+| Own check | Target | Command | Seen to fail on | 800 ps part (R58) | Grade `kyanite_me_1333` (R58) |
 |---|---|---|---|---|---|
 | Scan shift through every chain | each chain flushes its pattern | `make scan-flush` | a chain with one scan input cut | 8 chains, 9,123 flops | 8 chains, 9,123 flops |
 | Four-state reset | no unknown control output after reset | `make xcheck` | `res_valid` without its reset | RTL of record | the same RTL, checked with the 800 ps part |
-| SLVT share | at most 32% of cells | `make slvt-share` | a database with 42% SLVT | 3.14% | 4.39% |
-| Clock insertion and skew at SS | 300 ps, 30 ps | `make clock-report` | the routed database of R11 (332.5 ps, 48.6 ps) | 254.2 ps latest, 22.1 ps skew | 246.8 ps latest, 26.3 ps skew |
-| Stall fanout slack (requirement 6) | setup at SS and hold at FF not negative, to registers, clock gates and banks | `make stall-slack` | hold uncertainty raised to 60 ps (R17) | setup +207.3 ps, hold +50.3 ps; clock gates +201.5 / +69.3 ps; banks +121.8 / +74.2 ps | at 750 ps: setup +158.4 ps, hold +50.2 ps; clock gates +173.8 / +70.0 ps; banks +67.1 / +83.5 ps |
-| Spare reach | every cluster whole; logic cells within 20 um (control) or 30 um (datapath) of a complete cluster, 95th percentile within 14 um or 20 um, with the spares that a fix uses gone | `make spare-reach` | clusters removed by `SPARE_REMOVE` | fails: 63 of 63 clusters complete, `banks_and_resets` 95th percentile 21.1 um against 20 um | fails: 61 of 61 clusters complete, `u_reg_bridge` 95th percentile 14.1 um against 14 um |
-| Outline, starting utilization, pins, chains, grid layers | the frozen 194.508 x 121.500 um at 1.6:1, the netlist within it at no more than 57% | `make check-floorplan` | a netlist with the SAD array counted twice (68.09%, R33) | passes, 55.23% | passes |
+| SLVT share | at most 32% of cells | `make slvt-share` | a database with 42% SLVT | 2.57% | 4.30% |
+| Clock insertion and skew at SS | 300 ps, 30 ps | `make clock-report` | the routed database of R11 (332.5 ps, 48.6 ps) | 251.9 ps latest, 22.1 ps skew | 245.3 ps latest, 21.7 ps skew |
+| Stall fanout slack (requirement 6) | setup at SS and hold at FF not negative, to registers, clock gates and banks | `make stall-slack` | hold uncertainty raised to 60 ps (R17) | setup +199.3 ps, hold +50.6 ps; clock gates +170.0 / +71.6 ps; banks +110.6 / +77.6 ps | at 750 ps: setup +142.0 ps, hold +50.2 ps; clock gates +188.3 / +70.1 ps; banks +51.2 / +74.5 ps |
+| Spare reach | every cluster whole; logic cells within 20 um (control) or 30 um (datapath) of a complete cluster, 95th percentile within 14 um or 20 um, with the spares that a fix uses gone | `make spare-reach` | clusters removed by `SPARE_REMOVE` | passes: 78 of 78 clusters complete; farthest control cell 17.4 um, datapath 23.2 um; 95th percentiles within 11.1 um and 16.9 um | passes: 80 of 80 clusters complete; farthest 17.6 um and 23.0 um; 95th percentiles within 10.2 um and 16.5 um |
+| Outline, starting utilization, pins, chains, grid layers | the frozen 194.508 x 121.500 um at 1.6:1, the netlist within it at no more than 57% | `make check-floorplan` | a netlist with the SAD array counted twice (68.09%, R33) | passes, 55.35% | passes, 55.31% |
 | Views read back | LEF, models and netlist agree; netlist, SPEF and SDC give sign-off's slack within 2 ps; GDS matches the LEF | `make views-check` | a LEF without `res_valid` (R18) | 6 of 6 on `build/views` | 6 of 6 on `build/grade_1333/views` |
-| Power at SS, TT and FF | reported, no target | `make corner-power` | none | cells 20.16 / 23.30 / 30.86 mW at SS / TT / FF, banks 27.95 mW | cells 21.15 / 24.49 / 32.42 mW, banks 29.75 mW |
+| Power at SS, TT and FF | reported, no target | `make corner-power` | none | cells 19.94 / 23.19 / 30.71 mW at SS / TT / FF, banks 27.95 mW | cells 21.18 / 24.51 / 32.45 mW, banks 29.75 mW |
 | Mutants of the DROP_ERROR logic | 14 of 14 caught by `test=read_error +then=drop_error`, the clear-wins mutant by `tb/formal/drop_error_proof.sh` | `make drop-error-mutants` | a comment-only patch, which survives | 14 of 14 caught | the same RTL and bench, run with the 800 ps part |
-| Mean clock arrival against the 800 ps part's | `clk` and `clk_reg` within 5 ps at SS, TT and FF | `make clock-arrival-match` | R48's grade database (-7.8 ps at SS, -5.7 ps at TT), and a report with SS moved by 6.5 ps | no | passes: -1.2, -1.4, -1.6 ps for `clk` at SS, TT, FF; `clk_reg` within 0.9 ps |
+| Mean clock arrival against the 800 ps part's | `clk` and `clk_reg` within 5 ps at SS, TT and FF | `make clock-arrival-match` | R48's grade database (-7.8 ps at SS, -5.7 ps at TT), and a report with SS moved by 6.5 ps | no | fails: -5.4 ps for `clk` at SS (-3.7, -2.9 ps at TT, FF; `clk_reg` within 0.4 ps) |
 | Split of the `axi_rvalid` logic equal to its cone | the SAT miter proves it before the grade's netlist is written | `flow/grade_rvalid_split.py`, run by the grade's synthesis stage | `--break`, one output gate's inputs swapped (R50) | no | yes: 36 outputs, proved equal |
 
 The grade's own checks run in the grade's settings (`make signoff-grade`),
@@ -472,9 +499,11 @@ with the logic behind `axi_rvalid` split by `flow/grade_rvalid_split.py`
 in place of synthesis, and the 800 ps part's scripts, with the grade's
 settings passed to every OpenROAD stage (`KME_CLK_PERIOD_PS=750` for the
 functional SDC, `KME_GRADE=1333` for the grid, the global-route stage's
-workarounds, the tree stage's setup margin, the hold buffers at macro
-pins of the tree and global-route stages and the threshold stage). Each
-script's default is the 800 ps part's. Its results are in
+workarounds, the tree stage's setup margin and the threshold stage's
+setup margin and clock arrival). Each script's default is the 800 ps
+part's. The grade's threshold stage steers its mean clock arrival to the
+800 ps part's, which that part's threshold stage writes, so the grade's
+routed stages follow the 800 ps part's. Its results are in
 `build/grade_1333`:
 
     make grade-place     # through placement, with its report and picture
@@ -495,8 +524,8 @@ bench cannot show equivalent to the design (R16).
 `build/views/`, each from an OpenROAD session of its own (one corner a
 session for the timing models), and `make views-check` reads each back in
 the tool that consumes it. `make grade-build` writes the 1.333 GHz
-grade's views, in the same files, to `build/grade_1333/views/`; R57 wrote
-both parts'. `make layout-image` and `make grade-layout-image` draw
+grade's views, in the same files, to `build/grade_1333/views/`. Release
+1.7's views are the 800 ps part's of R58 (R59 wrote them again, equal). `make layout-image` and `make grade-layout-image` draw
 `runs/kyanite_me_layout.png` and `runs/kyanite_me_1333_layout.png` from
 the routed databases. Both parts read STATUS[2] as DROP_ERROR. How the
 chip clocks, connects, powers, resets and tests the block is given in
