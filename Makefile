@@ -192,7 +192,7 @@ ci:
 # and its views. Each step runs even when an earlier one fails. A
 # step@frozen is a check run on the 800 ps part's routed database.
 FINAL_DB   = $(RESULTS)/6_2_eco.odb
-FINAL_SPEF = $(RESULTS)/6_1_route_eco.spef
+FINAL_SPEF = $(RESULTS)/6_final.spef
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: cts decap grt droute route route-eco eco gds
+.PHONY: cts decap grt droute route eco gds
 
 cts: place
 	$(call stage,4_cts,$(RESULTS)/4_cts.odb,$(RESULTS)/3_3_place.odb flow/cts.tcl flow/hold_reach.tcl flow/scan_in_hold.tcl flow/clock_groups.tcl flow/scan_order.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
@@ -102,7 +102,7 @@ corner-power:
 # own. GDS, LEF, netlist and SPEF come with the slow corner's session, and
 # the constraints of each mode from a session with all three corners.
 VIEWS     ?= build/views
-VIEW_INPUT = $(RESULTS)/6_2_eco.odb $(RESULTS)/6_1_route_eco.spef flow/views.tcl flow/seq_liberty.tcl
+VIEW_INPUT = $(RESULTS)/6_2_eco.odb $(RESULTS)/6_final.spef flow/views.tcl flow/seq_liberty.tcl
 VIEW_RUN   = env VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) THREADS=$(FLOW_THREADS) \
              openroad -no_init -exit flow/views.tcl
 
@@ -159,17 +159,10 @@ views-check:
 
 # eco.tcl also sources flow/clock_groups.tcl, which the tree and global
 # route stages read: a change to it reruns those stages, and so reaches
-# this one through 6_1_route_eco.odb.
+# this one through 6_final.odb.
 
 .PHONY: eco
 
-# Buffers on the weak long nets of setup paths that fail after routing,
-# routed incrementally (flow/route_eco.tcl); with none, the database and
-# its parasitics pass on unchanged.
-route-eco: route
-	$(call stage,6_1_route_eco,$(RESULTS)/6_1_route_eco.odb,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/route_eco.tcl flow/corners.tcl constraints/kyanite_me_func.sdc,\
-	  $(OPENROAD) flow/route_eco.tcl)
-
-eco: route-eco
-	$(call stage,6_2_eco,$(RESULTS)/6_2_eco.odb,$(RESULTS)/6_1_route_eco.odb $(RESULTS)/6_1_route_eco.spef flow/eco.tcl flow/corners.tcl constraints/kyanite_me_func.sdc $(ECO_INPUTS),\
+eco: route
+	$(call stage,6_2_eco,$(RESULTS)/6_2_eco.odb,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/corners.tcl constraints/kyanite_me_func.sdc $(ECO_INPUTS),\
 	  $(OPENROAD) flow/eco.tcl)

@@ -8,7 +8,7 @@ source flow/corners.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-read_db $results/6_1_route_eco.odb
+read_db $results/6_final.odb
 source $platform_dir/setRC.tcl
 
 set ::clock_tree_built 1
@@ -16,8 +16,8 @@ read_sdc constraints/kyanite_me_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-read_spef -corner ss $results/6_1_route_eco.spef
-read_spef -corner ff $results/6_1_route_eco.spef
+read_spef -corner ss $results/6_final.spef
+read_spef -corner ff $results/6_final.spef
 report_corners $reports/6_2_eco.before.txt
 
 # ----------------------------------------------------------------------------
@@ -113,9 +113,9 @@ report_balance $flop_groups $clock_target "flop groups after clock swaps"
 # the clk pin, one threshold slower, a level at a time, which moves every
 # register and bank alike, until its mean at SS is within 2 ps of the
 # 800 ps part's, which that part's run of this stage writes. A step that
-# would pass it by more is undone. The target was release 1.3's 241.0 ps
-# (R35) until R58, whose 800 ps part came to 244.3 ps and its grade, at
-# 238.9 ps, 5.4 ps from it.
+# would pass it by more is undone. With release 1.3's 241.0 ps as its
+# target, R58's grade came to 238.9 ps and its 800 ps part to 244.3 ps;
+# steered to the 800 ps part's, R59's grade came to 245.7 ps.
 set mean_file $results/6_2_eco.clk_mean_ss.txt
 set reference_file build/flow/results/asap7/kyanite_me/base/6_2_eco.clk_mean_ss.txt
 if {[info exists ::env(KME_GRADE)]} {

@@ -88,7 +88,7 @@ FROZEN_ARRIVAL       = build/checks/release_1_3_arrival/6_2_eco.arrival.txt
 clock-arrival-match:
 	env -u KME_CLK_PERIOD_PS $(MAKE) --no-print-directory -f Makefile clock-arrival BUILD=build/flow FLOW_ARGS= \
 	  CLOCK_DB=build/flow/results/asap7/kyanite_me/base/6_2_eco.odb \
-	  CHECK_SPEF=build/flow/results/asap7/kyanite_me/base/6_1_route_eco.spef \
+	  CHECK_SPEF=build/flow/results/asap7/kyanite_me/base/6_final.spef \
 	  CLOCK_REPORTS=$(dir $(FROZEN_ARRIVAL)) CHECKS=build/checks/release_1_3_arrival
 	$(MAKE) --no-print-directory clock-arrival
 	python3 scripts/arrival_match.py $(ARRIVAL_REPORT) $(FROZEN_ARRIVAL) $(ARRIVAL_TOLERANCE_PS)
@@ -115,7 +115,7 @@ signoff-grade: grade-build
 # register group, on release 1.3's routed database unless SLACK_DB names
 # another (R44).
 SLACK_DB   ?= $(RESULTS)/6_2_eco.odb
-SLACK_SPEF ?= $(RESULTS)/6_1_route_eco.spef
+SLACK_SPEF ?= $(RESULTS)/6_final.spef
 
 .PHONY: slack-count
 

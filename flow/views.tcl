@@ -15,7 +15,7 @@ proc view_input {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 set view_odb  [view_input VIEW_ODB  $results/6_2_eco.odb]
-set view_spef [view_input VIEW_SPEF $results/6_1_route_eco.spef]
+set view_spef [view_input VIEW_SPEF $results/6_final.spef]
 set view_gds  [view_input VIEW_GDS  $results/6_2_eco.gds]
 
 set_thread_count $::env(THREADS)
