@@ -18,8 +18,9 @@ Every figure names the run that made it. R58 is the release run of
 release 1.7: ``make signoff`` on 8 threads from a clean checkout of
 commit 5b85f5e with ``build/`` empty, which built both parts from the RTL
 of record (with STATUS.DROP_ERROR and the two mends of the selection unit
-of release 1.6), signed each off and ran the project's own checks on each
-database. Figures of earlier releases are given where the chip needs to
+of release 1.6) and ran sign-off and the project's own checks on each
+database; the 800 ps part passed, and the grade did not (section 9).
+Figures of earlier releases are given where the chip needs to
 know what moved: R35 is the rebuild for release 1.3, the last release
 whose layout an earlier chip plan may rest on, and R57 the release run of
 release 1.6. The outline, the signal pins, the supply pins and the port

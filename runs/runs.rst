@@ -82,6 +82,10 @@ R55     6e7f505     sign-off, all three  +16.7       0          +9.6    0       
 R56     2a565b7     bench, mutants       --          --         --      --        --      --
 R57     d3441c6     sign-off, 800 ps     +13.3       0          +6.2    0         0       8,501
 R57     d3441c6     sign-off, grade      +14.1       0          +6.9    0         0       8,491
+R58     5b85f5e     sign-off, 800 ps     +12.5       0          +8.1    0         0       8,528
+R58     5b85f5e     sign-off, grade      -6.8        -6.8       +9.5    0         0       8,534
+R59     089022d     sign-off, 800 ps     +12.5       0          +8.1    0         0       8,528
+R59     089022d     sign-off, grade      +15.1       0          +9.5    0         0       8,534
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -147,6 +151,14 @@ items failed, and after them, where every item passed.
 R57 is the release run of 1.6 from a clean checkout of d3441c6: the 800 ps
 part and the grade, both from the RTL with DROP_ERROR and the mends; its
 rows give each part's figures (the grade's at 750 ps).
+R58 is the release run of 1.7 from a clean checkout of 5b85f5e, whose
+flow closes R57's hold and spare reach misses: the 800 ps part is signed
+off; the grade fails setup on one path and its clock arrival check.
+R59 ran 089022d on R58's build from the fill on, with a route ECO stage
+and the grade's arrival steered to the 800 ps part's: the 800 ps part's
+database equals R58's; the grade's buffered path met setup and sign-off
+failed only stale pending rows, but the stage had removed every decap
+cell, so its row is no release.
 R21 caught
 the survivor of the selection change with a pass at a longer read latency. R14
 measured a frame without temporal vectors and carries the selection change

@@ -17,7 +17,8 @@ The picture shows the cells of the 800 ps part's routed database of run
 R58 (`runs/r58_release.rst`), release 1.7, coloured by unit, with the
 spare clusters in black and the decap in pale yellow, drawn by `make
 layout-image`; `runs/kyanite_me_1333_layout.png` is the grade's of R57,
-drawn by `make grade-layout-image`.
+the last grade build with its decap and no failing check but its hold
+goal, drawn by `make grade-layout-image`.
 The four reference banks stand in the upper middle of the block, the two
 current banks on the west edge, and the co-located and projected field
 banks in the south-west corner. The SAD array fills the north-west and
@@ -27,7 +28,7 @@ selection and the registers to the south.
 
 ## Status
 
-Release 1.7 (built from 5b85f5e by run R58) is the current
+Release 1.7 (commit 71e4eb1, built from 5b85f5e by run R58) is the current
 800 ps part `kyanite_me`, signed off: release 1.6's RTL of record, with
 STATUS.DROP_ERROR and the two mends of the selection unit (a band at a
 row at or past HEIGHT clamps its candidates into the picture, and an open
@@ -42,7 +43,9 @@ checkout of 5b85f5e with `build/` empty (`runs/r58_release.rst`), built
 both parts and ran sign-off and the own checks on each. The 800 ps part
 read SIGNOFF PASS with 29 checks passed, its record within 2% of release
 1.6's row, and passed its own checks 11 of 11. `signoff run --record` on
-R58's database wrote its row.
+R58's database wrote its row (71e4eb1), and `signoff run --release` on
+R58's build at 71e4eb1 read SIGNOFF PASS with 29 checks passed, the
+record 16 of 16.
 
 Its figures (R58): setup at SS +12.5 ps, hold at FF +8.1 ps in both modes
 (a scan hop in the selection unit; the chain-head scan inputs are no
@@ -63,11 +66,21 @@ chip tree allows; hold met its goal at +9.5 ps. Commit 089022d added a
 route ECO stage, which buffers such a net on the routed database, and
 steered the grade's arrival to the 800 ps part's of the same build. R59
 ran `make signoff` at 089022d on R58's build: the 800 ps part came out
-equal to R58's byte for byte; on the grade the arrival came within 1.4
-ps, and with the buffer the threshold stage read setup +15.1 ps, but the
-incremental detailed route left the buffer's net with 17 markers (11
-shorts) along M4. The route ECO stage is taken out again (4062e11) and
-the arrival steering kept; the grade's setup path stays open (below).
+equal to R58's byte for byte. On the grade the arrival came within 1.4
+ps of the 800 ps part's, and with the buffer sign-off read setup
++15.1 ps and hold +9.5 ps, routing, LVS and DRC passing, and failed only
+its goals check, on the two hold rows of `signoff/pending` under which
+nothing failed any more; its own checks passed 9 of 10, the clock
+arrival check among them (+1.4, +0.2, -0.8 ps at SS, TT, FF). But the stage had taken the fill out with
+`remove_fillers`, which removed the 6,500 decap cells too, and R59's
+grade has none of the specification's decap (section 6.6), which
+sign-off does not check; the router's own report also listed 17 markers
+on the new net that sign-off's checks do not find. The route ECO stage
+is out of the flow again (d471e9a), with the arrival steering kept, and
+the grade's setup path stays open (below). `make signoff` at the current
+commit builds the 800 ps part as R58 did, and the grade with the arrival
+steering and without the route ECO, a combination that no run has built:
+its setup path would read as in R58.
 
 The metal-only ECO of release 1.4.1 is not built: the RTL of record has
 DROP_ERROR, so the layout needs no ECO. Its scripts, patch, digests and
@@ -197,7 +210,7 @@ below.
 | 1.4.1 | ee65361 | R43 | release 1.3's base from `signoff/kyanite_me.toml` and the drop_error ECO from `signoff/kyanite_me_drop_error.toml`, both SIGNOFF PASS and with `--release`; own checks 10 of 10 on each database; release 1.4's layout | 22.84 mW (72.95 mW with the banks) |
 | 1.5 | 78278cd (built from 6e7f505) | R55 | release 1.4.1 unchanged (both configurations SIGNOFF PASS and with `--release`, figures and digests equal to R43's) and the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`, SIGNOFF PASS with `--release` once recorded; own checks 10 of 10 on each of the three databases | grade: 23.31 mW at 750 ps (75.22 mW with the banks); release 1.4.1 as above |
 | 1.6 | bdbd4eb (built from d3441c6) | R57 | the 800 ps part from `signoff/kyanite_me.toml` and the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`, both from the RTL with DROP_ERROR and the two mends; the 800 ps part SIGNOFF OPEN in the run and SIGNOFF PASS with `--release` once recorded; the grade SIGNOFF FAIL on its hold goals, in the run and with `--release`; own checks 10 of 11 and 8 of 10 (spare reach on each) | 23.37 mW (73.46 mW with the banks); grade 24.57 mW at 750 ps (76.46 mW) |
-| 1.7 | built from 5b85f5e | R58, R59 | the 800 ps part from `signoff/kyanite_me.toml`, SIGNOFF PASS in R58's `make signoff`, its row recorded; own checks 11 of 11; the grade not signed off (R58: SIGNOFF FAIL on setup, -6.8 ps, and the clock arrival check; R59's route ECO left 17 markers) | 23.26 mW (73.35 mW with the banks) |
+| 1.7 | 71e4eb1 (built from 5b85f5e) | R58, R59 | the 800 ps part from `signoff/kyanite_me.toml`, SIGNOFF PASS in R58's `make signoff`, and with `--release` once its row was recorded; own checks 11 of 11; the grade not signed off (R58: SIGNOFF FAIL on setup, -6.8 ps, and the clock arrival check; R59's route ECO closed setup but took out the decap) | 23.26 mW (73.35 mW with the banks) |
 
 Run R30 (`runs/r30_power_table.rst`) measured where release 1.1's power
 goes, by unit, cell group and clock gate, and the changes of release 1.2
@@ -243,7 +256,7 @@ The flow changes since release 1.1 are listed below, those of release 1.7 last.
 | bccfb4e | synthesis of the base layers reads the RTL of record with `eco/drop_error.patch` reversed, in a copy laid out as the project, and writes release 1.3's netlist byte for byte; `make base-digest` and sign-off's rebuilt check hold the rebuilt base to R35's | release 1.4 is release 1.3's base layers with new metal and vias (DR-32, DR-33) |
 | bccfb4e, f8e919a | `make metal-eco` (`flow/metal_eco.tcl`): spares by route cost over the released wires' track usage and so that the reach holds, constants from the spare pool's ties, used spare flops stitched into the chain of their leaf, the clock nets' double-spacing rule lifted for the route and double spacing on M4 to M7 given to the rewired nets, and a stop on any router marker, rerouted clock net or shape within double spacing of a clock net; GDS, views and the own checks read its database | release 1.4: STATUS.DROP_ERROR in metal alone (R38, R39, DR-34, DR-37, DR-41) |
 | 5b85f5e | the tree and global-route stages lower the minimum input delay of `scan_in[0]` to `scan_in[6]` by 20 ps for hold repair (`flow/scan_in_hold.tcl`); hold buffers at macro pins pulled within 15 um of a spare cluster on both parts; the threshold stage's hold margin 10 ps and its measured hold swaps on both parts; spare siting covers control cells to 12 um | release 1.7: hold at FF +6.2 and +6.9 ps on the scan inputs to their chain heads and spare reach missed on both parts (R57) |
-| 089022d, 4062e11 | the grade's threshold stage steers its mean clock arrival to the 800 ps part's of the same build, which that part's threshold stage writes; the grade's routed stages follow it; a route ECO stage (089022d) was taken out again (4062e11) | the grade came 5.4 ps before the 800 ps part at SS with release 1.3's 241.0 ps as the target (R58); the route ECO's net kept 17 markers (R59) |
+| 089022d, 4062e11, 05754b2, d471e9a | the grade's threshold stage steers its mean clock arrival to the 800 ps part's of the same build, which that part's threshold stage writes; the grade's routed stages follow it; a route ECO stage (089022d) is not in the flow (taken out in 4062e11 on the router's markers, restored in 05754b2 when sign-off passed its database, taken out in d471e9a) | the grade came 5.4 ps before the 800 ps part at SS with release 1.3's 241.0 ps as the target (R58); the route ECO stage's `remove_fillers` removed the grade's 6,500 decap cells (R59) |
 
 Release 1.1 was rebuilt from a clean checkout once more in R30 and repeated
 R27 exactly. The commits up to d2f5552 change no input of a flow stage
@@ -287,7 +300,7 @@ where the cell says so.
 | Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over | no pin over |
 | Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster | 78 clusters, all complete, 1.92% of the cell area at placement; farthest control cell 17.4 um, datapath 23.2 um; 95th percentiles within 11.1 um (control) and 16.9 um (datapath) | 80 clusters, all complete; farthest control cell 17.6 um, datapath 23.0 um; 95th percentiles within 10.2 um and 16.5 um |
 | Scan flush, views-check, frozen die | pass | 8 chains of 9,123 flops flush; views-check 6 of 6; die as frozen | 8 chains of 9,123 flops; views-check 6 of 6; die as frozen |
-| Full sign-off run | SIGNOFF PASS | in R58's `make signoff`: SIGNOFF PASS, 29 checks passed; its row recorded | in R58's `make signoff`: SIGNOFF FAIL, 26 passed; slack and goals failed on the setup path, and record (setup against R57's row) |
+| Full sign-off run | SIGNOFF PASS | in R58's `make signoff`: SIGNOFF PASS, 29 checks passed; with its row recorded, `--release`: SIGNOFF PASS, 29 checks passed | in R58's `make signoff`: SIGNOFF FAIL, 26 passed; slack and goals failed on the setup path, and record (setup against R57's row) |
 | Mean clock arrival of `clk` at the registers | within 5 ps of the 800 ps part's at SS, TT and FF (grade) | 244.3, 182.3, 148.8 ps | 238.9, 178.6, 145.9 ps: -5.4 ps at SS, over 5 ps (-3.7, -2.9 ps at TT, FF); R59, steered to the 800 ps part's, 245.7 ps at SS in the threshold stage |
 
 Release 1.7 leaves these items open:
@@ -299,11 +312,15 @@ Release 1.7 leaves these items open:
   1.8 fF and the capture gate's threshold after the clock balance. The
   grade's global-route stage repairs no setup (its repair there broke the
   incremental router in R45 to R47), and the threshold stage can swap
-  nothing more on the path. A buffer next to the gate takes it to +15.1 ps
-  (R59), but the route ECO that placed it after routing left 17 markers
-  on its net (`flow/route_eco.tcl` at 089022d). Buffering such nets before
-  detailed routing, or routing the ECO with the nets it crosses released,
-  is the next attempt. Listed in `signoff/pending`.
+  nothing more on the path. A buffer next to the gate took it to +15.1 ps
+  at sign-off in R59, with routing, LVS and DRC passing, but the route
+  ECO stage that placed it after routing (`flow/route_eco.tcl` at
+  089022d) took out the fill with `remove_fillers`, which removed every
+  decap cell, and its router's report listed 17 markers on the new net
+  that sign-off does not find. The next attempt deletes plain fillers
+  alone around the new cell, or buffers such nets before detailed
+  routing. Listed in `signoff/pending`; two attempts (R58's flow, R59's
+  route ECO).
 - The grade's mean clock arrival came 5.4 ps before the 800 ps part's at
   SS in R58; the threshold stage now steers to the 800 ps part's of the
   same build (R59: 245.7 ps against 244.3 ps), on a grade database that
