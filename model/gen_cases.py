@@ -1307,14 +1307,19 @@ def left_drops(lanes):
     """Open sets whose left drops the early windows written as they arrive,
     in every block of a band. In the first four bands (HEIGHT 4) left is
     the zero vector and drops the written zero window. In the last three
-    (HEIGHT 5) left overlaps top-right and zero and not top."""
+    (HEIGHT 5) left overlaps top-right and zero and not top. In the last
+    five (HEIGHT 5 again) every best vector lies in the range of the
+    previous block's zero or GMV0 candidate, so left drops zero and GMV0
+    in turn."""
     rng = random.Random(141)
     width, height = 40, 5
     texture = Texture(1411, 16 * width, 16 * height)
     note = ("Input A: bands of HEIGHT 4 in which every best vector is zero, top is (20, 0) pixels, "
             "GMV0 (-30, 0) and GMV1 (0, 12). Input B: bands of HEIGHT 5 whose tops alternate at -L "
             "and +L pixels and whose blocks are displaced by -2L/3 and +2L/3 pixels, with GMV0 (30, 0) "
-            "and GMV1 (-30, 0). No co-located or temporal record.")
+            "and GMV1 (-30, 0). Input C: two bands of any content, then three bands whose tops are (0, 12) pixels "
+            "and whose blocks are displaced by 30 pixels in even columns and not in odd ones, with GMV0 "
+            "(30, 0) and GMV1 (-30, 0). No co-located or temporal record.")
     case = Case("left_drops", note, lanes)
     ref_base, stride = case.layout.add_picture(texture, 16 * width, 16 * height)
     if stride < 640:
@@ -1324,6 +1329,7 @@ def left_drops(lanes):
     shift_b = (2 * lanes) // 3
     rows_a = [0, 1, 2, 3]
     rows_b = [0, 1, 2, 3]
+    rows_c = [4, 0, 1, 2, 3]
     for row in rows_a:
         for column in range(width):
             case.beats += block_beats(texture, column, row, (0, 0), 0, rng)
@@ -1331,6 +1337,10 @@ def left_drops(lanes):
         for column in range(width):
             motion = (0, 0) if row == 0 else ((-shift_b, 0) if column % 2 == 0 else (shift_b, 0))
             case.beats += block_beats(texture, column, row, motion, 0, rng)
+    for row in rows_c:
+        for column in range(width):
+            shift = 30 if row in (1, 2, 3) and column % 2 == 0 and column != 38 else 0
+            case.beats += block_beats(texture, column, row, (shift, 0), 0, rng)
 
     case.start()
     case.registers(width, 4, ref_base, stride, gmv0=quarter((-30, 0)), gmv1=quarter((0, 12)))
@@ -1350,8 +1360,20 @@ def left_drops(lanes):
         case.band(records, [], rng)
         case.flush()
 
+    # Input C: a band at row 4 and one at row 0 of any content, then three
+    # bands whose tops are (0, 12) pixels and whose best vectors alternate
+    # between the range of GMV0 (30, 0) in even columns and that of zero in
+    # odd ones (and in column 38, where 30 would leave the picture).
+    for row in rows_c:
+        if row in (4, 0):
+            records = [neighbour(None, None) for _ in range(width)]
+        else:
+            records = [neighbour(None, quarter((0, 12))) for _ in range(width)]
+        case.band(records, [], rng)
+        case.flush()
+
     rows_seen = [block["row"] for block in case.engine.blocks[::width]]
-    if rows_seen != rows_a + rows_b:
+    if rows_seen != rows_a + rows_b + rows_c:
         raise km.ModelError("left_drops: bands take rows %r" % rows_seen)
 
     # Bands 1 and 2 of input A drop the zero window for left in every block
@@ -1366,6 +1388,14 @@ def left_drops(lanes):
                                (6, 2, (km.TOP_RIGHT, km.ZERO)), (7, 2, (km.TOP_RIGHT, km.ZERO))):
         blocks = case.engine.blocks[band * width + first:(band + 1) * width - 2]
         missed = [block["column"] for block in blocks if not drops(block, kinds)]
+        if missed:
+            raise km.ModelError("left_drops: band %d, columns %r keep a window that left should drop" % (band, missed))
+    # Bands 10 and 11 of input C drop zero in even columns and GMV0 in odd
+    # ones past column 1, each keeping four windows.
+    for band in (10, 11):
+        blocks = case.engine.blocks[band * width + 2:(band + 1) * width - 2]
+        missed = [block["column"] for block in blocks
+                  if not drops(block, (km.ZERO,) if block["column"] % 2 == 0 else (km.GMV0_KIND,))]
         if missed:
             raise km.ModelError("left_drops: band %d, columns %r keep a window that left should drop" % (band, missed))
     case.finish()
