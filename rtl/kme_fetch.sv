@@ -29,6 +29,8 @@ module kme_fetch (
   input  logic [7:0][2:0]  decide_slot,
   input  logic             decide_lock,
   output logic             held_dropped,
+  input  logic             release_valid,
+  input  logic [2:0]       release_kind,
 
   // AXI4 read manager
   output logic             axi_arvalid,
@@ -75,6 +77,7 @@ module kme_fetch (
   logic [DEPTH-1:0][1:0]  job_shift;
   logic [DEPTH-1:0]       job_hold;
   logic [DEPTH-1:0]       job_keep;
+  logic [DEPTH-1:0]       job_early;
 
   logic [4:0] tail;
   logic [4:0] request_ptr;
@@ -127,18 +130,28 @@ module kme_fetch (
 
   assign drop_held = halt & !decide_lock;
 
+  // An open set's held early window can be released before its final
+  // set, once selection knows that left cannot drop it. It is then
+  // written as it arrives into the slot that came with its request.
+  // Only one block holds early windows at a time, so its kind names it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_hold <= '0;
-      job_keep <= '0;
+      job_hold  <= '0;
+      job_keep  <= '0;
+      job_early <= '0;
     end else begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (enqueue && tail[3:0] == 4'(entry)) begin
-          job_hold[entry] <= window_hold;
-          job_keep[entry] <= !window_hold;
+          job_hold[entry]  <= window_hold;
+          job_keep[entry]  <= !window_hold;
+          job_early[entry] <= 1'b0;
         end else if (decide_valid && job_hold[entry]) begin
           job_hold[entry] <= 1'b0;
           job_keep[entry] <= decide_keep[job_kind[entry]];
+        end else if (release_valid && job_hold[entry] && job_kind[entry] == release_kind) begin
+          job_hold[entry]  <= 1'b0;
+          job_keep[entry]  <= 1'b1;
+          job_early[entry] <= 1'b1;
         end else if (drop_held && job_hold[entry]) begin
           job_hold[entry] <= 1'b0;
           job_keep[entry] <= 1'b0;
@@ -370,7 +383,8 @@ module kme_fetch (
     if (accept) begin
       beat_write    <= job_keep[response_entry];
       beat_error    <= axi_rresp[1];
-      beat_slot     <= job_held[response_entry] ? decide_slot[job_kind[response_entry]] : job_slot[response_entry];
+      beat_slot     <= (job_held[response_entry] & !job_early[response_entry]) ? decide_slot[job_kind[response_entry]] :
+                       job_slot[response_entry];
       beat_row      <= response_row;
       beat_word     <= response_word;
       beat_row_done <= response_row_done;

@@ -40,7 +40,15 @@ module kme_result #(
   // left neighbour for selection
   output logic                   left_valid,
   output logic [15:0]            left_x,
-  output logic [15:0]            left_y
+  output logic [15:0]            left_y,
+
+  // search so far of the block in the compare, for the next block's
+  // early windows: best vector in pixels, valid once a pass is compared,
+  // and the candidates whose eight passes are all compared
+  output logic                   run_valid,
+  output logic [3:0]             run_done,
+  output logic [15:0]            run_x,
+  output logic [15:0]            run_y
 );
 
   localparam int HALF   = LANES / 2;
@@ -63,6 +71,7 @@ module kme_result #(
   logic signed [15:0]    selected_cy;
   logic        [2:0]     selected_pass;
   logic signed [15:0]    pass_y;
+  logic                  pass_last;
   logic signed [15:0]    pass_x_base;
   logic        [15:0]    pass_abs_y;
   logic signed [5:0]     zero_lane;
@@ -122,6 +131,7 @@ module kme_result #(
 
   always_ff @(posedge step_one_clk) begin
     pass_y      <= selected_cy + 16'(selected_pass) - 16'sd4;
+    pass_last   <= selected_pass == 3'd7;
     pass_x_base <= selected_cx - 16'(HALF);
   end
 
@@ -264,6 +274,7 @@ module kme_result #(
   logic [1:0]                     r2_candidate;
   logic                           r2_block_first;
   logic                           r2_block_last;
+  logic                           r2_pass_last;
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
@@ -313,6 +324,7 @@ module kme_result #(
     r2_sum         <= winner_sum;
     r2_x           <= winner_x;
     r2_y           <= pass_y;
+    r2_pass_last   <= pass_last;
     r2_candidate   <= r1_candidate;
     r2_block_first <= r1_block_first;
     r2_block_last  <= r1_block_last;
@@ -377,6 +389,27 @@ module kme_result #(
   end
 
   assign push = !stall & block_final;
+
+  // The search so far restarts when a block result is queued. The block
+  // compared next is the one that the selection unit's next final set
+  // follows, so until then its early windows see no pass compared.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_valid <= 1'b0;
+      run_done  <= 4'd0;
+    end else if (push) begin
+      run_valid <= 1'b0;
+      run_done  <= 4'd0;
+    end else if (!stall && r2_valid) begin
+      run_valid <= 1'b1;
+      if (r2_pass_last) begin
+        run_done[r2_candidate] <= 1'b1;
+      end
+    end
+  end
+
+  assign run_x = best_x;
+  assign run_y = best_y;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -68,7 +68,16 @@ module kme_select #(
   output logic [7:0]       decide_keep,
   output logic [7:0][2:0]  decide_slot,
   output logic             decide_lock,
-  input  logic             held_dropped
+  input  logic             held_dropped,
+  input  logic             halt,
+  output logic             release_valid,
+  output logic [2:0]       release_kind,
+
+  // search so far of the previous block
+  input  logic             run_valid,
+  input  logic [3:0]       run_done,
+  input  logic [15:0]      run_x,
+  input  logic [15:0]      run_y
 );
 
   localparam int          HALF   = LANES / 2;
@@ -91,7 +100,6 @@ module kme_select #(
     S_CANDIDATES,
     S_GREEDY_LOW,
     S_GREEDY_HIGH,
-    S_SPLIT,
     S_EARLY_WINDOWS,
     S_LEFT,
     S_ASSIGN,
@@ -517,20 +525,20 @@ module kme_select #(
   // windows and the reserve are held until the final set.
   //
   // A block with neither co-located nor projected window, an open set,
-  // would wait for held beats with nothing to search, so some of its early
-  // windows are written as they arrive, before left is known. Left is the
-  // best vector of the previous block, which most often lies in the range
-  // of one of that block's final candidates that follow the local motion:
-  // co-located, projected, left, top and top-right. An early window whose
-  // range no vector in those ranges overlaps is written, and the others are
-  // held, since left may drop them. The last window of a full early set is
-  // dropped when left overlaps none of the others, so it is written only if
-  // every one of those ranges lies within the overlap of another early
-  // window, and no reserve window comes before it. When this leaves no
-  // window to write, every early window but the first and, in a full set,
-  // the last is written, so that the final set finds a window to search.
-  // Held windows are requested after the written ones, so their beats hold
-  // up none of them.
+  // requests all its early windows held, and releases each to be written
+  // as it arrives once left cannot drop it. Left is the best vector of the
+  // previous block, whose search runs meanwhile, so it is either that
+  // block's best so far or a vector of a candidate that it has not yet
+  // searched to the end. An early window is released when neither
+  // overlaps it, no reserve window before it in kind order overlaps it or
+  // can push it out of the final set, and, for the last window of a full
+  // early set, when each of them overlaps another early window, since the
+  // final set drops that window otherwise. The port returns beats in
+  // order of request, so windows are released in that order, each after
+  // the ones requested before it: first those that no range of the
+  // previous block's final candidates reaches, then those that the range
+  // of its left does not reach, each group from the last kind to the
+  // first, then the rest in kind order.
   logic       open_set;
   logic       open_next;
 
@@ -539,12 +547,13 @@ module kme_select #(
   // Once every candidate is stored, the early ones are compared with the
   // previous block's final set, which is still on the block outputs, one
   // pair a cycle (S_REACH, twenty cycles). For a range w and a final
-  // candidate c that follows the local motion, reach says that a vector in
-  // the range of c can overlap w, as in close(), and span that every
-  // vector in it does. Ranges span x from -HALF to LANES - 1 - HALF and y
-  // from -4 to 3 around their candidate.
-  logic [3:0]         local_entry;
-  logic [7:0]         reach;
+  // candidate c, reach says that a vector in the range of c can overlap w,
+  // as in close(), and span that every vector in it does. Ranges span x
+  // from -HALF to LANES - 1 - HALF and y from -4 to 3 around their
+  // candidate.
+  logic [3:0]         valid_entry;
+  logic [3:0]         left_entry;
+  logic [31:0]        reach;
   logic [31:0]        span;
   logic [2:0]         reach_kind;
   logic [1:0]         reach_entry;
@@ -555,7 +564,8 @@ module kme_select #(
 
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
-      local_entry[entry] = (3'(entry) < blk_count) & (blk_kind[entry] <= KIND_TOP_RIGHT);
+      valid_entry[entry] = 3'(entry) < blk_count;
+      left_entry[entry]  = valid_entry[entry] & (blk_kind[entry] == KIND_LEFT);
     end
   end
 
@@ -574,38 +584,32 @@ module kme_select #(
     if (state == S_CANDIDATES) begin
       reach_kind  <= KIND_TOP;
       reach_entry <= 2'd0;
-      reach       <= 8'd0;
     end else begin
       reach_entry <= reach_entry + 2'd1;
       if (reach_entry == 2'd3) begin
         reach_kind <= reach_kind + 3'd1;
       end
-      reach[reach_kind] <= reach[reach_kind] | (local_entry[reach_entry] &
-                           (reach_dx > 17'sd0 - 17'(HALF + LANES)) & (reach_dx < 17'sd0 + 17'(2 * LANES - 1 - HALF)) &
-                           (reach_dy > -17'sd12) & (reach_dy < 17'sd11));
-      span[{reach_kind, reach_entry}] <= (reach_dx > 17'sd0 - 17'(HALF + 1)) & (reach_dx < 17'sd0 + 17'(LANES - HALF)) &
-                                         (reach_dy > -17'sd5) & (reach_dy < 17'sd4);
+      reach[{reach_kind, reach_entry}] <= valid_entry[reach_entry] &
+                                          (reach_dx > 17'sd0 - 17'(HALF + LANES)) & (reach_dx < 17'sd0 + 17'(2 * LANES - 1 - HALF)) &
+                                          (reach_dy > -17'sd12) & (reach_dy < 17'sd11);
+      span[{reach_kind, reach_entry}]  <= (reach_dx > 17'sd0 - 17'(HALF + 1)) & (reach_dx < 17'sd0 + 17'(LANES - HALF)) &
+                                          (reach_dy > -17'sd5) & (reach_dy < 17'sd4);
     end
   end
 
-  // Split of an open set, from registers
+  // Order of an open set's early windows, from registers
   logic [7:0] early_keep;
-  logic [7:0] early_first;
   logic [7:0] early_last;
   logic [7:0] early_reserve;
-  logic       last_safe;
-  logic [7:0] split_written;
+  logic [7:0] reached;
+  logic [7:0] reached_left;
+  logic [7:0] order_first;
+  logic [7:0] order_second;
 
   always_comb begin
     logic [2:0] count;
-    count       = 3'd0;
-    early_first = 8'd0;
-    early_last  = 8'd0;
-    for (int kind = 7; kind >= 0; kind--) begin
-      if (early_keep[kind]) begin
-        early_first = 8'd1 << kind;
-      end
-    end
+    count      = 3'd0;
+    early_last = 8'd0;
     for (int kind = 0; kind < 8; kind++) begin
       count = count + 3'(early_keep[kind]);
       if (early_keep[kind]) begin
@@ -617,21 +621,185 @@ module kme_select #(
     end
   end
 
-  assign early_reserve = held_keep & ~early_keep;
+  always_comb begin
+    reached      = 8'd0;
+    reached_left = 8'd0;
+    for (int kind = KIND_TOP; kind < 8; kind++) begin
+      reached[kind]      = reach[4 * kind +: 4] != 4'd0;
+      reached_left[kind] = (reach[4 * kind +: 4] & left_entry) != 4'd0;
+    end
+  end
+
+  assign order_first  = open_set ? early_keep & ~reached : 8'd0;
+  assign order_second = open_set ? early_keep & reached & ~reached_left : 8'd0;
+
+  // Release of an open set's early windows. Left is the previous block's
+  // best so far (run_x, run_y, once run_valid) or a vector of a final
+  // candidate that it has not searched to the end (run_done clear).
+  logic [3:0] undone;
+  logic [7:0] best_close;
+  logic [7:0] range_close;
+  logic [7:0] release_safe;
+  logic [7:0] returnable;
+  logic [7:0] unreleased;
+  logic [7:0] requested;
+  logic [2:0] release_head;
+  logic       release_go;
+
+  assign undone = valid_entry & ~run_done;
+
+  // Left is the best vector clamped as every candidate of this block is.
+  logic signed [15:0] run_cx;
+  logic signed [15:0] run_cy;
+
+  assign run_cx = clamp(signed'(run_x), bound_low_x, bound_high_x);
+  assign run_cy = clamp(signed'(run_y), bound_low_y, bound_high_y);
 
   always_comb begin
-    logic covered;
-    last_safe = (local_entry != 4'd0) & ((early_reserve & (early_last - 8'd1)) == 8'd0);
-    for (int entry = 0; entry < 4; entry++) begin
-      covered = 1'b0;
-      for (int kind = 0; kind < 8; kind++) begin
-        covered = covered | (early_keep[kind] & !early_last[kind] & span[4 * kind + entry]);
-      end
-      last_safe = last_safe & (!local_entry[entry] | covered);
+    for (int kind = 0; kind < 8; kind++) begin
+      best_close[kind]  = run_valid & close(run_cx, run_cy, candidate_x[kind], candidate_y[kind]);
+      range_close[kind] = (kind >= KIND_TOP) && ((reach[4 * (kind % 8) +: 4] & undone) != 4'd0);
     end
-    split_written = written_keep & ~(last_safe ? 8'd0 : early_last);
-    if (split_written == 8'd0) begin
-      split_written = early_keep & ~early_first & ~early_last;
+  end
+
+  // A reserve window comes back into the final set only if left drops
+  // each early window before it that overlaps it and does not overlap the
+  // reserve window itself: the best so far, or a vector of a range that
+  // reaches the early window and does not lie wholly within the overlap
+  // of the reserve window.
+  always_comb begin
+    for (int kind = 0; kind < 8; kind++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int earlier = 0; earlier < kind; earlier++) begin
+        logic freed;
+        freed = best_close[earlier] & !best_close[kind];
+        if (earlier >= KIND_TOP && kind >= KIND_TOP) begin
+          freed = freed | ((reach[4 * earlier +: 4] & undone & ~span[4 * kind +: 4]) != 4'd0);
+        end
+        blocked = blocked | (early_keep[earlier] & pair(3'(kind), 3'(earlier)) & !freed);
+      end
+      returnable[kind] = early_reserve[kind] & !blocked;
+    end
+  end
+
+  always_comb begin
+    for (int kind = 0; kind < 8; kind++) begin
+      logic [2:0] rank;
+      logic [2:0] reserves;
+      logic       clear;
+      logic       other_best;
+      logic       covered_all;
+      rank        = 3'd0;
+      reserves    = 3'd0;
+      clear       = 1'b1;
+      other_best  = 1'b0;
+      covered_all = 1'b1;
+      for (int earlier = 0; earlier < kind; earlier++) begin
+        rank     = rank + 3'(early_keep[earlier]);
+        reserves = reserves + 3'(returnable[earlier]);
+        clear    = clear & !(returnable[earlier] & pair(3'(kind), 3'(earlier)));
+      end
+      for (int other = 0; other < 8; other++) begin
+        other_best = other_best | (other != kind && early_keep[other] && best_close[other]);
+      end
+      for (int entry = 0; entry < 4; entry++) begin
+        logic covered;
+        covered = 1'b0;
+        for (int other = KIND_TOP; other < 8; other++) begin
+          covered = covered | (other != kind && early_keep[other] && span[4 * other + entry]);
+        end
+        covered_all = covered_all & (!undone[entry] | covered);
+      end
+      release_safe[kind] = !best_close[kind] & !range_close[kind] & clear &
+                           ((reserves == 3'd0) | (4'(rank) + 4'(reserves) < 4'd4)) &
+                           (!early_last[kind] | ((!run_valid | other_best) & covered_all));
+    end
+  end
+
+  assign unreleased = early_keep & held_keep;
+
+  // Place of each kind in the order of request and release. The last
+  // window of a full early set is dropped when left overlaps no other
+  // early window. The previous block searches its left last, so unless
+  // the range of that left lies within the overlap of an early window,
+  // this stays open until the end, and the last window goes behind the
+  // others of its group.
+  logic [7:0][4:0] order_key;
+  logic            left_covered;
+
+  always_comb begin
+    left_covered = 1'b1;
+    for (int entry = 0; entry < 4; entry++) begin
+      logic covered;
+      covered = 1'b0;
+      for (int kind = KIND_TOP; kind < 8; kind++) begin
+        covered = covered | (early_keep[kind] & span[4 * kind + entry]);
+      end
+      left_covered = left_covered & (!left_entry[entry] | covered);
+    end
+  end
+
+  always_comb begin
+    for (int kind = 0; kind < 8; kind++) begin
+      logic [1:0] group_of;
+      logic [2:0] place;
+      group_of = order_first[kind] ? 2'd0 : (order_second[kind] ? 2'd1 : 2'd2);
+      if (group_of == 2'd2) begin
+        place = 3'(kind);
+      end else if (early_last[kind] && !left_covered) begin
+        place = 3'd7;
+      end else begin
+        place = 3'(7 - kind);
+      end
+      order_key[kind] = {group_of, place};
+    end
+  end
+
+  function automatic logic [2:0] first_of(input logic [7:0] mask, input logic [7:0][4:0] key);
+    logic [2:0] best;
+    logic [4:0] best_key;
+    best     = 3'd0;
+    best_key = 5'h1f;
+    for (int kind = 0; kind < 8; kind++) begin
+      if (mask[kind] && key[kind] < best_key) begin
+        best     = 3'(kind);
+        best_key = key[kind];
+      end
+    end
+    return best;
+  endfunction
+
+  assign release_head = first_of(unreleased, order_key);
+
+  // A release stops once the previous block has compared every candidate,
+  // since the final set waits for each released window to be filled and
+  // left is then known anyway, and it waits while HALT may drop held beats.
+  assign release_go = open_set & (unreleased != 8'd0) & release_safe[release_head] & requested[release_head] &
+                      (undone != 4'd0) & ((state == S_EARLY_WINDOWS) | ((state == S_LEFT) & !left_fed)) &
+                      !halt & !held_dropped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= release_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_go) begin
+      release_kind <= release_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requested <= 8'd0;
+    end else if (state == S_GREEDY_HIGH && !final_phase) begin
+      requested <= 8'd0;
+    end else if (window_valid && window_ready && state == S_EARLY_WINDOWS) begin
+      requested[window_kind] <= 1'b1;
     end
   end
 
@@ -639,7 +807,7 @@ module kme_select #(
   logic keep_clk;
   logic keep_load;
 
-  assign keep_load = (state == S_GREEDY_LOW) | (state == S_GREEDY_HIGH) | ((state == S_SPLIT) & open_set);
+  assign keep_load = (state == S_GREEDY_LOW) | (state == S_GREEDY_HIGH) | release_go;
 
   kme_clock_gate u_keep_gate (
     .clk         (clk),
@@ -653,14 +821,15 @@ module kme_select #(
       keep_low <= keep_low_next;
     end
     if (state == S_GREEDY_HIGH && !final_phase) begin
-      open_set   <= open_next;
-      early_keep <= keep_next;
+      open_set      <= open_next;
+      early_keep    <= keep_next;
+      early_reserve <= reserve_next;
       if (column == 8'd0) begin
         written_keep <= keep_next;
         held_keep    <= 8'd0;
       end else if (open_next) begin
-        written_keep <= keep_next & ~reach;
-        held_keep    <= (keep_next & reach) | reserve_next;
+        written_keep <= 8'd0;
+        held_keep    <= keep_next | reserve_next;
       end else begin
         written_keep <= keep_next & 8'b0000_0011;
         held_keep    <= (keep_next | reserve_next) & 8'b1111_1100;
@@ -669,9 +838,9 @@ module kme_select #(
     if (state == S_GREEDY_HIGH && final_phase) begin
       final_keep <= keep_next;
     end
-    if (state == S_SPLIT && open_set) begin
-      written_keep <= split_written;
-      held_keep    <= (early_keep & ~split_written) | early_reserve;
+    if (release_go) begin
+      written_keep[release_head] <= 1'b1;
+      held_keep[release_head]    <= 1'b0;
     end
   end
 
@@ -781,16 +950,21 @@ module kme_select #(
   assign windows_done   = windows_active & (window_state == W_SCAN) & (window_pending == 8'd0) &
                           (window_reserve == 8'd0);
 
-  // Windows written as they arrive are requested ahead of held ones
+  // Windows written as they arrive are requested ahead of held ones, and
+  // an open set's early windows in the order of their release.
   logic [7:0] pick_pending;
 
   assign pick_pending = ((window_pending & ~held_keep) != 8'd0) ? (window_pending & ~held_keep) : window_pending;
 
   always_comb begin
     lowest_pending = 3'd0;
-    for (int kind = 7; kind >= 0; kind--) begin
-      if (pick_pending[kind]) begin
-        lowest_pending = 3'(kind);
+    if (state == S_EARLY_WINDOWS && open_set) begin
+      lowest_pending = first_of(window_pending, order_key);
+    end else begin
+      for (int kind = 7; kind >= 0; kind--) begin
+        if (pick_pending[kind]) begin
+          lowest_pending = 3'(kind);
+        end
       end
     end
   end
@@ -1174,11 +1348,8 @@ module kme_select #(
           if (final_phase) begin
             state <= S_ASSIGN;
           end else begin
-            state <= S_SPLIT;
+            state <= S_EARLY_WINDOWS;
           end
-        end
-        S_SPLIT: begin
-          state <= S_EARLY_WINDOWS;
         end
         S_EARLY_WINDOWS: begin
           if (windows_done) begin

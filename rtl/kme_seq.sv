@@ -26,6 +26,8 @@ module kme_seq #(
   input  logic [7:0]             slot_filled,
   input  logic [7:0]             slot_error,
   input  logic                   fill_next,
+  input  logic                   fill_en,
+  input  logic [7:0]             fill_addr,
   output logic [7:0]             slot_release,
 
   // reference bank read
@@ -76,7 +78,9 @@ module kme_seq #(
   logic stall_next;
   logic stall_sequencer;
 
-  assign stall_next = fill_next | cur_stall_next | queue_full_next;
+  logic row_wait_next;
+
+  assign stall_next = fill_next | cur_stall_next | queue_full_next | row_wait_next;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_stall
     (* keep *) logic stall_copy;
@@ -174,27 +178,68 @@ module kme_seq #(
   // Candidate pick
   // ==========================================================================
 
-  // Filled windows are searched first to hide the fill of late ones.
-  logic [3:0] available;
-  logic       pick_valid;
-  logic [1:0] pick_index;
-  logic [3:0] pick_mask;
+  // Ready windows are searched first to hide the fill of late ones, in
+  // the order in which they became ready: those ready when the block is
+  // taken in candidate order, then each as its first row is written.
+  // later[i][j] says that entry i became ready after entry j.
+  logic [3:0]      available;
+  logic [3:0]      filled;
+  logic [3:0]      ready;
+  logic [3:0]      seen;
+  logic [3:0][3:0] later;
+  logic            pick_valid;
+  logic [1:0]      pick_index;
+  logic [3:0]      pick_mask;
+
+  // A window is ready once filled, or while it is being written once its
+  // first row is in: its reads then wait for each row (row_wait_next).
+  logic [2:0] stream_slot;
+  logic [4:0] stream_rows;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_slot <= 3'd0;
+      stream_rows <= 5'd0;
+    end else if (fill_en) begin
+      stream_slot <= fill_addr[7:5];
+      stream_rows <= (fill_addr[4:0] == 5'd22) ? 5'd0 : fill_addr[4:0] + 5'd1;
+    end
+  end
 
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
-      available[entry] = pending[entry] & slot_filled[desc_slot[entry]];
+      filled[entry]    = slot_filled[desc_slot[entry]];
+      ready[entry]     = filled[entry] | ((stream_slot == desc_slot[entry]) & (stream_rows != 5'd0));
+      available[entry] = pending[entry] & ready[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen  <= 4'd0;
+      later <= '0;
+    end else if (accept) begin
+      seen  <= 4'd0;
+      later <= '0;
+    end else begin
+      seen <= ready;
+      for (int entry = 0; entry < 4; entry++) begin
+        if (ready[entry] && !seen[entry]) begin
+          later[entry] <= seen;
+        end
+      end
     end
   end
 
   assign pick_valid = busy & cur_block_ready & (|available);
 
   always_comb begin
-    casez (available)
-      4'b???1: pick_index = 2'd0;
-      4'b??10: pick_index = 2'd1;
-      4'b?100: pick_index = 2'd2;
-      default: pick_index = 2'd3;
-    endcase
+    pick_index = 2'd0;
+    for (int entry = 3; entry >= 0; entry--) begin
+      if (available[entry] && (later[entry] & available) == 4'd0) begin
+        pick_index = 2'(entry);
+      end
+    end
   end
 
   assign pick_mask = 4'b0001 << pick_index;
@@ -254,6 +299,30 @@ module kme_seq #(
     end
   end
 
+  // A read of a window that is still being written waits for its row. The
+  // stall is registered, so the row read in the next cycle is compared
+  // with the rows written by then. A candidate starts only with its first
+  // row in, and its last read ends it.
+  logic [4:0] next_row;
+  logic [4:0] rows_by_next;
+
+  always_comb begin
+    if (read_issued) begin
+      next_row = (e0_row == 4'd15) ? {2'b00, e0_pass} + 5'd1 : e0_window_row + 5'd1;
+    end else begin
+      next_row = e0_window_row;
+    end
+    if (fill_en && fill_addr[7:5] == e0_slot) begin
+      rows_by_next = fill_addr[4:0] + 5'd1;
+    end else if (stream_slot == e0_slot) begin
+      rows_by_next = stream_rows;
+    end else begin
+      rows_by_next = 5'd0;
+    end
+  end
+
+  assign row_wait_next = e0_valid & !(read_issued & last_read) & !slot_filled[e0_slot] & (next_row >= rows_by_next);
+
   // ==========================================================================
   // Block progress
   // ==========================================================================
@@ -267,10 +336,15 @@ module kme_seq #(
       pending       <= 4'((5'd1 << blk_count) - 5'd1);
       block_started <= 1'b0;
       desc_error    <= 1'b0;
-    end else if (start_candidate) begin
-      pending       <= pending & ~pick_mask;
-      block_started <= 1'b1;
-      desc_error    <= desc_error | slot_error[desc_slot[pick_index]];
+    end else begin
+      if (start_candidate) begin
+        pending       <= pending & ~pick_mask;
+        block_started <= 1'b1;
+      end
+      // every row of the window is written by its last read
+      if (read_issued && last_read) begin
+        desc_error <= desc_error | slot_error[e0_slot];
+      end
     end
   end
 

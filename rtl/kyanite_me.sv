@@ -280,6 +280,12 @@ module kyanite_me #(
   logic             fetch_rready;
   logic             fill_next;
   logic             fill_en;
+  logic             release_valid;
+  logic [2:0]       release_kind;
+  logic             run_valid;
+  logic [3:0]       run_done;
+  logic [15:0]      run_x;
+  logic [15:0]      run_y;
   logic [7:0]       fill_addr;
   logic [255:0]     fill_data;
 
@@ -336,7 +342,14 @@ module kyanite_me #(
     .decide_keep       (decide_keep),
     .decide_slot       (decide_slot),
     .decide_lock       (decide_lock),
-    .held_dropped      (held_dropped)
+    .held_dropped      (held_dropped),
+    .halt              (halt),
+    .release_valid     (release_valid),
+    .release_kind      (release_kind),
+    .run_valid         (run_valid),
+    .run_done          (run_done),
+    .run_x             (run_x),
+    .run_y             (run_y)
   );
 
   // Slots freed by the sequencer, or dropped from an open set
@@ -364,6 +377,8 @@ module kyanite_me #(
     .decide_slot      (decide_slot),
     .decide_lock      (decide_lock),
     .held_dropped     (held_dropped),
+    .release_valid    (release_valid),
+    .release_kind     (release_kind),
     .axi_arvalid      (fetch_arvalid),
     .axi_arready      (axi_arready),
     .axi_araddr       (axi_araddr),
@@ -536,6 +551,8 @@ module kyanite_me #(
     .slot_filled      (slot_filled),
     .slot_error       (slot_error),
     .fill_next        (fill_next),
+    .fill_en          (fill_en),
+    .fill_addr        (fill_addr),
     .slot_release     (slot_release),
     .ref_rd_en        (ref_rd_en),
     .ref_rd_addr      (ref_rd_addr),
@@ -620,7 +637,11 @@ module kyanite_me #(
     .res_data         (res_data),
     .left_valid       (left_valid),
     .left_x           (left_x),
-    .left_y           (left_y)
+    .left_y           (left_y),
+    .run_valid        (run_valid),
+    .run_done         (run_done),
+    .run_x            (run_x),
+    .run_y            (run_y)
   );
 
   // ==========================================================================
