@@ -29,8 +29,8 @@ module kme_fetch (
   input  logic [7:0][2:0]  decide_slot,
   input  logic             decide_lock,
   output logic             held_dropped,
-  input  logic             release_valid,
-  input  logic [2:0]       release_kind,
+  input  logic             release_valid = 1'b0,
+  input  logic [2:0]       release_kind = 3'd0,
 
   // AXI4 read manager
   output logic             axi_arvalid,
