@@ -269,7 +269,12 @@ Table 3. Findings after RTL freeze
        the previous block's local candidates overlaps (specification,
        section 4.3), since left dropped the written ones in every block of
        ``test=left_drops`` (686 cycles a block, R56a; 625 after, and
-       ``test=no_temporal`` 636, R56b).
+       ``test=no_temporal`` 636, R56b). An open set now writes an early
+       window only once the previous block's search so far shows that
+       left cannot drop it (interface specification, section 5.2), since
+       left still dropped them where the previous block's best lay in the
+       range of its zero or GMV0 candidate (``test=left_drops`` input C,
+       671 cycles a block, R60a; 629 after, R60b).
      - ``test=no_temporal`` and ``test=left_drops`` (each fails over 640
        cycles a block in any band), ``test=left_displace`` (slot release, second pass at 600 cycles of
        read latency, R21)

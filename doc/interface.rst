@@ -179,14 +179,15 @@ CTRL and STATUS act from the cycle after the write is performed. GEOMETRY,
 REF_BASE, REF_STRIDE, SCALE, LAND_SCALE, GMV0 and GMV1 reach the datapath only
 through two shadow sets, so a write never changes a band that has started.
 
-* The seed set is copied from the registers when the first seed record of a
-  band is accepted. It holds the seven registers and the band row.
+* The seed set is copied from the registers at the edge after the one that
+  accepts the first seed record of a band. It holds the seven registers and
+  the band row.
 * The search set is copied from the seed set when block 0 of the band gets its
   final candidate set. Selection reads only the search set, and projection
   reads only the seed set.
 
 A write therefore belongs to the first band whose first seed record is accepted
-after the write is performed. Because the next band's seeds are accepted only
+at or after the edge at which the write is performed. Because the next band's seeds are accepted only
 after the last block of the current band has its final set (section 4.3), the
 search set of a band always equals its seed set.
 
@@ -368,7 +369,7 @@ The requests of a block are issued in this order:
    and the kept windows whose held beats HALT dropped (section 5.4).
 
 Inside a group the order of the windows is free, except that an open set's
-held early-set windows follow its other early-set windows. The words of each
+early-set windows follow the order given in section 5.2. The words of each
 window keep the order given above.
 
 Every request of a block is issued after every request of the previous block.
@@ -379,16 +380,60 @@ that an earlier block needs.
 5.2 Beats
 ---------
 
-The beats of co-located and projected windows are accepted as they arrive.
-The beats of the other early-set windows and of the reserve are held with
-``axi_rready`` low until the final set of their block is known. They are then
-written into the banks if the final set keeps the window, or accepted and
-discarded if it drops it. A block without a co-located or projected window
-(an open set) accepts the beats of some of its early-set windows as they
-arrive, chosen as in the Kyanite-ME specification, section 4.3, and holds its
-other early-set windows and its reserve. Its held early-set windows are
-requested after the others. ``axi_rready`` can therefore stay low for a whole
-block, and the interconnect must hold the beat as AXI4 requires. Up to 230
+The beats of co-located and projected windows, and of every early-set window
+of column 0, are accepted as they arrive. The beats of the other early-set
+windows and of the reserve are held with ``axi_rready`` low until the final
+set of their block is known. They are then written into the banks if the
+final set keeps the window, or accepted and discarded if it drops it.
+
+A block without a co-located or projected window, after column 0 (an open
+set), requests its early-set windows held and then its reserve, and
+releases early-set windows one at a time in the order of request; the beats
+of a released window are accepted as they arrive. The order is in three
+groups: first the windows that no range of a final candidate of the
+previous block reaches, then those that the range of the previous block's
+left candidate does not reach, each group from the highest kind to the
+lowest, and then the rest from the lowest kind to the highest. The last
+window of a full early set of four goes behind the others of its group
+instead, unless the range of the previous block's left candidate lies wholly
+within the overlap of one of the early-set windows (or the previous block
+has no left candidate). Here the range of a candidate is the 8 x LANES
+vectors that its window searches, a range reaches a window when some vector
+of it overlaps the window as in section 2.3 of the specification, and a
+window covers a range when every vector of it does.
+
+The first window not yet released is released in a cycle in which all of
+the following hold, judged on the previous block's search as it stands at
+that cycle's start (the registered state described in the specification,
+sections 4.3 and 4.4):
+
+* its request has been issued, the block's left has not yet been fed to its
+  final set, HALT is 0, no held beat of the block was dropped by HALT, and
+  the previous block has at least one final candidate whose eight passes
+  are not all compared;
+* once a pass of the previous block is compared, the best vector so far,
+  clamped as the block's candidates are, does not overlap the window, and
+  no range of a final candidate of the previous block whose passes are not
+  all compared reaches it;
+* no reserve window that left can bring back comes before it in kind order
+  and overlaps it, and it stands at place r among the early-set windows
+  with r plus the number of such reserve windows before it below four, or
+  no such reserve window comes before it; a reserve window can come back
+  unless an early-set window before it that overlaps it can be dropped by
+  neither the best so far (overlapping it and not the reserve window) nor a
+  range not yet searched (reaching it and not covered by the reserve
+  window);
+* if it is the last window of a full early set, the best so far, once a pass
+  is compared, overlaps another early-set window, and each range not yet
+  searched is covered by another early-set window.
+
+The previous block always has at least one final candidate, so the last
+condition never holds vacuously of a block whose previous block has no
+co-located, projected, left, top or top-right candidate: that block's zero
+and global candidates take part like any other. A window that is not
+released stays held until the final set, and every window requested after
+it waits behind it. ``axi_rready`` can therefore stay low for a whole block,
+and the interconnect must hold the beat as AXI4 requires. Up to 230
 beats of one block (five windows of 46 beats) can wait held, and at most 255
 reads are outstanding.
 
@@ -411,11 +456,12 @@ second rising edge of ``clk`` after the edge that accepts the beat. Each
 error beat sets one bit, as follows.
 
 * A beat of a co-located or projected window, of any window of column 0, of
-  an early-set window that an open set writes as it arrives (section 5.2), of
-  a held window that the final set keeps, of the window of left, or of a
-  window requested again after HALT is written and sets READ_ERROR only.
-  An open set's written window that the final set then drops is not
-  searched, so it sets READ_ERROR and no result has bit 62 set.
+  an early-set window that an open set releases (section 5.2), of a held
+  window that the final set keeps, of the window of left, or of a window
+  requested again after HALT is written and sets READ_ERROR only. A
+  released window that the final set then drops (only where clamping at a
+  picture edge moves a vector onto it) is not searched, so it sets
+  READ_ERROR and no result has bit 62 set.
 * A beat of a held window that the final set drops is discarded and sets
   DROP_ERROR only.
 * A held beat of a block whose held beats HALT dropped sets DROP_ERROR, also

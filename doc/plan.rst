@@ -220,8 +220,9 @@ left over.
 4.2 Stall
 ---------
 
-The stall is the OR of registered flags: a window row write due, and the
-output queue full. It drives the enable of every pipeline clock gate and
+The stall is the OR of registered flags: a window row write due, the
+output queue full, and a read of a window still being written whose row is
+not yet in (section 4.3). It drives the enable of every pipeline clock gate and
 every enabled pipeline flop in the same cycle. The flag registers are
 replicated, one copy for each lane and each control group, and kept apart in
 synthesis so that each copy drives a local fanout. The gate of each E3 group
@@ -264,31 +265,32 @@ search first, the array waits only when three dropped windows stand in front
 of the first kept one.
 
 A block with neither a co-located nor a projected window (an open set) would
-have no window of its own at the final set. Its four slots are free when its
-early set is requested, so some of its early windows are written into them
-as they arrive, at their places in the early set, before left is known. Left
-is the best vector of the previous block, which most often lies in the search
-range of one of that block's final candidates that follow the local motion:
-co-located, projected, left, top and top-right. An early window whose range
-no vector in those ranges overlaps is written, and the others are held with
-the reserve, since left may drop them. A full early set loses its last window
-when left overlaps none of the others, so the last is written only if each of
-those ranges lies wholly within the overlap of another early window and no
-reserve window comes before it in kind order. When this leaves no window to
-write, every early window but the first and, in a full set, the last is
-written, so that the final set finds a window to search. The comparisons are
-made one pair a cycle, in twenty cycles after the early candidates are
-stored. Held windows are requested after the written ones, so their beats
-stand in front of none of them. The final set keeps the slots of the written windows and
-gives left and the windows that it adds the free slots in kind order. It is
-made only once the written windows are filled, and the slot of a written
-window that it drops is marked empty before any window is written there.
-Left is written last and searched last. A written window that the final set
-drops costs its 23 row writes. That happens when the previous block's best
-lies outside the ranges above, in the range of its zero or global candidate,
-or when every early window is within their reach and the first and last are
-held, and a block whose early windows are all held waits for their beats at
-the final set.
+have no window of its own at the final set. It requests all its early
+windows held and releases each, to be written as it arrives, once left
+cannot drop it. Left is the best vector of the previous block, whose search
+runs meanwhile, so it is the previous block's best so far or a vector in the
+range of one of its final candidates not yet searched to the end. The rule
+is stated in full in the interface specification, section 5.2: a window is
+released when neither of these overlaps it, when no reserve window that left
+can bring back before it overlaps it or pushes it out of the final set, and,
+for the last window of a full early set, when each of these overlaps another
+early window. Since the port returns beats in order of request, windows are
+released in that order, which is fixed when they are requested. The checks
+are made each cycle on registered state. A released window is never dropped
+by the final set, except where clamping at a picture edge moves a vector of
+a range that was not yet searched onto it; its slot is then marked empty as
+before. The final set keeps the slots of the released windows and gives left
+and the windows that it adds the free slots in kind order. It is made only
+once the released windows are filled, and releases stop once the previous
+block has compared every candidate.
+
+The sequencer searches a block's windows in the order in which they become
+ready: those filled when it takes the block in candidate order, then each
+window once its first row is written. A read of a window still being
+written waits for its row (section 4.2), so a held window that the final set
+keeps is searched while it is written and costs about one row time more than
+a filled one. A block whose held windows at the head of the port are dropped
+waits 46 cycles for each of them to be discarded before its first search.
 
 Projection takes two cycles a temporal record and overlaps the last block of
 the previous band.
@@ -325,21 +327,30 @@ its column 0.
 
 The budget counts no wait for window data, and the figures below are with
 reads of 200 cycles of latency. A block of four candidates with a co-located
-window takes 627 cycles (R14), and ``test=workload`` takes 526 cycles a block
-with 584 in its slowest band (R56). In bands 3 and 4 of
+window takes 627 cycles (R14), and ``test=workload`` takes 525 cycles a block
+with 584 in its slowest band (R60). In bands 3 and 4 of
 ``test=left_displace`` every other block has left bring two windows back from
-the reserve, behind one and three dropped held windows. Such blocks take 628
-and 640 cycles (R14), and the slowest band 618 a block (R56).
+the reserve, behind one and three dropped held windows; the slowest band
+takes 618 cycles a block (R60).
 
 In ``test=no_temporal`` no block has a co-located or projected window. Most
-of its blocks of four candidates take 627 or 628 cycles, 650 where left drops
-a written window, and up to 676 where the final set also waits for held
-windows, and the slowest band takes 636 cycles a block (R56). In
+of its blocks of four candidates take 627 or 628 cycles; a block whose
+previous block's best is found only in its left, searched last, releases no
+window, and takes up to 46 cycles more for each dropped held window at the
+head of the port. The slowest band takes 637 cycles a block (R60). In
 ``test=left_drops`` left drops the zero window of every open set in its
-first bands, and top-right and zero in its last bands, where the previous
-block's best lies in the range of its top. 179 of its 320 blocks take 627
-cycles, and the slowest band takes 625 cycles a block (R56), 625 also at
-LANES 6.
+first bands, top-right and zero in the next, and zero and GMV0 in turn in
+its last bands, where the previous block's best lies in the range of its
+zero or GMV0 candidate; the slowest band takes 629 cycles a block (R60).
+
+Blocks of four candidates stay within 640 cycles only while the open sets
+release a window in time. An open set releases none when every early
+window stays within reach of the previous block's best so far or of its
+ranges not yet searched until that block ends, which is the case when the
+previous block's left range, searched last, reaches them all or holds the
+best; its first search then waits for the held windows at the head of the
+port. A band of such blocks whose held windows at the head are dropped can
+take more than 640 cycles a block; no bench case has such a band.
 
 5 Clocks, resets and test
 =========================

@@ -86,6 +86,8 @@ R58     5b85f5e     sign-off, 800 ps     +12.5       0          +8.1    0       
 R58     5b85f5e     sign-off, grade      -6.8        -6.8       +9.5    0         0       8,534
 R59     089022d     sign-off, 800 ps     +12.5       0          +8.1    0         0       8,528
 R59     089022d     sign-off, grade      +15.1       0          +9.5    0         0       8,534
+R60     bf1dfc8     bench                --          --         --      --        --      --
+R60     2a4ae57     bench, mutants       --          --         --      --        --      --
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -154,6 +156,10 @@ rows give each part's figures (the grade's at 750 ps).
 R58 is the release run of 1.7 from a clean checkout of 5b85f5e, whose
 flow closes R57's hold and spare reach misses: the 800 ps part is signed
 off; the grade fails setup on one path and its clock arrival check.
+R60 ran the bench before (R60a, release 1.7's RTL with input C of
+``left_drops``, which failed at 671 cycles a block) and after (R60b) the
+change by which an open set releases its early windows on the previous
+block's search; no layout was built from the new RTL.
 R59 ran 089022d on R58's build from the fill on, with a route ECO stage
 and the grade's arrival steered to the 800 ps part's: the 800 ps part's
 database equals R58's; the grade's buffered path met setup and sign-off

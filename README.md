@@ -82,6 +82,19 @@ commit builds the 800 ps part as R58 did, and the grade with the arrival
 steering and without the route ECO, a combination that no run has built:
 its setup path would read as in R58.
 
+Main carries, beyond release 1.7, a change of the RTL that no layout has
+been built from: an open set now releases its early windows on the
+previous block's search so far instead of predicting left from that
+block's local candidates, and the sequencer searches a window while it is
+being written (specification, sections 4.2 to 4.4; interface
+specification, section 5.2). The new bench input of `left_drops` (input
+C, whose best vectors lie in the ranges of the previous block's zero and
+GMV0 candidates) failed at 671 cycles a block before the change (R60a)
+and passes at 629 after it (R60b). Both parts of release 1.7 are built
+from 71e4eb1's RTL; `make signoff` at the current commit builds both
+parts from the new RTL, which no run has done yet, so neither part at
+the current commit is laid out or signed off (`runs/r60_open_set_release.rst`).
+
 The metal-only ECO of release 1.4.1 is not built: the RTL of record has
 DROP_ERROR, so the layout needs no ECO. Its scripts, patch, digests and
 configuration stay in `eco/` and `signoff/kyanite_me_drop_error.toml`,
@@ -328,12 +341,20 @@ Release 1.7 leaves these items open:
 - Hold at FF on the 800 ps part is +8.1 ps, 0.1 ps above the release
   margin, on a scan hop whose launching flop has too little setup room
   for a slower twin; the setup margin is +12.5 ps, 0.5 ps above its own.
-- The rule by which an open set writes early windows assumes that the
-  previous block's best lies in the range of one of its local
-  candidates. Where it lies in the range of its zero or global candidate,
-  a written window can still be dropped at 23 cycles, and a band in which
-  that happens in every block can take more than 640 cycles a block; no
-  bench case has such a band, and none was measured (R56).
+- The RTL at the current commit (open-set release and streaming search)
+  is not laid out, synthesized by the flow or signed off; its bench,
+  coverage and mutant figures are those of R60b only.
+- An open set releases no window when every early window stays within
+  reach of the previous block's best so far or of its ranges not yet
+  searched until that block ends; its first search then waits for its
+  held windows, 46 cycles for each dropped one at the head of the port.
+  A band of such blocks can take more than 640 cycles a block; no bench
+  case has one (specification, section 4.4; R60b: `no_temporal` 637,
+  `left_drops` 629 in their slowest bands).
+- The proof that the fetcher's surviving mutant of `response_ptr[2]` is
+  equivalent runs its locked harness, which connects the fetcher by name
+  and so leaves the new release inputs at their default of zero: it does
+  not cover the release path.
 - The grade's static drop was measured at its sign-off power, 76.5 mW,
   and not at the plan's 81 mW estimate.
 - `clk_reg` arrives 4.6 to 9.2 ps later at the registers than in release
@@ -433,6 +454,7 @@ specification change:
 | 53e7389 | STATUS[2] DROP_ERROR, rw1c: set when an error beat of a window that the final set or HALT drops is accepted and discarded (interface specification, sections 2.1 and 5.3), with its model, case, bench item, proof and mutant script; releases 1.4 and 1.4.1 made it in metal alone on release 1.3 (`eco/drop_error/drop_error.patch`) | such a beat set no flag, so a bad REF_BASE or a failing interconnect showed only once a kept window met it |
 | 6e11f5b | the selection unit's bounds to the right of and below a block are signed | a band at a row at or past HEIGHT, after GEOMETRY was written with a smaller HEIGHT, fetched windows outside the picture (`test=row_past_height`, R56a) |
 | 2a565b7, ffa6d3b | an open set writes, as they arrive, only early windows whose range no vector in the ranges of the previous block's local candidates overlaps (specification, section 4.3) | left dropped written windows in every block of a band, at 23 cycles each: 686 cycles a block in `test=left_drops` (R56a) |
+| bf1dfc8 to 2a4ae57 (not laid out) | an open set releases each early window, in the order of request, once the previous block's best so far and its ranges not yet searched cannot give a left that drops it (interface specification, section 5.2); the sequencer searches windows in the order they become ready and starts one that is being written | left still dropped written windows where the previous block's best lay in the range of its zero or GMV0 candidate: 671 cycles a block in `test=left_drops` input C (R60a); 629 after (R60b) |
 
 The outline is fixed with the RTL at 1.6:1 and 56% starting utilization:
 the die is 194.508 x 121.500 um and the core 192.348 x 119.340 um (22,955
