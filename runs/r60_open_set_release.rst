@@ -104,7 +104,24 @@ covered.
 4 Checks
 ========
 
-CHECKS
+R60b's mutants check passed (2 of 2 items, 557 s) with seven survivors.
+Three are the ones that the project's proofs show equivalent (the
+fetcher's ``response_ptr[2]`` and the two of the projection unit). Four
+are new, all in the selection unit's release logic, and have no test yet:
+
+* survivor 15: ``reached[6]`` stuck at 1 (GMV0 counted as reached by a
+  range of the previous block, which moves it in the order of request);
+* survivor 22: bit 3 of ``a_y - b_y`` stuck at 1 in ``close()`` as used for
+  the best so far (``best_close``);
+* survivor 23: ``held_keep[7]`` stuck at 1 in ``pick_pending`` (the order of
+  request outside open sets);
+* survivor 104: ``state == S_CANDIDATES`` stuck at 0 in the reach logic
+  (the reach counters not restarted for a block).
+
+Each changes only when windows are written, not what is searched, so the
+bench's results stay exact and no band of the bench crosses 640 cycles a
+block; a test that measures the rate where each matters is still to be
+written. ``make xcheck`` passed. The rest of ``make ci`` is in section 6.
 
 5 Weakness
 ==========

@@ -351,6 +351,11 @@ Release 1.7 leaves these items open:
   A band of such blocks can take more than 640 cycles a block; no bench
   case has one (specification, section 4.4; R60b: `no_temporal` 637,
   `left_drops` 629 in their slowest bands).
+- Four mutants of the new release logic survive the bench (R60b:
+  `reached[6]`, a bit of the best-so-far overlap test, `held_keep[7]` in
+  the request pick, and the reach counters' restart); each changes only
+  when windows are written, and no test measures the rate where it
+  matters yet (`runs/r60_open_set_release.rst`, section 4).
 - The proof that the fetcher's surviving mutant of `response_ptr[2]` is
   equivalent runs its locked harness, which connects the fetcher by name
   and so leaves the new release inputs at their default of zero: it does
