@@ -139,3 +139,12 @@ holds up every window behind it.
 The locked proof that the fetcher's mutant of ``response_ptr[2]`` is
 equivalent connects the fetcher by name and leaves the release inputs at
 zero, so it does not cover the release path.
+
+6 make ci
+=========
+
+``.ci/run`` on a clean clone of 2a4ae57 with ``HOME`` empty: 7 passed,
+0 failed (model, cases, bench with lock not applicable there, design,
+bench, coverage and mutants, xcheck, DROP_ERROR mutants 14 of 14, the
+800 ps part's placement flow and the grade's), 29 minutes. The commits
+after it change documents and run records only.
