@@ -570,30 +570,67 @@ module kme_select #(
   end
 
   assign reach_done = (reach_kind == KIND_GMV1) & (reach_entry == 2'd3);
-  assign reach_dx   = 17'(candidate_x[reach_kind]) - 17'(signed'(blk_cx[reach_entry]));
-  assign reach_dy   = 17'(candidate_y[reach_kind]) - 17'(signed'(blk_cy[reach_entry]));
+
+  // The comparisons run in a pipeline of three cycles: the pair's vectors
+  // are selected and registered, then subtracted, then compared and
+  // written. The last pair is written at the edge that enters
+  // S_EARLY_WINDOWS, the first state that reads reach and span.
+  logic signed [15:0] reach_ax;
+  logic signed [15:0] reach_ay;
+  logic signed [15:0] reach_bx;
+  logic signed [15:0] reach_by;
+  logic [4:0]         reach_pair [2];
+  logic [1:0]         reach_fire;
+
+  assign reach_dx = 17'(reach_ax) - 17'(reach_bx);
+  assign reach_dy = 17'(reach_ay) - 17'(reach_by);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach_fire <= 2'b00;
+    end else begin
+      reach_fire <= {reach_fire[0], state == S_REACH};
+    end
+  end
 
   kme_clock_gate u_reach_gate (
     .clk         (clk),
-    .enable      ((state == S_CANDIDATES) | (state == S_REACH)),
+    .enable      ((state == S_CANDIDATES) | (state == S_REACH) | (reach_fire != 2'b00)),
     .test_enable (scan_en),
     .gated_clk   (reach_clk)
   );
+
+  logic signed [16:0] reach_dx_q;
+  logic signed [16:0] reach_dy_q;
 
   always_ff @(posedge reach_clk) begin
     if (state == S_CANDIDATES) begin
       reach_kind  <= KIND_TOP;
       reach_entry <= 2'd0;
-    end else begin
+    end else if (state == S_REACH) begin
       reach_entry <= reach_entry + 2'd1;
       if (reach_entry == 2'd3) begin
         reach_kind <= reach_kind + 3'd1;
       end
-      reach[{reach_kind, reach_entry}] <= valid_entry[reach_entry] &
-                                          (reach_dx > 17'sd0 - 17'(HALF + LANES)) & (reach_dx < 17'sd0 + 17'(2 * LANES - 1 - HALF)) &
-                                          (reach_dy > -17'sd12) & (reach_dy < 17'sd11);
-      span[{reach_kind, reach_entry}]  <= (reach_dx > 17'sd0 - 17'(HALF + 1)) & (reach_dx < 17'sd0 + 17'(LANES - HALF)) &
-                                          (reach_dy > -17'sd5) & (reach_dy < 17'sd4);
+    end
+    if (state == S_REACH) begin
+      reach_ax      <= candidate_x[reach_kind];
+      reach_ay      <= candidate_y[reach_kind];
+      reach_bx      <= signed'(blk_cx[reach_entry]);
+      reach_by      <= signed'(blk_cy[reach_entry]);
+      reach_pair[0] <= {reach_kind, reach_entry};
+    end
+    if (reach_fire[0]) begin
+      reach_dx_q    <= reach_dx;
+      reach_dy_q    <= reach_dy;
+      reach_pair[1] <= reach_pair[0];
+    end
+    if (reach_fire[1]) begin
+      reach[reach_pair[1]] <= valid_entry[reach_pair[1][1:0]] &
+                              (reach_dx_q > 17'sd0 - 17'(HALF + LANES)) & (reach_dx_q < 17'sd0 + 17'(2 * LANES - 1 - HALF)) &
+                              (reach_dy_q > -17'sd12) & (reach_dy_q < 17'sd11);
+      span[reach_pair[1]]  <= (reach_dx_q > 17'sd0 - 17'(HALF + 1)) & (reach_dx_q < 17'sd0 + 17'(LANES - HALF)) &
+                              (reach_dy_q > -17'sd5) & (reach_dy_q < 17'sd4);
     end
   end
 
@@ -648,16 +685,49 @@ module kme_select #(
 
   assign undone = valid_entry & ~run_done;
 
-  // Left is the best vector clamped as every candidate of this block is.
+  // The conditions are judged in a pipeline of three cycles: the best so
+  // far is clamped as every candidate of this block is (the left that it
+  // would give) and registered, then compared with each candidate and
+  // registered, then each kind's condition is registered. A window is
+  // released only on conditions judged from values that have not changed
+  // since: the previous block's search so far (run_valid, run_done,
+  // run_x, run_y) has stayed the same for the last three cycles and in
+  // this one, and the state has allowed a release in each of them.
   logic signed [15:0] run_cx;
   logic signed [15:0] run_cy;
+  logic [7:0]         best_near;
+  logic [7:0]         safe_judged;
+  logic [36:0]        run_seen;
+  logic               run_moved;
+  logic               release_phase;
+  logic [1:0]         release_settle;
 
-  assign run_cx = clamp(signed'(run_x), bound_low_x, bound_high_x);
-  assign run_cy = clamp(signed'(run_y), bound_low_y, bound_high_y);
+  assign release_phase = open_set & ((state == S_EARLY_WINDOWS) | ((state == S_LEFT) & !left_fed));
+  assign run_moved     = {run_valid, run_done, run_y, run_x} != run_seen;
+
+  always_ff @(posedge clk) begin
+    run_seen <= {run_valid, run_done, run_y, run_x};
+    run_cx   <= clamp(signed'(run_x), bound_low_x, bound_high_x);
+    run_cy   <= clamp(signed'(run_y), bound_low_y, bound_high_y);
+    for (int kind = 0; kind < 8; kind++) begin
+      best_near[kind] <= run_valid & close(run_cx, run_cy, candidate_x[kind], candidate_y[kind]);
+    end
+    safe_judged <= release_safe;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_settle <= 2'd0;
+    end else if (run_moved || !release_phase) begin
+      release_settle <= 2'd0;
+    end else if (release_settle != 2'd3) begin
+      release_settle <= release_settle + 2'd1;
+    end
+  end
 
   always_comb begin
     for (int kind = 0; kind < 8; kind++) begin
-      best_close[kind]  = run_valid & close(run_cx, run_cy, candidate_x[kind], candidate_y[kind]);
+      best_close[kind]  = best_near[kind];
       range_close[kind] = (kind >= KIND_TOP) && ((reach[4 * (kind % 8) +: 4] & undone) != 4'd0);
     end
   end
@@ -775,8 +845,8 @@ module kme_select #(
   // A release stops once the previous block has compared every candidate,
   // since the final set waits for each released window to be filled and
   // left is then known anyway, and it waits while HALT may drop held beats.
-  assign release_go = open_set & (unreleased != 8'd0) & release_safe[release_head] & requested[release_head] &
-                      (undone != 4'd0) & ((state == S_EARLY_WINDOWS) | ((state == S_LEFT) & !left_fed)) &
+  assign release_go = release_phase & (release_settle == 2'd3) & !run_moved & (unreleased != 8'd0) &
+                      safe_judged[release_head] & requested[release_head] & (undone != 4'd0) &
                       !halt & !held_dropped;
 
   always_ff @(posedge clk) begin
