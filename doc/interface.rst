@@ -405,7 +405,12 @@ window covers a range when every vector of it does.
 The first window not yet released is released in a cycle in which all of
 the following hold, judged on the previous block's search as it stands at
 that cycle's start (the registered state described in the specification,
-sections 4.3 and 4.4):
+sections 4.3 and 4.4). The conditions are judged in a pipeline, so a
+release also needs that search (its best so far, whether a pass is
+compared, and which final candidates have all eight passes compared) to
+be the same at the start of this cycle and of the four before it, and the
+block to have been in its early-set requests, its left not yet fed, in
+each of the three cycles before this one:
 
 * its request has been issued, the block's left has not yet been fed to its
   final set, HALT is 0, no held beat of the block was dropped by HALT, and

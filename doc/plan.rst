@@ -276,7 +276,14 @@ can bring back before it overlaps it or pushes it out of the final set, and,
 for the last window of a full early set, when each of these overlaps another
 early window. Since the port returns beats in order of request, windows are
 released in that order, which is fixed when they are requested. The checks
-are made each cycle on registered state. A released window is never dropped
+run as a pipeline of three cycles on registered state (the best so far is
+clamped, then compared with each candidate, then each window's condition is
+registered), and a window is released only while the previous block's
+search so far has stayed the same over the pipeline's cycles, so a release
+comes at least four cycles after each change of it. The comparisons of the
+ranges with the previous block's final candidates (reach and span, one pair
+a cycle over twenty cycles) run as a pipeline of three cycles too, whose
+last pair is written as the early-set requests start. A released window is never dropped
 by the final set, except where clamping at a picture edge moves a vector of
 a range that was not yet searched onto it; its slot is then marked empty as
 before. The final set keeps the slots of the released windows and gives left

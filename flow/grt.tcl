@@ -37,13 +37,11 @@ set_global_routing_layer_adjustment M3    0.50
 set_global_routing_layer_adjustment M4    0.30
 set_global_routing_layer_adjustment M5-M7 0.15
 
-# The grade's first delay buffer of the balance below stopped the stage
-# with a floating point exception in the legalizer's macro test, which had
-# not yet been set up in the session (R45). Legalizing once first sets it
-# up. Release 1.3's build never met it and keeps its stage as it ran.
-if {[info exists ::env(KME_GRADE)]} {
-  detailed_placement
-}
+# The first delay buffer of the balance below stopped the stage with a
+# floating point exception in the legalizer's macro test, which had not
+# yet been set up in the session (the grade in R45, the 800 ps part in
+# R61). Legalizing once first sets it up.
+detailed_placement
 
 pin_access
 global_route -verbose -congestion_report_file $reports/5_1_grt.congestion.rpt
