@@ -1319,7 +1319,9 @@ def left_drops(lanes):
             "and +L pixels and whose blocks are displaced by -2L/3 and +2L/3 pixels, with GMV0 (30, 0) "
             "and GMV1 (-30, 0). Input C: two bands of any content, then three bands whose tops are (0, 12) pixels "
             "and whose blocks are displaced by 30 pixels in even columns and not in odd ones, with GMV0 "
-            "(30, 0) and GMV1 (-30, 0). No co-located or temporal record.")
+            "(30, 0) and GMV1 (-30, 0). Input D: as input C with tops (0, -12) pixels, GMV0 (-66, 0) and GMV1 "
+            "(70, 0), and blocks displaced by -2 pixels in even columns and by 74 in odd ones. No co-located or "
+            "temporal record.")
     case = Case("left_drops", note, lanes)
     ref_base, stride = case.layout.add_picture(texture, 16 * width, 16 * height)
     if stride < 640:
@@ -1330,6 +1332,7 @@ def left_drops(lanes):
     rows_a = [0, 1, 2, 3]
     rows_b = [0, 1, 2, 3]
     rows_c = [4, 0, 1, 2, 3]
+    rows_d = [4, 0, 1, 2, 3]
     for row in rows_a:
         for column in range(width):
             case.beats += block_beats(texture, column, row, (0, 0), 0, rng)
@@ -1340,6 +1343,12 @@ def left_drops(lanes):
     for row in rows_c:
         for column in range(width):
             shift = 30 if row in (1, 2, 3) and column % 2 == 0 and column != 38 else 0
+            case.beats += block_beats(texture, column, row, (shift, 0), 0, rng)
+    for row in rows_d:
+        for column in range(width):
+            shift = -2 if column % 2 == 0 else 74
+            if row not in (1, 2, 3) or not 0 <= 16 * column + shift <= 16 * width - 16:
+                shift = 0
             case.beats += block_beats(texture, column, row, (shift, 0), 0, rng)
 
     case.start()
@@ -1372,8 +1381,25 @@ def left_drops(lanes):
         case.band(records, [], rng)
         case.flush()
 
+    # Input D: as input C with tops (0, -12) pixels, GMV0 (-66, 0) and
+    # GMV1 (70, 0). The best vectors alternate between (-2, 0), in the
+    # range of zero, in even columns and (74, 0), in that of GMV1, in odd
+    # ones (blocks whose displaced place would leave the picture stay in
+    # place). Each block's left then overlaps the window of the kind whose
+    # range holds it without being its vector, and every best vector lies
+    # at least 64 pixels from the GMV window that it does not overlap.
+    case.add(("write", km.GMV0, pack_vector(quarter((-66, 0)))),
+             ("write", km.GMV1, pack_vector(quarter((70, 0)))))
+    for row in rows_d:
+        if row in (4, 0):
+            records = [neighbour(None, None) for _ in range(width)]
+        else:
+            records = [neighbour(None, quarter((0, -12))) for _ in range(width)]
+        case.band(records, [], rng)
+        case.flush()
+
     rows_seen = [block["row"] for block in case.engine.blocks[::width]]
-    if rows_seen != rows_a + rows_b + rows_c:
+    if rows_seen != rows_a + rows_b + rows_c + rows_d:
         raise km.ModelError("left_drops: bands take rows %r" % rows_seen)
 
     # Bands 1 and 2 of input A drop the zero window for left in every block
