@@ -4,7 +4,7 @@ Kyanite-ME integration notes
 
 Kyanite-ME is delivered to the chip as one hardened block, ``kyanite_me``,
 194.508 x 121.500 um on ASAP7, which the chip places sixteen times, once
-for each stream. Release 1.7 holds 59,094 placed cells (sign-off's
+for each stream. Release 1.8 holds 62,955 placed cells (sign-off's
 count; decap, taps and fill aside) and eight SRAM macros, runs on ``clk``
 at 1.25 GHz and on ``clk_reg`` at 200 MHz, and routes its signals on M2
 to M7. Its supply grid reaches M9, where its supply pins are. The ports,
@@ -14,12 +14,16 @@ document gives what the chip needs to place, connect, clock, power,
 reset and test the block, and, in section 9, its 1.333 GHz grade
 ``kyanite_me_1333``.
 
-Every figure names the run that made it. R58 is the release run of
-release 1.7: ``make signoff`` on 8 threads from a clean checkout of
-commit 5b85f5e with ``build/`` empty, which built both parts from the RTL
-of record (with STATUS.DROP_ERROR and the two mends of the selection unit
-of release 1.6) and ran sign-off and the project's own checks on each
-database; the 800 ps part passed, and the grade did not (section 9).
+Every figure names the run that made it. R61 is the release run of
+release 1.8: ``make signoff`` on 8 threads from a clean checkout with
+``build/`` empty, which built the 800 ps part from the RTL of commit
+9e202e8 with the flow of commit 41814a1 and ran sign-off and the project's
+own checks on its database (section 8). R58 is the release run of release
+1.7: ``make signoff`` on 8 threads from a clean checkout of commit 5b85f5e
+with ``build/`` empty, which built both parts from the RTL of record of
+release 1.6 (with STATUS.DROP_ERROR and the two mends of the selection
+unit) and ran sign-off and the project's own checks on each database; the
+800 ps part passed, and the grade did not (section 9).
 Figures of earlier releases are given where the chip needs to
 know what moved: R35 is the rebuild for release 1.3, the last release
 whose layout an earlier chip plan may rest on, and R57 the release run of
@@ -34,7 +38,7 @@ budgets are those of release 1.1 (R27) in every release since.
 
 ``make views`` writes the views of the routed database to ``build/views/``,
 each from a session of its own, and ``make views-check`` reads each back in
-the tool that consumes it. R58's views-check passed all 6 of its steps.
+the tool that consumes it. R61's views-check passed all 6 of its steps.
 The files are listed in Table 1.
 
 Table 1. Hand-off views
@@ -60,9 +64,9 @@ input driver, so that the chip's own driver is not counted twice. Their
 arcs count from the block's clock pins and include its insertion delay. The
 two SDC files name the block's reference registers by pin, so they serve
 only for timing the block's netlist flat. Read back in OpenSTA with the
-netlist and SPEF, they gave setup at SS of +12.5 ps and hold at FF of
-+8.1 ps in the functional mode, and +562.7 ps and +8.1 ps in the shift
-mode, each equal to sign-off's to 0.1 ps (R58).
+netlist and SPEF, they gave setup at SS of +6.3 ps and hold at FF of
++5.4 ps in the functional mode, and +608.2 ps and +5.4 ps in the shift
+mode, each equal to sign-off's to 0.1 ps (R61).
 
 ASAP7's ICG cells condition their GCLK arcs on ``(ENA) + (!ENA * SE)``.
 With ``scan_en`` held at 1, OpenSTA then passes only the falling clock edge
@@ -79,15 +83,15 @@ the shift mode.
 --------------
 
 Both clocks enter on the south edge, on M5. The clock of each mode is
-given in Table 2, with the pin places and loads of R58.
+given in Table 2, with the pin places and loads of R61.
 
-Table 2. Clocks (R58)
+Table 2. Clocks (R61)
 
 ===========  ===========  ===========  ===========  =========================
 Clock        Pin at x     Functional   Scan shift   Reaches
 ===========  ===========  ===========  ===========  =========================
-``clk``      96.300 um    800 ps       10 ns        9,086 flops, 8 macros,
-                                                    652 clock gates
+``clk``      96.300 um    800 ps       10 ns        9,351 flops, 8 macros,
+                                                    655 clock gates
 ``clk_reg``  92.748 um    5 ns         10 ns        37 flops of the register
                                                     port
 ===========  ===========  ===========  ===========  =========================
@@ -95,13 +99,13 @@ Clock        Pin at x     Functional   Scan shift   Reaches
 The clocks are asynchronous to each other in both modes, and every signal
 between them passes the register port's synchronizers (Kyanite-ME
 specification, section 5.1). At SS the block's ``clk`` tree measured
-251.9 ps of latest insertion and 22.1 ps of skew over the flops, and the
-``clk_reg`` tree 64.2 ps and 1.9 ps (R58, ``make clock-report``), within
+264.7 ps of latest insertion and 19.0 ps of skew over the flops, and the
+``clk_reg`` tree 64.5 ps and 1.4 ps (R61, ``make clock-report``), within
 the specification's 300 ps and 30 ps. The worst clock slew at a flop was
-40.1 ps at TT, within sign-off's limit of 60 ps (R58, sign-off).
+42.2 ps at TT, within sign-off's limit of 60 ps (R61, sign-off).
 
 The tree stage splits the clock gates of the netlist into copies near
-their loads, which gives the 652 gates of Table 2. Each gate drives its
+their loads, which gives the 655 gates of Table 2. Each gate drives its
 flops directly, with no buffer below it, and its output net keeps the
 default routing rule. Each is sized to the smallest ICG that holds 40 ps
 of slew at its slowest flop at SS, from ICGx2 to ICGx8DC. The groups of
@@ -110,17 +114,17 @@ once more in the ECO stage on the extracted parasitics by threshold swaps
 of their own clock cells, so the gates come in three threshold flavours,
 given in Table 3.
 
-Table 3. Clock gates by size and flavour (R58)
+Table 3. Clock gates by size and flavour (R61)
 
 =========  =====  =====  =====  =====
 Size       SL     L      R      All
 =========  =====  =====  =====  =====
-ICGx2      65     56     42     163
-ICGx3      12     71     33     116
-ICGx4      31     145    16     192
-ICGx5      30     73     3      106
-ICGx8DC    60     13     2      75
-All        198    358    96     652
+ICGx2      130    27     3      160
+ICGx3      63     54     4      121
+ICGx4      117    82     1      200
+ICGx5      84     31     0      115
+ICGx8DC    52     7      0      59
+All        446    201    8      655
 =========  =====  =====  =====  =====
 
 2.2 Arrival at the registers
@@ -128,21 +132,21 @@ All        198    358    96     652
 
 Every port budget counts from the mean arrival of the port's clock at the
 block's registers, at each corner, and not from the clock pin. Sign-off's
-mean arrivals on R58's database are given in Table 4, with release 1.3's
+mean arrivals on R61's database are given in Table 4, with release 1.3's
 (R35, ``make clock-arrival``) and the change.
 
 Table 4. Mean clock arrival at the registers
 
 ===========  ======  ============  ============  ==========
-Clock        Corner  Release 1.7   Release 1.3   Change
-                     (R58)         (R35)
+Clock        Corner  Release 1.8   Release 1.3   Change
+                     (R61)         (R35)
 ===========  ======  ============  ============  ==========
-``clk``      SS      244.3 ps      241.0 ps      +3.3 ps
-``clk``      TT      182.3 ps      180.9 ps      +1.4 ps
-``clk``      FF      148.8 ps      148.5 ps      +0.3 ps
-``clk_reg``  SS      63.3 ps       54.1 ps       +9.2 ps
-``clk_reg``  TT      46.9 ps       40.8 ps       +6.1 ps
-``clk_reg``  FF      38.2 ps       33.6 ps       +4.6 ps
+``clk``      SS      255.5 ps      241.0 ps      +14.5 ps
+``clk``      TT      192.3 ps      180.9 ps      +11.4 ps
+``clk``      FF      158.0 ps      148.5 ps      +9.5 ps
+``clk_reg``  SS      63.9 ps       54.1 ps       +9.8 ps
+``clk_reg``  TT      47.3 ps       40.8 ps       +6.5 ps
+``clk_reg``  FF      38.6 ps       33.6 ps       +5.0 ps
 ===========  ======  ============  ============  ==========
 
 The chip's clock tree must clock the registers on the far side of every
@@ -150,16 +154,17 @@ port at the block's pin arrival plus these figures, at each corner, within
 the skew that the chip's own budget allows. A tree balanced to the clock
 pins instead takes the block's insertion delay from every input budget.
 Sign-off's port skew items place the block's registers on port paths
-within 6.6 ps of the mean at SS, 8.1 ps at TT and 11.1 ps at FF for
-``clk`` (598 registers), and within 1.0 ps at SS and 0.9 ps at TT and FF
-for ``clk_reg`` (35 registers) (R58).
+within 6.8 ps of the mean at SS, 10.8 ps at TT and 16.6 ps at FF for
+``clk`` (598 registers), and within 0.9 ps at SS and 0.8 ps at TT and FF
+for ``clk_reg`` (35 registers) (R61).
 
-``clk`` arrives within 3.3 ps of release 1.3's at every corner, so a chip
-tree planned for release 1.3 serves release 1.7 within that. ``clk_reg``
-arrives 4.6 to 9.2 ps later than in release 1.3, against its 5 ns period
-and the 2.5 ns budgets of its ports (Table 6); a chip tree planned for
-release 1.3 takes that difference from the hold budget of the register
-port's inputs, whose minimum delay is 0 (section 3.2).
+``clk`` arrives 9.5 to 14.5 ps later than in release 1.3, so a chip tree
+planned for release 1.3 takes up to 14.5 ps from the setup budgets of the
+``clk`` ports' outputs and from the hold budgets of their inputs.
+``clk_reg`` arrives 5.0 to 9.8 ps later than in release 1.3, against its
+5 ns period and the 2.5 ns budgets of its ports (Table 6); a chip tree
+planned for release 1.3 takes that difference from the hold budget of the
+register port's inputs, whose minimum delay is 0 (section 3.2).
 
 3 Ports
 =======
@@ -169,10 +174,10 @@ port's inputs, whose minimum delay is 0 (section 3.2).
 
 Each interface has its own edge. The pins are 24 x 84 nm, 96 nm apart at
 the least, and the LEF gives the place of each. The edges are given in
-Table 5, with the span along each edge as R58's LEF places it, which is
+Table 5, with the span along each edge as R61's LEF places it, which is
 where R27 placed every pin.
 
-Table 5. Pin edges (R58)
+Table 5. Pin edges (R61)
 
 =======  =====  ======  =====================  ============================================
 Edge     Pins   Layer   Span                   Interfaces
@@ -225,8 +230,8 @@ the Liberty models.
 -----------------
 
 The throughput of one block every 640 cycles rests on the interconnect
-behaving as in Table 7. The workload met it at 526 cycles a block with a
-read latency of 200 cycles (R58).
+behaving as in Table 7. The workload met it at 525 cycles a block with a
+read latency of 200 cycles (R61).
 
 Table 7. AXI assumptions
 
@@ -258,7 +263,7 @@ Reset                             The interconnect's port is reset with ``rst_n`
 The block's supply pins are its M9 straps, 9 for VDD and 9 for VSS, each
 1.6 um wide and running north to south from y 1.071 to 120.429 um. The
 VSS straps start at x 2.98 um and the VDD straps at x 6.18 um, each net
-repeating every 21.6 um (R58's LEF, where every strap is as in R27's).
+repeating every 21.6 um (R61's LEF, where every strap is as in R27's).
 The grid below them has M8 straps east to west, M7 straps north to south,
 M5 and M6 straps, M1 and M2 rails, and M5 straps over each SRAM. M6 and
 M8 both run east to west, so the M7 straps join them.
@@ -273,27 +278,27 @@ may route on M9 between the straps, and on no layer below.
 ------------------------
 
 The power of the block at the workload's toggle rates (``test=workload``,
-526 cycles a block) is given in Table 8, from ``make corner-power`` on
-R58's database, with release 1.3's total (R35) and the change. The bank
+525 cycles a block) is given in Table 8, from ``make corner-power`` on
+R61's database, with release 1.3's total (R35) and the change. The bank
 figures rest on the SRAMs' typical-only Liberty, the same at every corner,
 and on the specification's 3 mW for each 256x64 bank and 2 mW for each
 128x64, and are estimates. The figures are rounded to 0.1 mW.
 
-Table 8. Power (R58, against R35)
+Table 8. Power (R61, against R35)
 
 ========  ========  ===============  =================  ========  ========  =========
 Corner    Cells     Banks, Liberty   Banks, 3 and 2 mW  Total     Total,    Change
                                                                   R35
 ========  ========  ===============  =================  ========  ========  =========
-SS        19.9 mW   28.0 mW          22.0 mW            69.9 mW   69.6 mW   +0.3 mW
-TT        23.2 mW   28.0 mW          22.0 mW            73.1 mW   72.7 mW   +0.4 mW
-FF        30.7 mW   28.0 mW          22.0 mW            80.7 mW   80.1 mW   +0.5 mW
+SS        21.3 mW   28.0 mW          22.0 mW            71.3 mW   69.6 mW   +1.7 mW
+TT        24.6 mW   28.0 mW          22.0 mW            74.5 mW   72.7 mW   +1.8 mW
+FF        32.6 mW   28.0 mW          22.0 mW            82.6 mW   80.1 mW   +2.5 mW
 ========  ========  ===============  =================  ========  ========  =========
 
-Sign-off gave 73.35 mW at TT (R58), 23.26 mW of it in the cells: 7.74 mW
-in the flops, 9.00 mW in the clock tree and 6.51 mW in the combinational
-cells. The workload ran for 17,763.6 ns and took 1,302.9 nJ. It sends a
-block every 526 cycles, faster than a 2160p60 stream needs, so it bounds
+Sign-off gave 74.78 mW at TT (R61), 24.66 mW of it in the cells: 7.96 mW
+in the flops, 10.25 mW in the clock tree and 6.46 mW in the combinational
+cells. The workload ran for 17,748.6 ns and took 1,327.2 nJ. It sends a
+block every 525 cycles, faster than a 2160p60 stream needs, so it bounds
 the power of sustained operation from above.
 
 4.3 Static IR drop
@@ -303,7 +308,7 @@ The specification allows 3% of the supply on each rail, and the drops of
 the block and of the chip's grid add. The block's own drop, with every M9
 strap held at the supply, is given in Table 9.
 
-Table 9. Static drop of the block at TT (R58)
+Table 9. Static drop of the block at TT (R61)
 
 ======  ========  ==========  ===============================  ==================
 Rail    Drop      Of 0.70 V   Worst at                         Left for the chip
@@ -314,7 +319,7 @@ VSS     9.4 mV    1.34%       ``u_cur_bank_1`` (9.44, 66.58)   1.66% (11.6 mV)
 
 The worst points and drops are those of release 1.3 (R35) within 0.1 mV,
 so the chip's grid must still hold each strap within 8.0 mV of its supply
-(VDD) and 11.6 mV (VSS) at 73.4 mW, or the sum misses 3%. The drop rests
+(VDD) and 11.6 mV (VSS) at 74.8 mW, or the sum misses 3%. The drop rests
 on the banks' estimated currents and is an estimate.
 
 5 Resets and bring-up
@@ -390,19 +395,20 @@ gates while it is high. The chains are listed in Table 11. A chain marked
 inverting returns the complement of its input, because the scan flops have
 only an inverted output.
 
-Table 11. Scan chains (R58)
+Table 11. Scan chains (R61)
 
 =======  ===========  ========  ==========
 Chain    Clock        Flops     Inverting
 =======  ===========  ========  ==========
-0 to 6   ``clk``      1,298     no
+0 to 5   ``clk``      1,336     no
+6        ``clk``      1,335     yes
 7        ``clk_reg``  37        yes
 =======  ===========  ========  ==========
 
-The chains hold 9,123 flops in all; the spare flops (section 7.1) are on
+The chains hold 9,388 flops in all; the spare flops (section 7.1) are on
 none. Each chain was flushed through the final netlist in simulation
 with both clocks in phase at 100 MHz, ``scan_en`` high and both resets
-released (``make scan-flush``, R58). The clock gates of the final netlist
+released (``make scan-flush``, R61). The clock gates of the final netlist
 come in the SL, L and R flavours (Table 3), so a simulation of the netlist
 needs the kit's models of all three. No test patterns or fault coverage
 are delivered.
@@ -414,11 +420,11 @@ In the shift mode both clocks run at 100 MHz, ``scan_en`` is held at 1,
 and every port has half its clock's period on either side. The resets and
 the register port's crossings keep their functional bounds, and the
 crossings from the pins 5.8 ns. The shift mode's setup at SS was
-+562.7 ps, on a register port crossing (``u_reg_bridge/read_data_core[30]``
-to ``u_reg_bridge/read_data_port[30]``), and its hold at FF +8.1 ps, on
++608.2 ps, on a register port crossing (``u_reg_bridge/read_data_core[22]``
+to ``u_reg_bridge/read_data_port[22]``), and its hold at FF +5.4 ps, on
 the same path as in the functional mode, from
-``u_select/g_candidate[5].stored_y[9]`` to the SI pin of
-``u_select/window_kind[2]`` (R58). Chains 0 to 6 shift on ``clk`` and
+``u_select/run_cy[10]`` to the SI pin of
+``u_fetch/g_job[15].addr[24]`` (R61). Chains 0 to 6 shift on ``clk`` and
 chain 7 on ``clk_reg``, so no chain crosses between the clocks.
 
 7 Spare cells and decap
@@ -427,7 +433,7 @@ chain 7 on ``clk_reg``, so no chain crosses between the clocks.
 7.1 Spare cells
 ---------------
 
-The block carries 78 clusters of spare cells in its base layers, so that a
+The block carries 84 clusters of spare cells in its base layers, so that a
 late fix of its control logic can be made in metal alone (section 6.5 of
 the specification). Every cluster holds the same 16 cells, all LVT, listed
 in Table 12, named ``spare_NN_KIND`` at the top level of the netlist
@@ -455,29 +461,29 @@ tielo        TIELOx1       1      none, output L drives ``spare_NN_lo``
 
 Every input of an unused cluster, the flop's included, is on its tie net
 ``spare_NN_lo``. An unused flop is off the clock tree and the scan chains.
-The clusters' places are given in Table 13, generated from R58's routed
-database. Every logic cell of the control units lies within 17.4 um
-(Manhattan) of a complete cluster, and 95% of each control unit's cells
-within 11.1 um; every cell of the datapath lies within 23.2 um, and 95%
-of each datapath unit's within 16.9 um (R58, ``make spare-reach``;
-limits 20 and 14 um, 30 and 20 um).
+The places of the 84 clusters are given in Table 13, generated from R61's
+routed database. Every logic cell of the control units lies
+within 18.4 um (Manhattan) of a complete cluster, and 95% of each control
+unit's cells within 11.0 um; every cell of the datapath lies within
+22.8 um, and 95% of each datapath unit's within 19.5 um (R61, ``make
+spare-reach``; limits 20 and 14 um, 30 and 20 um).
 
-Table 13. Spare clusters (R58)
+Table 13. Spare clusters (R61)
 
 .. include:: spare_clusters.rst
 
-The 1,248 spare cells take 147.8 um2 and draw only leakage: 1.36 uW at TT
-and 11.6 uW at SS (R58, ``make corner-power``).
+The 1,344 spare cells take 159.2 um2 and draw only leakage: 1.46 uW at TT
+and 12.5 uW at SS (R61, ``make corner-power``).
 
 7.2 Decap
 ---------
 
-The block holds 6,796 DECAP cells (LVT; 1,415 DECAPx10, 792 DECAPx6,
-1,138 DECAPx4 and 3,451 DECAPx2), 1,083.4 um2, beside the clock tree's
+The block holds 6,653 DECAP cells (LVT; 1,123 DECAPx10, 736 DECAPx6,
+1,190 DECAPx4 and 3,604 DECAPx2), 999.2 um2, beside the clock tree's
 buffers and gates, among the SAD array's cells and around the banks
-(section 6.6 of the specification, R58). An ngspice run of the kit's
+(section 6.6 of the specification, R61). An ngspice run of the kit's
 netlists gave each size's capacitance and leakage (R35); at those figures
-the cells hold 16.7 pF at TT and leak 61 nW at TT and 76 nW at SS. They
+the cells hold 15.3 pF at TT and leak 55 nW at TT and 69 nW at SS. They
 have no Liberty view, so the block's timing models and the power in
 section 4.2 leave them out. They bring no static current, so the drop in
 section 4.3 is unchanged. No dynamic drop analysis was run.
@@ -485,7 +491,7 @@ section 4.3 is unchanged. No dynamic drop analysis was run.
 7.3 STATUS.DROP_ERROR
 ---------------------
 
-Releases 1.6 and 1.7 build STATUS.DROP_ERROR, given in Table 12a, from
+Releases 1.6 to 1.8 build STATUS.DROP_ERROR, given in Table 12a, from
 their RTL. Releases 1.4 and 1.4.1 made the same bit in metal alone on the
 spare cells of release 1.3 (run R40). Releases 1.3 and earlier do not
 carry it: on a part built from release 1.3's masks without that fix,
@@ -515,18 +521,24 @@ netlist, mapped onto the spare kinds of Table 12, as release 1.4's was
 8 Release state and open items
 ==============================
 
-Release 1.7 is R58's 800 ps part: ``make signoff`` on 8 threads from a
-clean checkout of commit 5b85f5e with ``build/`` empty. Its sign-off,
-``signoff/kyanite_me.toml``, read SIGNOFF PASS with 29 checks passed
-(frozen, antenna, rebuilt, levels and faults not applicable), and every
-own check passed, 11 of 11. R59 built it again at commit 089022d on the
-same build and wrote a routed database equal to R58's byte for byte. The
-hand-off views are R58's, in ``build/views/``. The README gives the
-verdict of ``signoff run --release`` on it and the items that release
-1.7 leaves open.
+Release 1.8 is R61's 800 ps part: ``make signoff`` on 8 threads from a
+clean checkout with ``build/`` empty, started at commit 9e202e8 and
+restarted at commit 41814a1 after its global-route stage stopped, so that
+the layout was built from the RTL of 9e202e8 with the flow of 41814a1. The
+checkout stood at commit b2e2e19, which changes only a bench case and its
+generator, when sign-off read the bench. Its sign-off,
+``signoff/kyanite_me.toml``, read SIGNOFF FAIL with 27 checks passed
+(lock, frozen, antenna, rebuilt, levels and faults not applicable) and
+one failed, the record, on four figures outside the tolerance of release
+1.7's recorded row (cells at synthesis, cell area, timed endpoints and
+wire length). The own checks passed 9 of 11. Besides sign-off, the
+floorplan check failed, on a starting utilization of 57.32% against the
+planned 56%. The hand-off views are R61's, in ``build/views/``. The
+README gives the verdict of ``signoff run --release`` on it and the items
+that release 1.8 leaves open.
 
-Setup at SS is +12.5 ps and hold at FF +8.1 ps in both modes, each at
-least the release margin of 12 ps and 8 ps. The static drop passes for
+Setup at SS is +6.3 ps and hold at FF +5.4 ps in both modes, each below
+the release margin of 12 ps and 8 ps. The static drop passes for
 the block alone and leaves the chip 1.14% (VDD) and 1.66% (VSS) of the
 3% (section 4.3). The SRAM timing, power and drop figures rest on
 typical-only models and are estimates throughout. No dynamic drop
@@ -535,9 +547,9 @@ analysis was run, and no test patterns are delivered.
 The 1.333 GHz grade is not signed off in release 1.7; release 1.5's grade
 (section 9) is the one to use. The figures of earlier releases are in
 their run records: R27 (release 1.1), R33 (release 1.2), R35 (release
-1.3), R40 and R43 (releases 1.4 and 1.4.1), R55 (release 1.5) and R57
-(release 1.6); the README's release table gives each release's commit,
-run and verdict.
+1.3), R40 and R43 (releases 1.4 and 1.4.1), R55 (release 1.5), R57
+(release 1.6) and R58 (release 1.7); the README's release table gives
+each release's commit, run and verdict.
 
 9 The 1.333 GHz grade
 =====================
@@ -569,7 +581,7 @@ grade's threshold stage brings the mean arrival of ``clk`` at its
 registers to release 1.3's. Table 15 gives the arrivals of ``make
 clock-arrival-match`` on the grade's routed database (run R55, the
 release run) against release 1.3's database of the same run (equal to
-R35's). Against release 1.7's 800 ps part (Table 4), the grade's ``clk``
+R35's). Against release 1.7's 800 ps part (R58), the grade's ``clk``
 arrives 1.8 ps earlier at SS, 2.9 ps at TT and 4.1 ps at FF, within the
 5 ps that one chip tree allows, and its ``clk_reg`` 10.4, 6.9 and 5.3 ps
 earlier, beyond it: a chip that carries both parts on one ``clk_reg``

@@ -344,20 +344,25 @@ In ``test=no_temporal`` no block has a co-located or projected window. Most
 of its blocks of four candidates take 627 or 628 cycles; a block whose
 previous block's best is found only in its left, searched last, releases no
 window, and takes up to 46 cycles more for each dropped held window at the
-head of the port. The slowest band takes 637 cycles a block (R60). In
+head of the port. The slowest band takes 637 cycles a block (R61). In
 ``test=left_drops`` left drops the zero window of every open set in its
 first bands, top-right and zero in the next, and zero and GMV0 in turn in
-its last bands, where the previous block's best lies in the range of its
-zero or GMV0 candidate; the slowest band takes 629 cycles a block (R60).
+the bands of input C, where the previous block's best lies in the range of
+its zero or GMV0 candidate; the slowest band, one of input D's, takes 636
+cycles a block (R61).
 
 Blocks of four candidates stay within 640 cycles only while the open sets
 release a window in time. An open set releases none when every early
 window stays within reach of the previous block's best so far or of its
 ranges not yet searched until that block ends, which is the case when the
 previous block's left range, searched last, reaches them all or holds the
-best; its first search then waits for the held windows at the head of the
-port. A band of such blocks whose held windows at the head are dropped can
-take more than 640 cycles a block; no bench case has such a band.
+best; its first search then waits for its held windows. Bands of such
+blocks do take more than 640 cycles a block: a probe of forty random
+variants of input D's bands (GMV vectors, displacements and tops) found
+twelve from 643 to 685 cycles a block in the bench's count, and release
+1.7's RTL, which wrote windows on a guess of left, exceeded 640 on nine of
+the same twelve (run R61, section 4). The rate of Table 1 is not met for
+such bands; none is in the bench.
 
 5 Clocks, resets and test
 =========================

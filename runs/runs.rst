@@ -88,6 +88,9 @@ R59     089022d     sign-off, 800 ps     +12.5       0          +8.1    0       
 R59     089022d     sign-off, grade      +15.1       0          +9.5    0         0       8,534
 R60     bf1dfc8     bench                --          --         --      --        --      --
 R60     2a4ae57     bench, mutants       --          --         --      --        --      --
+R61     0bfd6e4     placement, stopped   -301.5      -12,045    --      --        --      --
+R61     b2e2e19     bench, mutants       --          --         --      --        --      --
+R61     41814a1     sign-off, 800 ps     +6.3        0          +5.4    0         0       8,994
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -160,6 +163,11 @@ R60 ran the bench before (R60a, release 1.7's RTL with input C of
 ``left_drops``, which failed at 671 cycles a block) and after (R60b) the
 change by which an open set releases its early windows on the previous
 block's search; no layout was built from the new RTL.
+R61 laid out the open-set release: its first placement missed setup by
+301.5 ps on the release decision and was stopped; with the release and the
+reach comparisons pipelined, the 800 ps part passed every sign-off check
+but the record of release 1.7's row, and a new bench input caught a
+surviving mutant of the pipeline.
 R59 ran 089022d on R58's build from the fill on, with a route ECO stage
 and the grade's arrival steered to the 800 ps part's: the 800 ps part's
 database equals R58's; the grade's buffered path met setup and sign-off
