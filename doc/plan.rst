@@ -798,10 +798,11 @@ estimates, and the sequencer and current intake below theirs. The total at
 LANES 9 lies 2% above the 48,000 of the requirements, so the planned size of
 the block is taken as the trial count, about 49,000 cells. The frozen RTL,
 with the projection multipliers split over two stages and the selection
-reserve, synthesizes to 50,462 cells (run R10). The RTL of release 1.6,
-with STATUS.DROP_ERROR and the selection unit's comparison of section 4.3,
-synthesizes to 50,944 cells, 9,907 of them in ``kme_select`` (R57), so the
-planned size is taken as about 51,000 cells.
+reserve, synthesizes to 50,462 cells (run R10). The RTL of release 1.8,
+with STATUS.DROP_ERROR and the open-set release of section 4.3 with its
+pipelines, synthesizes to 54,528 cells in sign-off's count (54,536 in the
+flow's, 13,200 of them in ``kme_select``; R62), so the planned size is
+taken as about 54,500 cells.
 
 Standard cells take about 5,800 um2 (estimate), of which scan flops are
 about 2,500 um2, and the macros 4,936 um2.
@@ -1107,6 +1108,18 @@ sign-off proves the grade's netlist against the RTL. The RTL, its registers
 and the read latency are release 1.3's (run R50). An input register on
 ``axi_rvalid`` and ``axi_rresp`` would also close the group, at one cycle
 more of read latency, and is not needed.
+
+On the netlist of release 1.8 the grade misses setup at SS by 13.0 ps on
+13 endpoints, the worst on the SAD array's E5 to E6 adders of lane 7
+(runs R61 and R62), with every cell of the path SLVT after the threshold
+stage. Each lane stretches between the current banks on the west edge and
+the result unit on the east, and the placer breaks it at its E5 or E6
+registers (run R32): at global route lane 7's worst path runs 187 um,
+Manhattan, from its E5 register at (68, 50) um through adders split
+between (90, 49) and (116, 103) um to its E6 register at (162, 101) um
+(R62). The measure that remains is a register stage on the row sum, which
+changes the lanes' pass timing; it is not made, and the grade is not
+signed off on this netlist.
 
 The clock tree is built as the 800 ps part's. The grade's latest group
 came earlier than the 800 ps part's, so the threshold stage takes the

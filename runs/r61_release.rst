@@ -248,3 +248,27 @@ Corner power                cells 21.31 / 24.59 / 32.64 mW at SS / TT / FF, bank
 
 6 Grade
 =======
+
+R61e built the grade after the 800 ps part's threshold stage, from the
+same synthesized netlist with the ``axi_rvalid`` split. Its threshold
+stage ended at setup at SS -13.0 ps and hold at FF +6.5 ps.
+
+``signoff run signoff/kyanite_me_1333.toml`` in R61e::
+
+  SIGNOFF FAIL kyanite_me_1333 (not signed off): failed: slack, goals, record
+
+* slack: setup at SS -12.957 ps on 13 endpoints, the worst
+  ``u_sad_array/g_lane[7].e5_quad[20]`` to ``g_lane[7].e6_row[10]``, 21
+  levels, every cell SLVT, no net over its slew limit; and
+  ``axi_rvalid`` to ``u_fetch/beat_shift[0]`` at -4.1 ps;
+* goals: setup (goal +12 ps) and hold at FF in both modes, +6.45 ps on
+  the scan hop from ``u_fetch/port_word[13]`` to the SI pin of
+  ``u_fetch/g_lane[1].lane_data[15]`` (goal +8 ps);
+* record: seven figures against release 1.6's row of the grade (R57):
+  cell area 9,045.9 um2, cell power 26.55 mW, power 78.46 mW, setup,
+  synthesized cells 54,616, timed endpoints 40,326 and wire length
+  391,270 um.
+
+The machine was shut down while the grade's own checks ran, and R61's
+build was lost with it; R62 built both parts again from a clean checkout
+(``runs/r62_release.rst``).

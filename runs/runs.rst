@@ -91,6 +91,9 @@ R60     2a4ae57     bench, mutants       --          --         --      --      
 R61     0bfd6e4     placement, stopped   -301.5      -12,045    --      --        --      --
 R61     b2e2e19     bench, mutants       --          --         --      --        --      --
 R61     41814a1     sign-off, 800 ps     +6.3        0          +5.4    0         0       8,994
+R61     41814a1     sign-off, grade      -13.0       --         +6.5    0         0       9,046
+R62     18da607     sign-off, 800 ps     +6.3        0          +5.4    0         0       8,994
+R62     18da607     sign-off, grade      -13.0       -25.6      +6.5    0         0       9,046
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -167,7 +170,12 @@ R61 laid out the open-set release: its first placement missed setup by
 301.5 ps on the release decision and was stopped; with the release and the
 reach comparisons pipelined, the 800 ps part passed every sign-off check
 but the record of release 1.7's row, and a new bench input caught a
-surviving mutant of the pipeline.
+surviving mutant of the pipeline; the grade failed setup at SS by 13.0
+ps. Its machine was shut down with the build before the release run.
+R62 built both parts again from 18da607 on a new machine and repeated
+R61 figure for figure: the 800 ps part read SIGNOFF PASS in the run and
+with ``--release`` (release 1.8); the grade's row was recorded, and it
+stays open on its setup path and goals.
 R59 ran 089022d on R58's build from the fill on, with a route ECO stage
 and the grade's arrival steered to the 800 ps part's: the 800 ps part's
 database equals R58's; the grade's buffered path met setup and sign-off

@@ -13,21 +13,21 @@ kyanite_me,setup_slack_ns,0.006346
 kyanite_me,synth_cells,54528
 kyanite_me,timed_endpoints,40306
 kyanite_me,wire_length_um,395590
-kyanite_me_1333,bench_cycles_per_block,526
-kyanite_me_1333,cell_area_um2,8491.06
-kyanite_me_1333,cell_power_mw,24.5652
+kyanite_me_1333,bench_cycles_per_block,525
+kyanite_me_1333,cell_area_um2,9045.94
+kyanite_me_1333,cell_power_mw,26.55
 kyanite_me_1333,core_area_um2,22954.8
 kyanite_me_1333,die_area_um2,23632.7
 kyanite_me_1333,excepted_endpoints,312
 kyanite_me_1333,exceptions,26
-kyanite_me_1333,hold_slack_ns,0.006942
+kyanite_me_1333,hold_slack_ns,0.006452
 kyanite_me_1333,max_delays_ns,10.6
 kyanite_me_1333,period_ns,0.75
-kyanite_me_1333,power_mw,76.4605
-kyanite_me_1333,setup_slack_ns,0.014086
-kyanite_me_1333,synth_cells,51042
-kyanite_me_1333,timed_endpoints,39198
-kyanite_me_1333,wire_length_um,359412
+kyanite_me_1333,power_mw,78.4558
+kyanite_me_1333,setup_slack_ns,-0.012957
+kyanite_me_1333,synth_cells,54616
+kyanite_me_1333,timed_endpoints,40326
+kyanite_me_1333,wire_length_um,391274
 kyanite_me_drop_error,bench_cycles_per_block,525
 kyanite_me_drop_error,cell_area_um2,8233.09
 kyanite_me_drop_error,core_area_um2,22954.8
