@@ -141,3 +141,14 @@ R62a took 258 minutes in all.
     SIGNOFF PASS kyanite_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
   so 18da607 is release 1.8's commit.
+* R62f: ``signoff run signoff/kyanite_me_1333.toml -j 8`` on R62's build
+  at 7eba7bf, which holds the grade's renewed row and pending list, in a
+  clean checkout beside the project::
+
+    SIGNOFF OPEN kyanite_me_1333 (not signed off): 27 passed; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  The grade is not signed off: its setup path and its setup and hold
+  goals are open.
+* R62g: ``.ci/run`` on a clean clone of 7eba7bf, with an empty HOME and
+  only PATH in the environment: 7 passed, 0 failed. The commit after it
+  changes documents and run records alone.

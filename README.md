@@ -75,7 +75,9 @@ the record against release 1.6's row of the grade failed; its own checks
 passed 9 of 10, the clock arrival check among them (-0.3 ps at SS).
 `signoff run --record` on R62's grade wrote its row to
 `runs/signoff.csv`, and `signoff/pending` lists the setup path and the
-three goals; GRADE_VERDICT It is not signed off: its setup path has
+three goals; `signoff run signoff/kyanite_me_1333.toml` on R62's build
+at 7eba7bf (R62f) read SIGNOFF OPEN with 27 checks passed, slack and
+goals open and nothing failed off the list. It is not signed off: its setup path has
 missed in three attempts (R58, R59's route ECO, R61 and R62) and stays
 open (below).
 
@@ -228,7 +230,7 @@ below.
 | 1.5 | 78278cd (built from 6e7f505) | R55 | release 1.4.1 unchanged (both configurations SIGNOFF PASS and with `--release`, figures and digests equal to R43's) and the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`, SIGNOFF PASS with `--release` once recorded; own checks 10 of 10 on each of the three databases | grade: 23.31 mW at 750 ps (75.22 mW with the banks); release 1.4.1 as above |
 | 1.6 | bdbd4eb (built from d3441c6) | R57 | the 800 ps part from `signoff/kyanite_me.toml` and the 1.333 GHz grade from `signoff/kyanite_me_1333.toml`, both from the RTL with DROP_ERROR and the two mends; the 800 ps part SIGNOFF OPEN in the run and SIGNOFF PASS with `--release` once recorded; the grade SIGNOFF FAIL on its hold goals, in the run and with `--release`; own checks 10 of 11 and 8 of 10 (spare reach on each) | 23.37 mW (73.46 mW with the banks); grade 24.57 mW at 750 ps (76.46 mW) |
 | 1.7 | 71e4eb1 (built from 5b85f5e) | R58, R59 | the 800 ps part from `signoff/kyanite_me.toml`, SIGNOFF PASS in R58's `make signoff`, and with `--release` once its row was recorded; own checks 11 of 11; the grade not signed off (R58: SIGNOFF FAIL on setup, -6.8 ps, and the clock arrival check; R59's route ECO closed setup but took out the decap) | 23.26 mW (73.35 mW with the banks) |
-| 1.8 | 18da607 | R61, R62 | the 800 ps part from `signoff/kyanite_me.toml`, SIGNOFF PASS in R62's `make signoff` (29 checks, the record against R61's row) and SIGNOFF PASS with `--release` at 18da607; own checks 11 of 11; the grade not signed off (R62: SIGNOFF FAIL on setup at SS -13.0 ps, its setup and hold goals and the record; own checks 9 of 10) | 24.67 mW (74.78 mW with the banks) |
+| 1.8 | 18da607 | R61, R62 | the 800 ps part from `signoff/kyanite_me.toml`, SIGNOFF PASS in R62's `make signoff` (29 checks, the record against R61's row) and SIGNOFF PASS with `--release` at 18da607; own checks 11 of 11; the grade not signed off (R62: SIGNOFF FAIL on setup at SS -13.0 ps, its setup and hold goals and the record; own checks 9 of 10; with its row recorded, SIGNOFF OPEN at 7eba7bf (R62f)) | 24.67 mW (74.78 mW with the banks) |
 
 Run R30 (`runs/r30_power_table.rst`) measured where release 1.1's power
 goes, by unit, cell group and clock gate, and the changes of release 1.2
@@ -320,7 +322,7 @@ targets with `clk` at 750 ps and the grade's own where the cell says so.
 | Electrical limits | slew, capacitance and fanout of Liberty and the SDC | no pin over | no pin over |
 | Spare cells | 1 to 2% of the cell area, every kind of section 6.5 in each cluster, control logic within 20 um and datapath within 30 um of a complete cluster | 84 clusters, all complete, 1.90% of the cell area at the spare stage; farthest control cell 18.4 um, datapath 22.8 um; 95th percentiles within 11.0 um (control) and 19.5 um (datapath) | 86 clusters, all complete; farthest control cell 19.1 um, datapath 23.0 um; 95th percentiles within 11.0 um and 16.5 um |
 | Scan flush, views-check, frozen die | pass | 8 chains of 9,388 flops flush; views-check 6 of 6; die as frozen | 8 chains of 9,388 flops; views-check 6 of 6; die as frozen |
-| Full sign-off run | SIGNOFF PASS | in R62's `make signoff`: SIGNOFF PASS, 29 checks passed, the record 16 of 16 against R61's row; with `--release` at 18da607: SIGNOFF PASS, 29 checks passed | in R62's `make signoff`: SIGNOFF FAIL, 26 passed; slack open on the setup paths, goals (setup, and hold in both modes) and record (seven figures against release 1.6's row) failed; with its row renewed by `--record` (R62d) and `signoff/pending` of this commit, slack and goals are on the pending list |
+| Full sign-off run | SIGNOFF PASS | in R62's `make signoff`: SIGNOFF PASS, 29 checks passed, the record 16 of 16 against R61's row; with `--release` at 18da607: SIGNOFF PASS, 29 checks passed | in R62's `make signoff`: SIGNOFF FAIL, 26 passed; slack open on the setup paths, goals (setup, and hold in both modes) and record (seven figures against release 1.6's row) failed; with its row renewed by `--record` (R62d), at 7eba7bf: SIGNOFF OPEN, 27 passed, slack and goals open on the pending list (R62f) |
 | Mean clock arrival of `clk` at the registers | within 5 ps of the 800 ps part's at SS, TT and FF (grade) | 255.5, 192.3, 158.0 ps | 255.2, 191.3, 156.5 ps: -0.3, -1.0, -1.5 ps against the 800 ps part's |
 
 Release 1.8 leaves these items open:
@@ -536,7 +538,7 @@ sign-off it builds the 1.333 GHz grade to its routed database, GDS and
 views, and then runs `signoff run signoff/kyanite_me_1333.toml` and the
 grade's own checks. Each step runs even when an earlier one fails, and
 the target fails unless every step of both parts passed
-(`build/signoff_steps.txt` counts them). R57 took 156 minutes on 8 threads: 66 to the 800 ps part's views, 33 of them in detailed routing, 63 for the grade's build beside that part's sign-off and own checks, and about 33 for the grade's sign-off and own checks (`runs/r57_release.rst`). The grade's build
+(`build/signoff_steps.txt` counts them). R57 took 156 minutes on 8 threads: 66 to the 800 ps part's views, 33 of them in detailed routing, 63 for the grade's build beside that part's sign-off and own checks, and about 33 for the grade's sign-off and own checks (`runs/r57_release.rst`). R62 took 258 minutes on its machine, with the grade's stages up to global route run ahead beside the 800 ps part, 79 of them in the 800 ps part's detailed routing and 66 in the grade's (`runs/r62_release.rst`). The grade's build
 starts once the 800 ps part is routed, so that no two detailed routers
 (about 20 GB each) run at once. `build/` holds every result and is never
 committed.
