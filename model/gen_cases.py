@@ -1304,13 +1304,14 @@ def row_past_height(lanes):
 
 
 def left_drops(lanes):
-    """Open sets whose left drops the early windows written as they arrive,
-    in every block of a band. In the first four bands (HEIGHT 4) left is
-    the zero vector and drops the written zero window. In the last three
-    (HEIGHT 5) left overlaps top-right and zero and not top. In the last
-    five (HEIGHT 5 again) every best vector lies in the range of the
-    previous block's zero or GMV0 candidate, so left drops zero and GMV0
-    in turn."""
+    """Open sets whose left drops early windows in every block of a band.
+    In input A (four bands of HEIGHT 4) left is the zero vector and drops
+    the zero window. In input B (four bands of HEIGHT 5) left overlaps
+    top-right and zero and not top. In inputs C to F (five bands each)
+    every best vector lies in the range of the previous block's zero or
+    GMV candidate, so left drops zero and GMV0 in turn (inputs C, E and
+    F, with top-right too in input F's even columns) or zero and GMV1
+    (input D)."""
     rng = random.Random(141)
     width, height = 40, 5
     texture = Texture(1411, 16 * width, 16 * height)
@@ -1320,7 +1321,10 @@ def left_drops(lanes):
             "and GMV1 (-30, 0). Input C: two bands of any content, then three bands whose tops are (0, 12) pixels "
             "and whose blocks are displaced by 30 pixels in even columns and not in odd ones, with GMV0 "
             "(30, 0) and GMV1 (-30, 0). Input D: as input C with tops (0, -12) pixels, GMV0 (-66, 0) and GMV1 "
-            "(70, 0), and blocks displaced by -2 pixels in even columns and by 74 in odd ones. No co-located or "
+            "(70, 0), and blocks displaced by -2 pixels in even columns and by 74 in odd ones. Input E: as "
+            "input C with GMV0 (-30, 0) and GMV1 (30, 0), tops (0, 12) pixels in even columns and (0, -12) in "
+            "odd ones, and blocks displaced by -26 and -2 pixels. Input F: as input E with GMV1 (70, 0), tops "
+            "(12, 0) and (-12, 0) pixels, and blocks displaced by -31 and -4 pixels. No co-located or "
             "temporal record.")
     case = Case("left_drops", note, lanes)
     ref_base, stride = case.layout.add_picture(texture, 16 * width, 16 * height)
@@ -1333,6 +1337,7 @@ def left_drops(lanes):
     rows_b = [0, 1, 2, 3]
     rows_c = [4, 0, 1, 2, 3]
     rows_d = [4, 0, 1, 2, 3]
+    rows_e = [4, 0, 1, 2, 3]
     for row in rows_a:
         for column in range(width):
             case.beats += block_beats(texture, column, row, (0, 0), 0, rng)
@@ -1350,6 +1355,13 @@ def left_drops(lanes):
             if row not in (1, 2, 3) or not 0 <= 16 * column + shift <= 16 * width - 16:
                 shift = 0
             case.beats += block_beats(texture, column, row, (shift, 0), 0, rng)
+    for shifts in ((-26, -2), (-31, -4)):
+        for row in rows_e:
+            for column in range(width):
+                shift = shifts[column % 2]
+                if row not in (1, 2, 3) or not 0 <= 16 * column + shift <= 16 * width - 16:
+                    shift = 0
+                case.beats += block_beats(texture, column, row, (shift, 0), 0, rng)
 
     case.start()
     case.registers(width, 4, ref_base, stride, gmv0=quarter((-30, 0)), gmv1=quarter((0, 12)))
@@ -1398,8 +1410,28 @@ def left_drops(lanes):
         case.band(records, [], rng)
         case.flush()
 
+    # Inputs E and F: as input D with GMV0 (-30, 0) and GMV1 (30, 0) or
+    # (70, 0), tops that alternate between two vectors, and best vectors
+    # that alternate between the range of zero and that of GMV0, so that
+    # left drops one or two early windows of every open set past column 1.
+    # In input E the tops are (0, 12) and (0, -12) pixels and the blocks
+    # are displaced by -26 and -2 pixels; in input F the tops are (12, 0)
+    # and (-12, 0) and the displacements -31 and -4 (column 0 stays in
+    # place).
+    for gmv1, tops, shifts in (((30, 0), ((0, 12), (0, -12)), (-26, -2)),
+                               ((70, 0), ((12, 0), (-12, 0)), (-31, -4))):
+        case.add(("write", km.GMV0, pack_vector(quarter((-30, 0)))),
+                 ("write", km.GMV1, pack_vector(quarter(gmv1))))
+        for row in rows_e:
+            if row in (4, 0):
+                records = [neighbour(None, None) for _ in range(width)]
+            else:
+                records = [neighbour(None, quarter(tops[column % 2])) for column in range(width)]
+            case.band(records, [], rng)
+            case.flush()
+
     rows_seen = [block["row"] for block in case.engine.blocks[::width]]
-    if rows_seen != rows_a + rows_b + rows_c + rows_d:
+    if rows_seen != rows_a + rows_b + rows_c + rows_d + rows_e + rows_e:
         raise km.ModelError("left_drops: bands take rows %r" % rows_seen)
 
     # Bands 1 and 2 of input A drop the zero window for left in every block
@@ -1422,6 +1454,17 @@ def left_drops(lanes):
         blocks = case.engine.blocks[band * width + 2:(band + 1) * width - 2]
         missed = [block["column"] for block in blocks
                   if not drops(block, (km.ZERO,) if block["column"] % 2 == 0 else (km.GMV0_KIND,))]
+        if missed:
+            raise km.ModelError("left_drops: band %d, columns %r keep a window that left should drop" % (band, missed))
+    # Bands 21 and 22 of input E drop zero in even columns and GMV0 in odd
+    # ones past column 1, and bands 26 and 27 of input F drop zero and
+    # top-right in even columns and GMV0 in odd ones, each keeping four
+    # windows.
+    for band, even_kinds in ((21, (km.ZERO,)), (22, (km.ZERO,)),
+                             (26, (km.ZERO, km.TOP_RIGHT)), (27, (km.ZERO, km.TOP_RIGHT))):
+        blocks = case.engine.blocks[band * width + 2:(band + 1) * width - 2]
+        missed = [block["column"] for block in blocks
+                  if not drops(block, even_kinds if block["column"] % 2 == 0 else (km.GMV0_KIND,))]
         if missed:
             raise km.ModelError("left_drops: band %d, columns %r keep a window that left should drop" % (band, missed))
     case.finish()
