@@ -44,9 +44,11 @@ module kme_result #(
 
   // search so far of the block in the compare, for the next block's
   // early windows: best vector in pixels, valid once a pass is compared,
-  // and the candidates whose eight passes are all compared
+  // and the candidates whose eight passes are all compared, and the
+  // number of its passes compared
   output logic                   run_valid,
   output logic [3:0]             run_done,
+  output logic [5:0]             run_passes,
   output logic [15:0]            run_x,
   output logic [15:0]            run_y
 );
@@ -395,13 +397,16 @@ module kme_result #(
   // follows, so until then its early windows see no pass compared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_valid <= 1'b0;
-      run_done  <= 4'd0;
+      run_valid  <= 1'b0;
+      run_done   <= 4'd0;
+      run_passes <= 6'd0;
     end else if (push) begin
-      run_valid <= 1'b0;
-      run_done  <= 4'd0;
+      run_valid  <= 1'b0;
+      run_done   <= 4'd0;
+      run_passes <= 6'd0;
     end else if (!stall && r2_valid) begin
-      run_valid <= 1'b1;
+      run_valid  <= 1'b1;
+      run_passes <= run_passes + 6'd1;
       if (r2_pass_last) begin
         run_done[r2_candidate] <= 1'b1;
       end

@@ -76,6 +76,7 @@ module kme_select #(
   // search so far of the previous block
   input  logic             run_valid,
   input  logic [3:0]       run_done,
+  input  logic [5:0]       run_passes,
   input  logic [15:0]      run_x,
   input  logic [15:0]      run_y
 );
@@ -525,20 +526,18 @@ module kme_select #(
   // windows and the reserve are held until the final set.
   //
   // A block with neither co-located nor projected window, an open set,
-  // requests all its early windows held, and releases each to be written
-  // as it arrives once left cannot drop it. Left is the best vector of the
-  // previous block, whose search runs meanwhile, so it is either that
-  // block's best so far or a vector of a candidate that it has not yet
-  // searched to the end. An early window is released when neither
+  // requests its early windows held, each once the previous block's search
+  // lets it go or once that search is near its end (request_due below),
+  // and releases each to be written as it arrives once left cannot drop
+  // it. Left is the best vector of the previous block, whose search runs
+  // meanwhile, so it is either that block's best so far or a vector of a
+  // candidate that it has not yet searched to the end. An early window is released when neither
   // overlaps it, no reserve window before it in kind order overlaps it or
   // can push it out of the final set, and, for the last window of a full
   // early set, when each of them overlaps another early window, since the
   // final set drops that window otherwise. The port returns beats in
   // order of request, so windows are released in that order, each after
-  // the ones requested before it: first those that no range of the
-  // previous block's final candidates reaches, then those that the range
-  // of its left does not reach, each group from the last kind to the
-  // first, then the rest in kind order.
+  // the ones requested before it.
   logic       open_set;
   logic       open_next;
 
@@ -789,9 +788,9 @@ module kme_select #(
 
   assign unreleased = early_keep & held_keep;
 
-  // Place of each kind in the order of request and release. The last
-  // window of a full early set is dropped when left overlaps no other
-  // early window. The previous block searches its left last, so unless
+  // Place of each kind in the order of request inside each class of
+  // request_key (below). The last window of a full early set is dropped
+  // when left overlaps no other early window. The previous block searches its left last, so unless
   // the range of that left lies within the overlap of an early window,
   // this stays open until the end, and the last window goes behind the
   // others of its group.
@@ -840,12 +839,10 @@ module kme_select #(
     return best;
   endfunction
 
-  assign release_head = first_of(unreleased, order_key);
 
   // A release stops once the previous block has compared every candidate,
-  // since the final set waits for each released window to be filled and
-  // left is then known anyway, and it waits while HALT may drop held beats.
-  assign release_go = release_phase & (release_settle == 2'd3) & !run_moved & (unreleased != 8'd0) &
+  // since left is then known, and it waits while HALT may drop held beats.
+  assign release_go = release_phase & (release_settle == 2'd3) & !run_moved & ((unreleased & requested) != 8'd0) &
                       safe_judged[release_head] & requested[release_head] & (undone != 4'd0) &
                       !halt & !held_dropped;
 
@@ -1016,6 +1013,106 @@ module kme_select #(
   logic [2:0]         lowest_pending;
   logic [5:0]         last_in_word;
 
+  // Requests of an open set's early windows. Before the previous block
+  // has DUE_PASSES passes or fewer left to compare, only a window that its
+  // search so far lets go (release_safe) is requested, so that no window
+  // that left may still drop stands in front of it at the port. From then
+  // on, and once that block's result is out, the windows left are
+  // requested without waiting, in the order of request_key: those that
+  // may be let go first, then those that neither the best so far nor a
+  // range not yet searched can drop, then those that only a range not yet
+  // searched can drop, then those that the best so far overlaps, each
+  // class in the order of order_key. DUE_PASSES passes take at least 16
+  // cycles each, so the windows requested then arrive, at 200 cycles of
+  // latency, before the block's first search reads them.
+  localparam logic [5:0] DUE_PASSES = 6'd13;
+
+  logic [5:0]      passes_left;
+  logic            request_due;
+  logic [7:0][6:0] request_key;
+  logic [7:0][2:0] request_place;
+  logic [2:0]      request_count;
+  logic [7:0][4:0] release_key;
+  logic [7:0]      early_pending;
+  logic [7:0]      pick_mask;
+  logic            pick_ok;
+
+  assign passes_left = {blk_count, 3'd0} - run_passes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_due <= 1'b0;
+    end else if (state != S_EARLY_WINDOWS) begin
+      request_due <= 1'b0;
+    end else if (left_owed_zero || passes_left <= DUE_PASSES) begin
+      request_due <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int kind = 0; kind < 8; kind++) begin
+      logic [1:0] class_of;
+      if (release_safe[kind]) begin
+        class_of = 2'd0;
+      end else if (!best_close[kind] && !range_close[kind]) begin
+        class_of = 2'd1;
+      end else if (!best_close[kind]) begin
+        class_of = 2'd2;
+      end else begin
+        class_of = 2'd3;
+      end
+      request_key[kind] <= {class_of, order_key[kind]};
+    end
+  end
+
+  assign early_pending = window_pending & early_keep;
+
+  always_comb begin
+    pick_mask = 8'd0;
+    for (int kind = 0; kind < 8; kind++) begin
+      pick_mask[kind] = early_pending[kind] & (request_due | (request_key[kind][6:5] == 2'd0));
+    end
+  end
+
+  assign pick_ok = !open_set || (state != S_EARLY_WINDOWS) || (early_pending == 8'd0) || (pick_mask != 8'd0);
+
+  function automatic logic [2:0] first_of_key(input logic [7:0] mask, input logic [7:0][6:0] key);
+    logic [2:0] best;
+    logic [6:0] best_key;
+    best     = 3'd0;
+    best_key = 7'h7f;
+    for (int kind = 0; kind < 8; kind++) begin
+      if (mask[kind] && key[kind] < best_key) begin
+        best     = 3'(kind);
+        best_key = key[kind];
+      end
+    end
+    return best;
+  endfunction
+
+  // Place of each early window in the order of request; windows are
+  // released in that order, since the port returns beats in it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_count <= 3'd0;
+      request_place <= '0;
+    end else if (state == S_GREEDY_HIGH && !final_phase) begin
+      request_count <= 3'd0;
+    end else if (state == S_EARLY_WINDOWS && window_state == W_SCAN && windows_active &&
+                 early_pending != 8'd0 && pick_ok) begin
+      request_count                 <= request_count + 3'd1;
+      request_place[lowest_pending] <= request_count;
+    end
+  end
+
+  always_comb begin
+    for (int kind = 0; kind < 8; kind++) begin
+      release_key[kind] = {2'd0, request_place[kind]};
+    end
+  end
+
+  assign release_head = first_of(unreleased & requested, release_key);
+
   assign windows_active = (state == S_EARLY_WINDOWS) | (state == S_ADDED_WINDOWS);
   assign windows_done   = windows_active & (window_state == W_SCAN) & (window_pending == 8'd0) &
                           (window_reserve == 8'd0);
@@ -1028,8 +1125,8 @@ module kme_select #(
 
   always_comb begin
     lowest_pending = 3'd0;
-    if (state == S_EARLY_WINDOWS && open_set) begin
-      lowest_pending = first_of(window_pending, order_key);
+    if (state == S_EARLY_WINDOWS && open_set && early_pending != 8'd0) begin
+      lowest_pending = first_of_key(pick_mask, request_key);
     end else begin
       for (int kind = 7; kind >= 0; kind--) begin
         if (pick_pending[kind]) begin
@@ -1056,7 +1153,7 @@ module kme_select #(
     end else begin
       case (window_state)
         W_SCAN: begin
-          if (windows_active && window_pending != 8'd0) begin
+          if (windows_active && window_pending != 8'd0 && pick_ok) begin
             window_kind  <= lowest_pending;
             window_state <= W_SETUP;
           end
@@ -1108,7 +1205,9 @@ module kme_select #(
       end else if (state == S_ASSIGN) begin
         window_pending <= late;
       end else if (windows_active && window_pending != 8'd0) begin
-        window_pending <= window_pending & ~(8'd1 << lowest_pending);
+        if (pick_ok) begin
+          window_pending <= window_pending & ~(8'd1 << lowest_pending);
+        end
       end else if (windows_active && window_reserve != 8'd0) begin
         window_pending <= window_reserve;
         window_reserve <= 8'd0;
@@ -1325,14 +1424,15 @@ module kme_select #(
     end
   end
 
-  // The early windows of an open set are all written before its final set
-  // is made, so no beat of a dropped one is still in flight when its slot
-  // is cleared for a window that the final set adds.
+  // An open set's written early windows that its final set drops are
+  // all written before the final set is passed on, so no beat of a dropped
+  // one is still in flight when its slot is cleared for a window that the
+  // final set adds. The windows that it keeps may still be arriving.
   logic [3:0] filled_group;
-  logic       early_filled;
+  logic       drops_filled;
 
   assign filled_group = group ? slot_filled[7:4] : slot_filled[3:0];
-  assign early_filled = !open_set | ((early_slots & ~filled_group) == 4'd0);
+  assign drops_filled = !open_set | ((early_slots & ~kept_slots & ~filled_group) == 4'd0);
 
   // drop and busy flags
   logic occupancy_clk;
@@ -1427,13 +1527,15 @@ module kme_select #(
           end
         end
         S_LEFT: begin
-          if (column == 8'd0 || (left_fed && pipe_empty && early_filled)) begin
+          if (column == 8'd0 || (left_fed && pipe_empty)) begin
             final_phase <= 1'b1;
             state       <= S_GREEDY_LOW;
           end
         end
         S_ASSIGN: begin
-          state <= S_OUTPUT;
+          if (drops_filled) begin
+            state <= S_OUTPUT;
+          end
         end
         S_OUTPUT: begin
           if (!blk_valid) begin

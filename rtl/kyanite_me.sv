@@ -284,6 +284,7 @@ module kyanite_me #(
   logic [2:0]       release_kind;
   logic             run_valid;
   logic [3:0]       run_done;
+  logic [5:0]       run_passes;
   logic [15:0]      run_x;
   logic [15:0]      run_y;
   logic [7:0]       fill_addr;
@@ -348,6 +349,7 @@ module kyanite_me #(
     .release_kind      (release_kind),
     .run_valid         (run_valid),
     .run_done          (run_done),
+    .run_passes        (run_passes),
     .run_x             (run_x),
     .run_y             (run_y)
   );
@@ -640,6 +642,7 @@ module kyanite_me #(
     .left_y           (left_y),
     .run_valid        (run_valid),
     .run_done         (run_done),
+    .run_passes       (run_passes),
     .run_x            (run_x),
     .run_y            (run_y)
   );
