@@ -677,9 +677,9 @@ module kme_select #(
   logic [7:0] range_close;
   logic [7:0] release_safe;
   logic [7:0] returnable;
-  logic [7:0] unreleased;
   logic [7:0] requested;
   logic [2:0] release_head;
+  logic       release_any;
   logic       release_go;
 
   assign undone = valid_entry & ~run_done;
@@ -786,8 +786,6 @@ module kme_select #(
     end
   end
 
-  assign unreleased = early_keep & held_keep;
-
   // Place of each kind in the order of request inside each class of
   // request_key (below). The last window of a full early set is dropped
   // when left overlaps no other early window. The previous block searches its left last, so unless
@@ -842,8 +840,8 @@ module kme_select #(
 
   // A release stops once the previous block has compared every candidate,
   // since left is then known, and it waits while HALT may drop held beats.
-  assign release_go = release_phase & (release_settle == 2'd3) & !run_moved & ((unreleased & requested) != 8'd0) &
-                      safe_judged[release_head] & requested[release_head] & (undone != 4'd0) &
+  assign release_go = release_phase & (release_settle == 2'd3) & !run_moved & release_any &
+                      safe_judged[release_head] & (undone != 4'd0) &
                       !halt & !held_dropped;
 
   always_ff @(posedge clk) begin
@@ -1030,9 +1028,9 @@ module kme_select #(
   logic [5:0]      passes_left;
   logic            request_due;
   logic [7:0][6:0] request_key;
-  logic [7:0][2:0] request_place;
+  logic [3:0][2:0] placed_kind;
   logic [2:0]      request_count;
-  logic [7:0][4:0] release_key;
+  logic [2:0]      release_count;
   logic [7:0]      early_pending;
   logic [7:0]      pick_mask;
   logic            pick_ok;
@@ -1074,44 +1072,68 @@ module kme_select #(
     end
   end
 
-  assign pick_ok = !open_set || (state != S_EARLY_WINDOWS) || (early_pending == 8'd0) || (pick_mask != 8'd0);
-
-  function automatic logic [2:0] first_of_key(input logic [7:0] mask, input logic [7:0][6:0] key);
-    logic [2:0] best;
-    logic [6:0] best_key;
-    best     = 3'd0;
-    best_key = 7'h7f;
-    for (int kind = 0; kind < 8; kind++) begin
-      if (mask[kind] && key[kind] < best_key) begin
-        best     = 3'(kind);
-        best_key = key[kind];
-      end
+  // The pick is registered: a three-level tree of comparisons over the
+  // eight kinds, masked ones losing, equal keys going to the lower kind.
+  // It serves a request only while window_pending is what it was in the
+  // cycle that made it, so no window is requested twice.
+  function automatic logic [2:0] least_key(input logic [7:0] mask, input logic [7:0][6:0] key);
+    logic [3:0][7:0] value1;
+    logic [3:0][2:0] kind1;
+    logic [1:0][7:0] value2;
+    logic [1:0][2:0] kind2;
+    for (int index = 0; index < 4; index++) begin
+      logic [7:0] a;
+      logic [7:0] b;
+      a = {!mask[2 * index], key[2 * index]};
+      b = {!mask[2 * index + 1], key[2 * index + 1]};
+      value1[index] = (a <= b) ? a : b;
+      kind1[index]  = (a <= b) ? 3'(2 * index) : 3'(2 * index + 1);
     end
-    return best;
+    for (int index = 0; index < 2; index++) begin
+      value2[index] = (value1[2 * index] <= value1[2 * index + 1]) ? value1[2 * index] : value1[2 * index + 1];
+      kind2[index]  = (value1[2 * index] <= value1[2 * index + 1]) ? kind1[2 * index] : kind1[2 * index + 1];
+    end
+    return (value2[0] <= value2[1]) ? kind2[0] : kind2[1];
   endfunction
 
-  // Place of each early window in the order of request; windows are
-  // released in that order, since the port returns beats in it.
+  logic [2:0] pick_kind;
+  logic       pick_any;
+  logic [7:0] pick_seen;
+
+  always_ff @(posedge clk) begin
+    pick_kind <= least_key(pick_mask, request_key);
+    pick_any  <= pick_mask != 8'd0;
+    pick_seen <= window_pending;
+  end
+
+  assign pick_ok = !open_set || (state != S_EARLY_WINDOWS) || (early_pending == 8'd0) ||
+                   (pick_any && pick_seen == window_pending);
+
+  // Kind at each place in the order of request; windows are released in
+  // that order, since the port returns beats in it, so the head is the
+  // window at the place of the count of releases.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_count <= 3'd0;
-      request_place <= '0;
+      release_count <= 3'd0;
+      placed_kind   <= '0;
     end else if (state == S_GREEDY_HIGH && !final_phase) begin
       request_count <= 3'd0;
-    end else if (state == S_EARLY_WINDOWS && window_state == W_SCAN && windows_active &&
-                 early_pending != 8'd0 && pick_ok) begin
-      request_count                 <= request_count + 3'd1;
-      request_place[lowest_pending] <= request_count;
+      release_count <= 3'd0;
+    end else begin
+      if (state == S_EARLY_WINDOWS && window_state == W_SCAN && windows_active &&
+          early_pending != 8'd0 && pick_ok) begin
+        request_count                    <= request_count + 3'd1;
+        placed_kind[request_count[1:0]] <= lowest_pending;
+      end
+      if (release_go) begin
+        release_count <= release_count + 3'd1;
+      end
     end
   end
 
-  always_comb begin
-    for (int kind = 0; kind < 8; kind++) begin
-      release_key[kind] = {2'd0, request_place[kind]};
-    end
-  end
-
-  assign release_head = first_of(unreleased & requested, release_key);
+  assign release_head = placed_kind[release_count[1:0]];
+  assign release_any  = (release_count != request_count) & requested[release_head];
 
   assign windows_active = (state == S_EARLY_WINDOWS) | (state == S_ADDED_WINDOWS);
   assign windows_done   = windows_active & (window_state == W_SCAN) & (window_pending == 8'd0) &
@@ -1126,7 +1148,7 @@ module kme_select #(
   always_comb begin
     lowest_pending = 3'd0;
     if (state == S_EARLY_WINDOWS && open_set && early_pending != 8'd0) begin
-      lowest_pending = first_of_key(pick_mask, request_key);
+      lowest_pending = pick_kind;
     end else begin
       for (int kind = 7; kind >= 0; kind--) begin
         if (pick_pending[kind]) begin
