@@ -676,6 +676,8 @@ module kme_select #(
   logic [7:0] best_close;
   logic [7:0] range_close;
   logic [7:0] release_safe;
+  logic [7:0] last_best;
+  logic [7:0] last_range;
   logic [7:0] returnable;
   logic [7:0] requested;
   logic [2:0] release_head;
@@ -780,9 +782,11 @@ module kme_select #(
         end
         covered_all = covered_all & (!undone[entry] | covered);
       end
+      last_best[kind]    = !early_last[kind] | !run_valid | other_best;
+      last_range[kind]   = !early_last[kind] | covered_all;
       release_safe[kind] = !best_close[kind] & !range_close[kind] & clear &
                            ((reserves == 3'd0) | (4'(rank) + 4'(reserves) < 4'd4)) &
-                           (!early_last[kind] | ((!run_valid | other_best) & covered_all));
+                           last_best[kind] & last_range[kind];
     end
   end
 
@@ -1019,8 +1023,10 @@ module kme_select #(
   // requested without waiting, in the order of request_key: those that
   // may be let go first, then those that neither the best so far nor a
   // range not yet searched can drop, then those that only a range not yet
-  // searched can drop, then those that the best so far overlaps, each
-  // class in the order of order_key. DUE_PASSES passes take at least 16
+  // searched can drop, then those that the best so far overlaps and the
+  // last window of a full early set that left may push out (last_best or
+  // last_range clear: the best so far, or a range not yet searched, may
+  // overlap no other early window), each class in the order of order_key. DUE_PASSES passes take at least 16
   // cycles each, so the windows requested then arrive, at 200 cycles of
   // latency, before the block's first search reads them.
   localparam logic [5:0] DUE_PASSES = 6'd13;
@@ -1052,12 +1058,12 @@ module kme_select #(
       logic [1:0] class_of;
       if (release_safe[kind]) begin
         class_of = 2'd0;
-      end else if (!best_close[kind] && !range_close[kind]) begin
-        class_of = 2'd1;
-      end else if (!best_close[kind]) begin
+      end else if (best_close[kind] || !last_best[kind] || !last_range[kind]) begin
+        class_of = 2'd3;
+      end else if (range_close[kind]) begin
         class_of = 2'd2;
       end else begin
-        class_of = 2'd3;
+        class_of = 2'd1;
       end
       request_key[kind] <= {class_of, order_key[kind]};
     end
