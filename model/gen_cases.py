@@ -1459,9 +1459,13 @@ def left_drops(lanes):
     # Bands 21 and 22 of input E drop zero in even columns and GMV0 in odd
     # ones past column 1, and bands 26 and 27 of input F drop zero and
     # top-right in even columns and GMV0 in odd ones, each keeping four
-    # windows.
-    for band, even_kinds in ((21, (km.ZERO,)), (22, (km.ZERO,)),
-                             (26, (km.ZERO, km.TOP_RIGHT)), (27, (km.ZERO, km.TOP_RIGHT))):
+    # windows. Their displacements are whole pixels, not scaled by LANES:
+    # at LANES 9 the best vector of an even block lies in the range of
+    # GMV0, and at a LANES whose ranges do not reach it the pattern
+    # differs, so these two inputs are checked at LANES 9 only.
+    checked = ((21, (km.ZERO,)), (22, (km.ZERO,)),
+               (26, (km.ZERO, km.TOP_RIGHT)), (27, (km.ZERO, km.TOP_RIGHT))) if lanes == 9 else ()
+    for band, even_kinds in checked:
         blocks = case.engine.blocks[band * width + 2:(band + 1) * width - 2]
         missed = [block["column"] for block in blocks
                   if not drops(block, even_kinds if block["column"] % 2 == 0 else (km.GMV0_KIND,))]
