@@ -1311,7 +1311,8 @@ def left_drops(lanes):
     every best vector lies in the range of the previous block's zero or
     GMV candidate, so left drops zero and GMV0 in turn (inputs C, E and
     F, with top-right too in input F's even columns) or zero and GMV1
-    (input D)."""
+    (input D). In input G (five bands) left pushes the last early window,
+    GMV0, out of every open set past column 1."""
     rng = random.Random(141)
     width, height = 40, 5
     texture = Texture(1411, 16 * width, 16 * height)
@@ -1324,8 +1325,9 @@ def left_drops(lanes):
             "(70, 0), and blocks displaced by -2 pixels in even columns and by 74 in odd ones. Input E: as "
             "input C with GMV0 (-30, 0) and GMV1 (30, 0), tops (0, 12) pixels in even columns and (0, -12) in "
             "odd ones, and blocks displaced by -26 and -2 pixels. Input F: as input E with GMV1 (70, 0), tops "
-            "(12, 0) and (-12, 0) pixels, and blocks displaced by -31 and -4 pixels. No co-located or "
-            "temporal record.")
+            "(12, 0) and (-12, 0) pixels, and blocks displaced by -31 and -4 pixels. Input G: as input E "
+            "with GMV0 (-55, 0) and GMV1 (-13, 0), tops (0, 12) and (11, 3) pixels, and blocks displaced "
+            "by -17 and -16 pixels. No co-located or temporal record.")
     case = Case("left_drops", note, lanes)
     ref_base, stride = case.layout.add_picture(texture, 16 * width, 16 * height)
     if stride < 640:
@@ -1355,7 +1357,7 @@ def left_drops(lanes):
             if row not in (1, 2, 3) or not 0 <= 16 * column + shift <= 16 * width - 16:
                 shift = 0
             case.beats += block_beats(texture, column, row, (shift, 0), 0, rng)
-    for shifts in ((-26, -2), (-31, -4)):
+    for shifts in ((-26, -2), (-31, -4), (-17, -16)):
         for row in rows_e:
             for column in range(width):
                 shift = shifts[column % 2]
@@ -1430,8 +1432,26 @@ def left_drops(lanes):
             case.band(records, [], rng)
             case.flush()
 
+    # Input G: GMV0 (-55, 0), GMV1 (-13, 0), tops (0, 12) pixels in even
+    # columns and (11, 3) in odd ones, blocks displaced by -17 and -16
+    # pixels, so that every best vector lies in the range of GMV1, which
+    # goes to the reserve. The early set is then top, top-right, zero and
+    # GMV0, and left, the previous block's best, overlaps none of them and
+    # pushes GMV0, the last, out of the final set; the previous block's
+    # left, searched last, holds that best, so a range not yet searched
+    # decides whether GMV0 stays.
+    case.add(("write", km.GMV0, pack_vector(quarter((-55, 0)))),
+             ("write", km.GMV1, pack_vector(quarter((-13, 0)))))
+    for row in rows_e:
+        if row in (4, 0):
+            records = [neighbour(None, None) for _ in range(width)]
+        else:
+            records = [neighbour(None, quarter((0, 12) if column % 2 == 0 else (11, 3))) for column in range(width)]
+        case.band(records, [], rng)
+        case.flush()
+
     rows_seen = [block["row"] for block in case.engine.blocks[::width]]
-    if rows_seen != rows_a + rows_b + rows_c + rows_d + rows_e + rows_e:
+    if rows_seen != rows_a + rows_b + rows_c + rows_d + rows_e + rows_e + rows_e:
         raise km.ModelError("left_drops: bands take rows %r" % rows_seen)
 
     # Bands 1 and 2 of input A drop the zero window for left in every block
@@ -1471,6 +1491,14 @@ def left_drops(lanes):
                   if not drops(block, even_kinds if block["column"] % 2 == 0 else (km.GMV0_KIND,))]
         if missed:
             raise km.ModelError("left_drops: band %d, columns %r keep a window that left should drop" % (band, missed))
+    # Bands 31 and 32 of input G drop GMV0 from a full early set past
+    # column 1 (at LANES 9, as inputs E and F).
+    for band in ((31, 32) if lanes == 9 else ()):
+        blocks = case.engine.blocks[band * width + 2:(band + 1) * width - 2]
+        missed = [block["column"] for block in blocks
+                  if not (len(block["early"]) == 4 and drops(block, (km.GMV0_KIND,)))]
+        if missed:
+            raise km.ModelError("left_drops: band %d, columns %r keep GMV0" % (band, missed))
     case.finish()
     return case
 
