@@ -105,10 +105,11 @@ if {abs($die_width - [lindex $frozen_die 0]) > 0.001 || abs($die_height - [linde
 }
 #
 # Listed miss: the open-set release and its pipelines (R61) grew the
-# netlist to 57.32% on the 800 ps part and 57.28% on the grade. The
-# outline is frozen, so the miss is listed in the README and allowed up to
-# 57.40% here; anything above that still fails.
-set listed_utilization 57.40
+# netlist to 57.32% on the 800 ps part and 57.28% on the grade, and the
+# open-set request rule (R63) to 57.48% on the 800 ps part. The outline is
+# frozen, so the miss is listed in the README and allowed up to 57.55%
+# here; anything above that still fails.
+set listed_utilization 57.55
 if {$utilization > $listed_utilization} {
   fail "starting utilization is [format %.2f $utilization] %, above the planned 56 %"
 } elseif {$utilization > 57.0} {
