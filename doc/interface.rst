@@ -387,24 +387,50 @@ set of their block is known. They are then written into the banks if the
 final set keeps the window, or accepted and discarded if it drops it.
 
 A block without a co-located or projected window, after column 0 (an open
-set), requests its early-set windows held and then its reserve, and
-releases early-set windows one at a time in the order of request; the beats
-of a released window are accepted as they arrive. The order is in three
-groups: first the windows that no range of a final candidate of the
-previous block reaches, then those that the range of the previous block's
-left candidate does not reach, each group from the highest kind to the
-lowest, and then the rest from the lowest kind to the highest. The last
-window of a full early set of four goes behind the others of its group
-instead, unless the range of the previous block's left candidate lies wholly
-within the overlap of one of the early-set windows (or the previous block
-has no left candidate). Here the range of a candidate is the 8 x LANES
-vectors that its window searches, a range reaches a window when some vector
-of it overlaps the window as in section 2.3 of the specification, and a
-window covers a range when every vector of it does.
+set), requests its early-set windows held, one at a time, and then its
+reserve, and releases early-set windows one at a time in the order of
+request; the beats of a released window are accepted as they arrive.
 
-The first window not yet released is released in a cycle in which all of
-the following hold, judged on the previous block's search as it stands at
-that cycle's start (the registered state described in the specification,
+While the previous block has more than 13 passes left to compare (eight
+for each of its final candidates, less those compared) and its result has
+not been queued, an early-set window is requested only when the second to
+fourth conditions of its release below hold of it; of several such windows
+the first in the order below goes first. Once the previous block has 13
+passes or fewer left, or its result is queued, the early-set windows not
+yet requested are requested without waiting, in four classes (these
+choices are judged in a pipeline, on the previous block's search as it
+stood two to four cycles earlier):
+
+1. those whose second to fourth conditions of release hold;
+2. of the others, those that neither the best so far (once a pass is
+   compared) overlaps nor a range of a final candidate of the previous
+   block whose passes are not all compared reaches, and that are not in
+   class 4;
+3. the others not in class 4, which such a range reaches;
+4. those that the best so far overlaps, and the last window of a full early
+   set of four when the best so far (once a pass is compared) overlaps no
+   other early-set window or a range not yet searched is not covered by
+   another early-set window.
+
+Inside a class, the order has three groups: first the windows that no range
+of a final candidate of the previous block reaches, then those that the
+range of the previous block's left candidate does not reach, each group
+from the highest kind to the lowest, and then the rest from the lowest kind
+to the highest. The last window of a full early set of four goes behind the
+others of its group instead, unless the range of the previous block's left
+candidate lies wholly within the overlap of one of the early-set windows
+(or the previous block has no left candidate). Here the range of a
+candidate is the 8 x LANES vectors that its window searches, a range
+reaches a window when some vector of it overlaps the window as in section
+2.3 of the specification, and a window covers a range when every vector of
+it does. Each pass takes at least 16 cycles, so the windows requested once
+13 passes are left have their first beats, at 200 cycles of latency, about
+when the previous block's search ends, and a window that left drops stands
+behind the windows that the search so far lets go.
+
+The first window in the order of request not yet released is released in
+a cycle in which all of the following hold, judged on the previous block's
+search as it stands at that cycle's start (the registered state described in the specification,
 sections 4.3 and 4.4). The conditions are judged in a pipeline, so a
 release also needs that search (its best so far, whether a pass is
 compared, and which final candidates have all eight passes compared) to

@@ -265,9 +265,9 @@ search first, the array waits only when three dropped windows stand in front
 of the first kept one.
 
 A block with neither a co-located nor a projected window (an open set) would
-have no window of its own at the final set. It requests all its early
-windows held and releases each, to be written as it arrives, once left
-cannot drop it. Left is the best vector of the previous block, whose search
+have no window of its own at the final set. It requests its early windows
+held and releases each, to be written as it arrives, once left cannot drop
+it. Left is the best vector of the previous block, whose search
 runs meanwhile, so it is the previous block's best so far or a vector in the
 range of one of its final candidates not yet searched to the end. The rule
 is stated in full in the interface specification, section 5.2: a window is
@@ -275,7 +275,14 @@ released when neither of these overlaps it, when no reserve window that left
 can bring back before it overlaps it or pushes it out of the final set, and,
 for the last window of a full early set, when each of these overlaps another
 early window. Since the port returns beats in order of request, windows are
-released in that order, which is fixed when they are requested. The checks
+released in that order, and a window that is never released holds every
+window requested after it until the final set. An open set therefore
+requests an early window only once the previous block's search so far
+lets it go, until that block has 13 passes left to compare; it then
+requests the others at once, those that the search so far may still let
+go first and those that left is likeliest to drop last, so that they
+arrive, at 200 cycles of latency, as that block's search ends (the
+interface specification, section 5.2, gives the classes). The checks
 run as a pipeline of three cycles on registered state (the best so far is
 clamped, then compared with each candidate, then each window's condition is
 registered), and a window is released only while the previous block's
@@ -287,9 +294,12 @@ last pair is written as the early-set requests start. A released window is never
 by the final set, except where clamping at a picture edge moves a vector of
 a range that was not yet searched onto it; its slot is then marked empty as
 before. The final set keeps the slots of the released windows and gives left
-and the windows that it adds the free slots in kind order. It is made only
-once the released windows are filled, and releases stop once the previous
-block has compared every candidate.
+and the windows that it adds the free slots in kind order. It is passed on
+to the fetcher and the sequencer only once every released window that it
+drops is filled, so that no beat of one is in flight when its slot is
+given to a window that the final set adds; released windows that it keeps
+may still be arriving and are searched while they are written. Releases
+stop once the previous block has compared every candidate.
 
 The sequencer searches a block's windows in the order in which they become
 ready: those filled when it takes the block in candidate order, then each
@@ -342,27 +352,27 @@ takes 618 cycles a block (R60).
 
 In ``test=no_temporal`` no block has a co-located or projected window. Most
 of its blocks of four candidates take 627 or 628 cycles; a block whose
-previous block's best is found only in its left, searched last, releases no
-window, and takes up to 46 cycles more for each dropped held window at the
-head of the port. The slowest band takes 637 cycles a block (R61). In
-``test=left_drops`` left drops the zero window of every open set in its
-first bands, top-right and zero in the next, and zero and GMV0 in turn in
-the bands of input C, where the previous block's best lies in the range of
-its zero or GMV0 candidate; the slowest band, one of input D's, takes 636
-cycles a block (R61).
+early windows the previous block's search lets go only late, or not at
+all, waits for their beats, and up to 46 cycles more for each dropped held
+window at the head of the port. The slowest band takes 640 cycles a block
+(R63). In ``test=left_drops`` left drops the zero window of every open set
+in its first bands, top-right and zero in the next, and in the bands of
+inputs C to F, where the previous block's best lies in the range of its
+zero or a GMV candidate, zero and GMV0 or GMV1 in turn, and in input F
+top-right too; in input G left pushes GMV0, the last early window, out of
+every set. The slowest band takes 630 cycles a block (R63), and inputs
+E's, F's and G's slowest 624, 630 and 623.
 
-Blocks of four candidates stay within 640 cycles only while the open sets
-release a window in time. An open set releases none when every early
-window stays within reach of the previous block's best so far or of its
-ranges not yet searched until that block ends, which is the case when the
-previous block's left range, searched last, reaches them all or holds the
-best; its first search then waits for its held windows. Bands of such
-blocks do take more than 640 cycles a block: a probe of forty random
-variants of input D's bands (GMV vectors, displacements and tops) found
-twelve from 643 to 685 cycles a block in the bench's count, and release
-1.7's RTL, which wrote windows on a guess of left, exceeded 640 on nine of
-the same twelve (run R61, section 4). The rate of Table 1 is not met for
-such bands; none is in the bench.
+An open set whose early windows all stay within reach of the previous
+block's best so far, or of its ranges not yet searched, until that block
+has 13 passes left requests them then in the order of section 5.2 of the
+interface specification; its first search then waits where the window
+that it requests first is dropped, while that window's 23 or 46 beats are
+discarded. A probe of the twelve bands that
+exceeded 640 cycles a block with release 1.8's RTL (643 to 685) and of
+forty new random variants of input D's bands, each in place of input D in
+``left_drops``, took at most 629 and 637 cycles a block (run R63, section
+3); no band of either exceeded 640.
 
 5 Clocks, resets and test
 =========================
@@ -988,11 +998,17 @@ insertion delay, and the worst slack on the stall fanout. The checks of the
 sign-off command are configured in ``signoff/kyanite_me.toml`` and are not
 repeated by the project.
 
-The two mutants that no testbench run catches are proved equivalent to the
-design by ``tb/formal/mutant_proofs.sh`` (Yosys and ABC, run R16). The proof
-of the fetch mutant assumes the AXI4 rule that the interconnect returns a
-beat only for a read that it has accepted, and that it is reset with
-``rst_n``.
+Three of the mutants that no testbench run catches are proved equivalent
+to the design: the projected bank enable held high and the fetch unit's
+``response_ptr[2]`` cleared in ``next_open`` by
+``tb/formal/mutant_proofs.sh`` (Yosys and ABC, run R16), and the
+neighbour count's update condition held high by
+``scripts/mutant_proof_102.sh``. The proof of the fetch mutant assumes the
+AXI4 rule that the interconnect returns a beat only for a read that it has
+accepted, and that it is reset with ``rst_n``. The other survivors, in the
+selection unit's ordering and release of an open set's early windows,
+change only when a window is requested or written, and the README lists
+them.
 
 The set, clear and reset rules of STATUS.DROP_ERROR (interface
 specification, section 2.2) are proved by induction on ``kme_regs`` with

@@ -94,6 +94,11 @@ R61     41814a1     sign-off, 800 ps     +6.3        0          +5.4    0       
 R61     41814a1     sign-off, grade      -13.0       --         +6.5    0         0       9,046
 R62     18da607     sign-off, 800 ps     +6.3        0          +5.4    0         0       8,994
 R62     18da607     sign-off, grade      -13.0       -25.6      +6.5    0         0       9,046
+R63     3486031     placement, stopped   -283.8      -19,277    --      --        --      --
+R63     257a6c7     placement            +0.6        0          --      --        --      --
+R63     2cf0950     bench, mutants       --          --         --      --        --      --
+R63     eba1bbf     sign-off, 800 ps     +13.1       0          +10.0   0         0       9,001
+R63     eba1bbf     flow, grade          +15.3       0          +8.8    0         0       --
 ======  ==========  ===================  ==========  =========  ======  ========  ======  ===========
 
 R01 also decided LANES (9). R02 answered the mutant survivors with tests,
@@ -192,3 +197,11 @@ router's count after its first pass, where the run was stopped. R09's
 detailed route was stopped in its second pass to give the machine to R10,
 which carries the RTL of the second design review and was taken on to
 sign-off.
+
+R63 added inputs E to G to ``left_drops`` and mended the open sets'
+request order (3486031; the pick registered in 257a6c7 after R63's first
+placement missed setup on it; the last window's class in eba1bbf), and
+built both parts from eba1bbf. Its 800 ps part passed sign-off but for
+the mutant draw (83.3%) and the record's wire length; the grade's row
+gives its flow's figures, since its sign-off was not read. The grade's
+slack rows read 750 ps.
