@@ -1074,7 +1074,7 @@ module kme_select #(
   always_comb begin
     pick_mask = 8'd0;
     for (int kind = 0; kind < 8; kind++) begin
-      pick_mask[kind] = early_pending[kind] & (request_due | (request_key[kind] < 7'd32));
+      pick_mask[kind] = early_pending[kind] & (request_due | (request_key[kind][6:5] == 2'd0));
     end
   end
 
