@@ -21,6 +21,14 @@ R63 Open-set requests: inputs E and F, the request rule, its layout
   of it, beside the 800 ps part's, by a make file outside the project that
   calls the grade's ``grt`` target, so that the two detailed routers still
   ran one after the other (sections 6 and 7).
+* R63g: ``signoff run signoff/kyanite_me.toml --record -j 4`` on R63e's
+  build in a clean checkout of 3f1f80a, with the mutant rows on the
+  pending list: SIGNOFF OPEN, 27 checks passed, the mutant check open,
+  and the 800 ps part's row of ``runs/signoff.csv`` written (14 figures;
+  cells 54,672, 74.03 mW, setup +13.1 ps, hold +10.0 ps).
+* R63h: dry runs of ``.ci/run`` in clean clones with an empty HOME: at
+  f4325b6 the CI flow's spare reach failed (section 8); at 79f01f5
+  (section 9).
 * R63f: probes of the rate on R63a's testbench (section 3): the twelve
   bands of R61's probe and forty new random variants of input D's bands,
   each in place of input D in ``left_drops``, and a copy of the RTL with
@@ -327,12 +335,19 @@ R63e's ``make signoff``, 800 ps part: 8 of 11 passed.
   57.55% with the miss still listed; ``make check-floorplan`` on R63e's
   database at f4325b6 passes with the listed miss;
 * xcheck failed: Icarus stopped on the request mask
-  (``request_key[kind][6:5]`` with a variable ``kind``). f4325b6 reads the
-  class as ``request_key[kind] < 7'd32``; Yosys proves the selection unit
-  equal to eba1bbf's (``read_slang``, ``proc``, ``memory``,
-  ``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 2``: 2,356
-  ``$equiv`` cells proven, none unproven; a copy with ``7'd64`` leaves 7
-  unproven), and xcheck passes on it (7 control outputs known after
+  (``request_key[kind][6:5]`` with a variable ``kind``). f4325b6 wrote
+  the condition as ``request_key[kind] < 7'd32`` in the RTL; Yosys proves
+  that selection unit equal to eba1bbf's (``read_slang``, ``proc``,
+  ``memory``, ``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct
+  -seq 2``: 2,356 ``$equiv`` cells proven, none unproven; a copy with
+  ``7'd64`` leaves 7 unproven). But its netlist differs from eba1bbf's,
+  and the CI flow's placement of it (a dry run of ``.ci/run`` at f4325b6)
+  missed spare reach: ``u_fetch``'s farthest cell 20.2 um from a complete
+  cluster, limit 20.0 um, where R63e's placement of eba1bbf reads 19.3 um
+  (the grade's 19.4 um). Commit 79f01f5 takes the RTL back to eba1bbf's
+  and has xcheck compile a copy of ``kme_select.sv`` with the condition so
+  written, failing unless it finds the condition once (seen with the
+  condition changed); xcheck passes (7 control outputs known after
   reset);
 * passed: DROP_ERROR mutants 14 of 14, scan flush (8 chains of 9,468
   flops), spare reach (85 clusters, all complete; farthest control cell
@@ -343,5 +358,6 @@ R63e's ``make signoff``, 800 ps part: 8 of 11 passed.
   corner power (cells 20.58, 23.86 and 31.61 mW at SS, TT and FF, banks
   27.95 mW).
 
-R63e's layout is of eba1bbf; main's RTL from f4325b6 differs from it in
-that one condition, proved equal.
+Main's RTL is eba1bbf's, which R63e laid out. At f4325b6 the floorplan
+check on R63e's grade placement reads 57.50%, a listed miss, and spare
+reach passes on it.

@@ -1,18 +1,18 @@
 name,figure,value
 kyanite_me,bench_cycles_per_block,525
-kyanite_me,cell_area_um2,8993.57
+kyanite_me,cell_area_um2,9000.53
 kyanite_me,core_area_um2,22954.8
 kyanite_me,die_area_um2,23632.7
 kyanite_me,excepted_endpoints,312
 kyanite_me,exceptions,26
-kyanite_me,hold_slack_ns,0.005379
+kyanite_me,hold_slack_ns,0.01001
 kyanite_me,max_delays_ns,9.9
 kyanite_me,period_ns,0.8
-kyanite_me,power_mw,74.7755
-kyanite_me,setup_slack_ns,0.006346
-kyanite_me,synth_cells,54528
-kyanite_me,timed_endpoints,40306
-kyanite_me,wire_length_um,395590
+kyanite_me,power_mw,74.0255
+kyanite_me,setup_slack_ns,0.013089
+kyanite_me,synth_cells,54672
+kyanite_me,timed_endpoints,40634
+kyanite_me,wire_length_um,386297
 kyanite_me_1333,bench_cycles_per_block,525
 kyanite_me_1333,cell_area_um2,9045.94
 kyanite_me_1333,cell_power_mw,26.55

@@ -41,20 +41,26 @@ eba1bbf). The bench's `left_drops` holds inputs E, F and G, on which
 release 1.8's RTL takes up to 685 cycles a block and main's at most 630
 (R63a). Run R63 (`runs/r63_open_set_requests.rst`) built both parts with
 `make signoff THREADS=8` from a clean checkout of eba1bbf with `build/`
-empty (R63e), sign-off reading the bench of 2cf0950. Neither part is
+empty (R63e; the grade's stages up to global route ran ahead beside the
+800 ps part's, started by a make file outside the project, and its
+detailed routing after that part's), sign-off reading the bench of
+2cf0950. Neither part is
 signed off: sign-off's mutant check reads 83.3% (25 of 30, at least 85%),
 with one new survivor of the request rule that no test found (open items,
 below, and `signoff/pending`). Release 1.8 stays the signed-off 800 ps
 part and the hand-off (`doc/integration.rst`). After R63e, f4325b6
-rewrote one condition of the selection unit for Icarus (proved equal to
-eba1bbf's unit) and raised the floorplan check's listed ceiling to
-57.55%; main's RTL is therefore not byte for byte the RTL that R63e laid
-out.
+raised the floorplan check's listed ceiling to 57.55%, and 79f01f5 lets
+xcheck compile the selection unit's request mask in a form that Icarus
+takes, proved equal; main's RTL is the RTL that R63e laid out (f4325b6's
+rewrite of that condition in the RTL itself changed the netlist, whose
+placement in the CI flow missed spare reach by 0.2 um, and 79f01f5 took
+it back).
 
 R63e's 800 ps part passed every other check of sign-off; the record
 failed on its wire length (386,297 um against release 1.8's row of
-395,590 um, 2.3% shorter), and `signoff run --record` on its build wrote
-its row (R63g, below). Its figures: setup at SS +13.1 ps and hold at FF
+395,590 um, 2.3% shorter), and `signoff run --record` on its build at
+3f1f80a wrote its row to `runs/signoff.csv` and read SIGNOFF OPEN, 27
+checks passed and the mutant check open (R63g). Its figures: setup at SS +13.1 ps and hold at FF
 +10.0 ps, both above the release margins of +12 and +8 ps; 23.93 mW of
 cells at TT on the workload (74.03 mW with the banks); static drop 1.86%
 on VDD; 54,672 cells at synthesis and 62,633 placed; starting utilization
@@ -64,7 +70,7 @@ SLVT 2.87% of cells; 85 spare clusters, all within reach. Its own checks
 passed 8 of 11 in R63e: sign-off (above), the floorplan check (57.48%,
 over the listed ceiling of 57.40% then) and xcheck (Icarus stopped on the
 request mask) failed; at f4325b6 the floorplan check passes on R63e's
-database with the miss listed, and xcheck passes on the rewritten RTL.
+database with the miss listed, and at 79f01f5 xcheck passes.
 
 R63e's grade, laid out from the same netlist with `clk` at 750 ps, came
 out of its flow with setup at SS +15.3 ps and hold at FF +8.8 ps (the
@@ -326,6 +332,7 @@ The flow and check changes since release 1.1 are listed below, those after relea
 | 41814a1 | the global-route stage legalizes once before its clock balance on both parts, as the grade's did | R61's 800 ps part stopped at its first delay buffer with the floating point exception in the legalizer's macro test that the grade met in R45 |
 | 2e5795b | `make check-floorplan` prints starting utilization above 57% as a listed miss up to 57.40%, and fails above it | release 1.8's netlist starts at 57.32% (800 ps part) and 57.28% (grade) on the frozen outline, against the planned 56% (R61) |
 | f4325b6 | the floorplan check's listed ceiling is 57.55% | main's netlist, with the open-set request rule, starts at 57.48% on the 800 ps part (R63e); the miss stays listed |
+| 79f01f5 | xcheck compiles a copy of `kme_select.sv` with the request mask's condition written as `request_key[kind] < 7'd32`, proved equal by Yosys, and fails unless it finds the condition once | Icarus 13 does not take the part-select `request_key[kind][6:5]` with a loop variable (xcheck failed on R63e); the same rewrite in the RTL changed the netlist, which missed spare reach by 0.2 um in the CI flow (R63, section 8) |
 
 Release 1.1 was rebuilt from a clean checkout once more in R30 and repeated
 R27 exactly. The commits up to d2f5552 change no input of a flow stage
@@ -575,7 +582,6 @@ specification change:
 | bf1dfc8 to 2a4ae57 | an open set releases each early window, in the order of request, once the previous block's best so far and its ranges not yet searched cannot give a left that drops it (interface specification, section 5.2); the sequencer searches windows in the order they become ready and starts one that is being written | left still dropped written windows where the previous block's best lay in the range of its zero or GMV0 candidate: 671 cycles a block in `test=left_drops` input C (R60a); 629 after (R60b) |
 | 9e202e8 | the release decision of an open set and the reach and span comparisons pipelined over three cycles each, with no change to what is released | setup at SS missed by 301.5 ps after placement on those paths (R61a) |
 | 3486031, 257a6c7, eba1bbf | an open set requests an early window only once the previous block's search so far lets it go, until that block has 13 passes left to compare, and then the others at once in four classes; windows are released in the order of request, and the final set waits only for the released windows that it drops (interface specification, section 5.2); the pick is registered and made by a tree | left dropped the early window requested first, which held every later window until the final set: 685 cycles a block in `test=left_drops` inputs E and F (R63a), and twelve bands of R61's probe over 640; the first cut missed setup at SS by 283.8 ps after placement on the pick (R63c); 630 after, input G included (R63a, R63b) |
-| f4325b6 | the request mask reads an early window's class as `request_key[kind] < 7'd32`, the same condition, proved equal to eba1bbf's unit by Yosys | Icarus stopped on the part-select of `request_key[kind]` with a variable `kind`, and xcheck failed on R63e (R63, section 8) |
 
 The outline is fixed with the RTL at 1.6:1 and 56% starting utilization:
 the die is 194.508 x 121.500 um and the core 192.348 x 119.340 um (22,955
