@@ -1134,8 +1134,10 @@ registers (run R32): at global route lane 7's worst path runs 187 um,
 Manhattan, from its E5 register at (68, 50) um through adders split
 between (90, 49) and (116, 103) um to its E6 register at (162, 101) um
 (R62). The measure that remains is a register stage on the row sum, which
-changes the lanes' pass timing; it is not made, and the grade is not
-signed off on this netlist.
+changes the lanes' pass timing; it is not made. On the netlist with the
+open-set request rule (run R63; the path's placement there was not
+traced) the grade meets setup at SS by +15.3 ps and hold
+at FF by +8.8 ps, above its goals of +12 and +8 ps.
 
 The clock tree is built as the 800 ps part's. The grade's latest group
 came earlier than the 800 ps part's, so the threshold stage takes the

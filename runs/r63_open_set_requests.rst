@@ -321,8 +321,27 @@ Hold at FF after the threshold stage      +6.5 ps     +8.8 ps
 ========================================  ==========  ==========
 
 The router's passes went 16,814, 2,108, 1,425, 25, 7, 7 and 0 violations.
-The grade's sign-off and own checks of R63e had not ended when this record
-was written; they are not read here.
+
+``signoff run signoff/kyanite_me_1333.toml`` in R63e's ``make signoff``
+(checkout at 2cf0950, whose pending list held the grade's four slack and
+goal rows and no mutant row): SIGNOFF FAIL, 25 checks passed; failed:
+
+* mutants, the draw and survivors of section 5;
+* slack and goals, only on their pending rows: nothing fails under
+  ``kyanite_me_1333:slack:setup/func/SS`` and the three goal rows any
+  more, and sign-off asks for them to be removed (main's pending list,
+  after 6d0d73f, drops them);
+* record against release 1.8's grade row: cell power 25.45 mW against
+  26.55 mW, and setup slack +15.3 ps against -13.0 ps.
+
+Figures: setup at SS +15.3 ps, hold at FF +8.8 ps in both modes, setup
+in shift mode +592.2 ps; 77.35 mW at TT, 51.90 mW in the banks and 25.45
+mW in the cells; 54,760 cells at synthesis, 62,996 placed; static drop
+0.83%; mean clock arrival 244.6, 182.3 and 148.4 ps at SS, TT and FF. The
+SAD array's E5 to E6 paths, missed on release 1.8's netlist by 13.0 ps,
+met on this placement; where the lanes lie was not traced. The grade's
+own checks had not ended when this record was written, and its row was
+not renewed by ``--record``.
 
 8 Own checks
 ============
